@@ -1,0 +1,289 @@
+pgtrv interface
+===============
+
+pgtrv takes time-stamped hits from eight two-lane scintillator digitizers and one RF lane, histograms each detector's hits by RF phase during a beam spot, and at each spot strobe fits the frozen histograms against reference shapes. This note gives everything that can be seen at the pins and over the register ring, precisely enough to verify the chip from it. The arithmetic behind each result is in the plan (section Datapath arithmetic), and the names below are used throughout the design.
+
+Ports
+-----
+
+All signal pads are 3.3 V I/O cells of the kit. Outputs use 16 mA drivers, since a 4 mA driver gives 14 ns edges into the 10 pF board load.
+
+============  ====  ====  ==========================================================
+Port          Dir   Edge  Function
+============  ====  ====  ==========================================================
+lnk_d[15:0]   in    S     detector lanes; lane l of detector d is bit 2d+l
+lnk_clk       in    S     forwarded link clock, 100 MHz
+lnk_frame     in    S     high during bit 31 of each 32-bit frame
+lnk_rf        in    S     RF lane
+clk           in    W     core clock, 115 MHz; scan clock in test mode
+rst_n         in    W     chip reset, active low, asserted asynchronously
+spot          in    W     spot strobe, asynchronous, rising edge
+scan_en       in    W     scan shift enable, 0 in normal operation
+test_mode     in    W     test clocking, 0 in normal operation
+ring_clk      in    N     register ring clock, 10 MHz
+ring_in       in    N     register ring input
+ring_out      out   N     register ring output
+res_clk       out   E     forwarded result clock, clk/2
+res_d[3:0]    out   E     result nibbles
+res_frame     out   E     high during the 16 beats of a result
+interlock     out   E     beam interlock, high = beam must stop
+============  ====  ====  ==========================================================
+
+In shift mode (test_mode = 1, scan_en = 1) the four scan chains enter on lnk_d[0], lnk_d[4], lnk_d[8] and lnk_d[12] and leave on res_d[0] to res_d[3]. The scan description lists the chains.
+
+Pin timing
+~~~~~~~~~~
+
+================================  =======================================================
+Interface                         Timing at the pins
+================================  =======================================================
+lnk_d, lnk_frame, lnk_rf          change 1.0 ns to 4.5 ns after the rising edge of lnk_clk,
+                                  sampled on the next rising edge
+res_d, res_frame                  change after the rising edge of res_clk; the receiver
+                                  samples on the next rising edge and needs the data
+                                  7.8 ns before it
+ring_in                           valid from 45 ns after a rising edge of ring_clk until
+                                  the next rising edge
+ring_out                          changes at most 45 ns after the rising edge of ring_clk
+spot, rst_n, interlock            asynchronous
+================================  =======================================================
+
+Link
+----
+
+Each lane carries one 32-bit word per frame, most significant bit first, on 32 rising edges of lnk_clk (320 ns). lnk_frame is high with bit 31 of every lane. A frame that is cut short by an early lnk_frame is discarded.
+
+=========  =====================================================================
+Bits       Detector word
+=========  =====================================================================
+[31:10]    timestamp, 15.625 ps per count, wraps every 65.536 us
+[9:0]      energy; 0 marks a time marker (the lane had no hit)
+=========  =====================================================================
+
+Each detector sends two words per frame, lane 0 no later than lane 1, and every word no earlier than the channel's previous word. A detector with no hit sends a marker stamped with the current time. The RF lane sends one word per frame: bits [31:10] are the time of an RF zero crossing and bits [9:0] the number of crossings since the previous reported one (the digitizer reports every 64th crossing, so this field is normally 64). A frame with no reported crossing carries a marker (field 0) stamped with the current time.
+
+Times are compared modulo 2^22: a is older than b when (a - b) mod 2^22 is 2^21 or more. Equal times are ordered by channel number, detectors 0 to 7 first and RF (channel 8) last.
+
+In-step window
+~~~~~~~~~~~~~~
+
+Every detector word is tested once, when its frame arrives, against the RF word of the same frame. A word more than 40,960 counts (640 ns) before or after it is out of step: it is dropped, counted in the channel's drop counter and flags OUT_OF_STEP. When both words of a channel's frame are dropped, a marker stamped 40,960 counts before the RF word is queued in their place, so that the channel keeps advancing and never holds the merger. A disabled channel (CHAN_EN bit 0) queues nothing and never holds the merger. RF words are never dropped by this test.
+
+Leaf queues hold 12 words for each detector and 6 for RF. A word arriving at a full queue is dropped, counted and flags LINK_OVF. With every enabled channel within the window no queue overflows (plan, section Leaf queue depth).
+
+Merged stream
+~~~~~~~~~~~~~
+
+The merger issues at most one word per core cycle. Hits and RF crossings leave in (time, channel) order. Markers keep their channels moving and are discarded after the merger. A hit is histogrammed when the datapath is enabled, the RF phase is valid, and its energy lies in the detector's window (EWIN.LO <= energy <= EWIN.HI). Hits that fail the last two tests are counted in PHASE_DROP and GATE_DROP. Hits while the datapath is disabled are discarded without a count.
+
+Result port
+-----------
+
+res_clk runs continuously at half the core clock. One result word of 64 bits is sent per spot as 16 nibbles, bits [63:60] first, with res_frame high for exactly those 16 beats. Between results res_d and res_frame are low.
+
+=========  =====================================================================
+Bits       Result word
+=========  =====================================================================
+[8d+7:8d]  shift of detector d, signed, in 1/8 quarter-bin (about 1.15 ps of phase
+           at 106 MHz); 0x80 when the detector is not valid
+=========  =====================================================================
+
+A detector is valid when its spot total is at least MIN_COUNT and its SAD minimum lies at a shift from 1 to 30. A positive shift means that the measured distribution lies later in phase than the reference. The result's last beat leaves within 65,536/FIT_LANES + 600 core cycles of the spot edge at the pin (16,984 cycles with four lanes).
+
+Interlock
+~~~~~~~~~
+
+interlock is high whenever the chip is not armed, and while BIST runs. The armed state is cleared by rst_n, by a datapath reset, by a BIST start, by an ARM write with bit 0 low, and by a trip. It is set only by an ARM write with the key and bit 0 high, which is refused while REF_VALID is low or BIST runs.
+
+A trip happens when a result is sent and at least ILK_CFG.NMIN detectors exceed the tolerance. A detector exceeds it when its spot total is at least MIN_COUNT and either its minimum lies at shift 0 or 31 (the error is beyond the search range) or the magnitude of its shift is more than ILK_CFG.TOL. An edge minimum is still reported as 0x80 in the result word. NMIN = 0 trips at every result. A trip and an ARM write in the same cycle leave the chip disarmed.
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+Every chip on the board shares ring_clk and passes frames from ring_in to ring_out. The line idles low. A frame is a start bit (1), 48 bits most significant first, an even parity bit and a stop bit (0):
+
+=========  ============  ==========================================================
+Bits       Field         Meaning
+=========  ============  ==========================================================
+[47:44]    hop           0: this chip; 15: broadcast write; 1 to 14: a later chip
+[43:42]    op            0 write, 1 read, 2 response, 3 error response
+[41:32]    address       register address
+[31:0]     data          write data, read data or echoed data
+=========  ============  ==========================================================
+
+The parity bit makes the number of ones in the 48 bits and the parity bit even. A frame whose parity is wrong, or whose stop bit is 1, is not executed and is not passed on: ring_out stays idle for that frame, and FLAGS.RING_FRAME_ERR is set. The receiver then ignores its input until it has seen 64 consecutive zeros. It also starts that way after rst_n. Once synchronized it takes a start bit right after a stop bit, so frames may follow each other without gaps.
+
+Forwarding
+~~~~~~~~~~
+
+Each chip stores a whole frame and sends it on, with its parity recomputed, 55 ring_clk cycles after its start bit was sampled (the outgoing start bit is launched on the fourth rising edge after the incoming stop bit was sampled). A chip therefore sends one frame for every good frame it receives, in the same order.
+
+==================  ==================================================================
+Incoming frame      Action and outgoing frame
+==================  ==================================================================
+op 2 or 3           passed on unchanged
+hop 0, op 0 or 1    executed here; replaced by a response with hop 0 and the same
+                    address: op 2 with the read data or the written data echoed, or op 3
+                    with the request's data if the access is refused
+hop 15, op 0        executed here and passed on unchanged, refused or not
+hop 15, op 1        passed on unchanged and not executed
+hop 1 to 14         hop decremented and passed on, not executed
+==================  ==================================================================
+
+Requests cross into the core clock domain by a toggle handshake that finishes well within the four ring cycles before the response's header is sent, so the op field always reflects the outcome. The core clock must run at least eight times faster than ring_clk.
+
+Refused accesses
+~~~~~~~~~~~~~~~~
+
+A refused access changes nothing, answers with op 3 and sets FLAGS.REFUSED, plus the flag named here. An access is refused when:
+
+- it writes a read-only or unmapped address, or reads an unmapped one;
+- it writes ARM, SOFT_RESET or BIST_CTRL without the key 0x5AC3 in data[31:16] (KEY_ERR);
+- it arms while REF_VALID is low or BIST runs;
+- it starts BIST while CTRL.DP_EN is set, while BIST already runs, or while a swap, fit, result, frozen-buffer clear or reset clear is pending or running;
+- it sets CTRL.DP_EN while BIST runs;
+- it reads or writes REF_DATA or reads HIST_DATA while BIST runs;
+- it reads or writes REF_DATA while the fit runs (REF_CONFLICT);
+- it reads HIST_DATA while the frozen buffer or both buffers are being cleared (HIST_CONFLICT).
+
+Register map
+------------
+
+Addresses are word addresses. RW1C bits are cleared by writing 1. Where hardware sets a flag in the cycle that a write clears it, the flag stays set.
+
+=======  =============  ======  ===========  ===========================================
+Address  Name           Access  Reset        Fields
+=======  =============  ======  ===========  ===========================================
+0x000    ID             RO      see fields   [31:16] 0x5047, [15:8] version 0x01,
+                                             [7:0] FIT_LANES
+0x001    CTRL           RW      0            [0] DP_EN datapath enable, [1] HOLD keep
+                                             the frozen buffer after the fit
+0x002    CHAN_EN        RW      0x000000FF   [7:0] detector channel enables
+0x003    STATUS         RO      see fields   [0] INIT reset clear running, [1]
+                                             SWAP_PENDING, [2] FIT_BUSY, [3]
+                                             RESULT_BUSY, [4] CLEARING, [5] HELD, [6]
+                                             BIST_RUN, [7] BIST_DONE, [8] BIST_FAIL,
+                                             [9] REF_VALID, [10] ARMED, [11]
+                                             INTERLOCK, [12] RF_LOCKED, [13]
+                                             PHASE_VALID
+0x004    FLAGS          RW1C    0            [0] LINK_OVF, [1] OUT_OF_STEP, [2]
+                                             LATE_SWAP, [3] OVERRUN, [4]
+                                             RING_FRAME_ERR, [5] REF_CONFLICT, [6]
+                                             HIST_CONFLICT, [7] KEY_ERR, [8] REFUSED,
+                                             [9] RF_GLITCH, [10] INIT_DROP
+0x005    REF_STATE      RW      0            [0] REF_VALID; cleared by a BIST start
+0x006    ARM            WO      -            [31:16] key, [0] 1 arms, 0 disarms; reads
+                                             return ARMED in bit 0
+0x007    SOFT_RESET     WO      -            [31:16] key, [0] link reset, [1] datapath
+                                             reset; reads return 0
+0x008    BIST_CTRL      WO      -            [31:16] key, [0] start; reads return 0
+0x009    MIN_COUNT      RW      0x00000100   [23:0] least spot total for a valid
+                                             detector
+0x00A    ILK_CFG        RW      0x00000110   [7:0] TOL in 1/8 quarter-bin, [11:8] NMIN
+0x010+c  DROP[c]        RO      0            [15:0] words dropped on channel c (0..7
+                                             detectors, 8 RF), saturating
+0x019    GATE_DROP      RO      0            [15:0] hits outside the energy window
+0x01A    PHASE_DROP     RO      0            [15:0] hits without a valid RF phase
+0x01B    INIT_DROP_CNT  RO      0            [15:0] hits dropped during a reset clear
+0x01C    HIT_COUNT      RO      0            [31:0] histogram increments, wrapping
+0x01D    GLITCH_CNT     RO      0            [15:0] RF crossing words rejected
+0x01E    SPOT_COUNT     RO      0            [15:0] swaps performed, wrapping
+0x020+d  OFFSET[d]      RW      0            [15:0] signed time offset of detector d,
+                                             15.625 ps per count
+0x028+d  EWIN[d]        RW      0x03FF0001   [9:0] LO, [25:16] HI energy window
+0x030    RF_PERIOD      RO      0            [19:0] filtered period of 64 RF cycles,
+                                             1/16 count per LSB
+0x031    RF_RECIP       RO      0            [23:0] reciprocal in use
+0x038+d  SPOT_TOTAL[d]  RO      0            [23:0] hits of detector d in the last
+                                             frozen spot, saturating
+0x040    RESULT_LO      RO      0            [31:0] last result word, bits [31:0]
+0x041    RESULT_HI      RO      0            [31:0] last result word, bits [63:32]
+0x042    RESULT_FLAGS   RO      0            [7:0] detector valid, [15:8] detector
+                                             exceeds the tolerance
+0x050    REF_ADDR       RW      0            [11:0] reference word address
+0x051    REF_DATA       RW      -            reference word at REF_ADDR; REF_ADDR then
+                                             increments modulo 4,096
+0x052    HIST_ADDR      RW      0            [9:0] frozen histogram word address
+0x053    HIST_DATA      RO      -            frozen histogram word at HIST_ADDR;
+                                             HIST_ADDR then increments modulo 1,024
+0x060    BIST_RESULT    RO      0            [7:0] macro failed, [8] done, [9] running
+0x061    BIST_CYCLES    RO      0            [15:0] core cycles of the last BIST run
+0x068+m  BIST_FAIL[m]   RO      0            [8:0] first failing address, [9] port
+                                             (0 A, 1 B), [10] valid
+=======  =============  ======  ===========  ===========================================
+
+Macro numbers m in BIST_RESULT and BIST_FAIL: 0 u_hist_0_a, 1 u_hist_0_b, 2 u_hist_1_a, 3 u_hist_1_b, 4 to 7 u_ref_0 to u_ref_3. Counters and flags other than those noted are cleared only by rst_n. DROP, GATE_DROP, PHASE_DROP and INIT_DROP_CNT saturate at 65,535.
+
+Memory windows
+~~~~~~~~~~~~~~
+
+Reference word address a = {detector[2:0], k[9:1]} holds quarter-bin samples k (bits [15:0]) and k+1 (bits [31:16]) of the detector's 1,024 samples, where k is even. Samples are unsigned, scaled so that the samples at k = 4b (b = 0 to 255) of a shape sum to about 65,536. A write reaches half a row of one macro through the bit mask.
+
+Histogram word address a = {detector[2], detector[1], bin[7:0]} of the frozen buffer holds the 16-bit count of the even detector of the pair in bits [15:0] and of the odd one in bits [31:16]. Counts saturate at 65,535.
+
+Control and spot sequence
+-------------------------
+
+The chip holds two histogram buffers. The active one takes increments while the other, the frozen one, is fitted, read out and cleared.
+
+1. A rising edge on spot is seen two or three core cycles later. It is taken when CTRL.DP_EN is set, BIST is idle and no reset or reset clear is running, and is ignored otherwise.
+2. If the previous fit, result or clear is still running, or the frozen buffer is held, the swap waits (SWAP_PENDING, and FLAGS.LATE_SWAP is set). A further strobe while a swap waits sets FLAGS.OVERRUN and is merged with it.
+3. For the swap, the merger output is held for the few cycles that the phase pipeline takes to drain, so that every hit issued before the swap counts in the old spot and every later one in the new. The buffers then swap, the spot totals are frozen into SPOT_TOTAL, and the fit starts on the frozen buffer.
+4. The result is sent on res_d and the interlock decision is applied when its first beat leaves.
+5. The frozen buffer is then cleared through both ports in 256 cycles, unless CTRL.HOLD is set. A held buffer stays readable until HOLD is cleared, after which it is cleared and a waiting swap goes ahead.
+
+Clearing CTRL.DP_EN stops new strobes and new hits, and lets a waiting or running swap, fit, result and clear finish.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+==================================================  =====================================================
+Case                                                Outcome
+==================================================  =====================================================
+ring access to REF_DATA while the fit runs          refused (REF_CONFLICT); the fit is never delayed
+HIST_DATA read of a held or fitted buffer           performed on port B of the frozen buffer
+HIST_DATA read during a clear                       refused (HIST_CONFLICT)
+HIST_DATA read in the cycle of a swap               order free: the data of either the old or the new
+                                                    frozen buffer, consistently for the whole word
+hits to one word in consecutive cycles, or 2 and 3  every increment counts, including the two halves of
+cycles apart                                        one word
+equal times on two channels                         lower channel first
+strobe during a fit, result, clear or hold          swap waits; LATE_SWAP
+strobe while a swap waits                           merged; OVERRUN
+strobe during reset, reset clear or BIST, or with   ignored, no flag
+the datapath disabled
+BIST start with the datapath enabled or busy        refused
+datapath enable, window access during BIST          refused
+hardware flag set and RW1C clear in one cycle       flag stays set
+counter read while it increments                    order free: the value before or after the increment
+ARM write and trip in one cycle                     disarmed
+==================================================  =====================================================
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset: link words are ignored, ring frames are neither executed nor forwarded, strobes are ignored, and HIST_DATA reads are refused.
+
+==============  ========================  =============================================================
+Reset           Minimum length            Effect
+==============  ========================  =============================================================
+rst_n           1 us low, with all        every domain; all registers to their reset values; the ring
+                clocks running            receiver waits for 64 zeros; both buffers cleared (256 cycles)
+                                          before the first hit is taken; interlock high
+link reset      self-timed (64 core       link receivers, leaf queues and merger emptied; link words
+(SOFT_RESET     cycles, then two link     are taken again from the next lnk_frame; registers, counters,
+bit 0)          clock edges)              histograms and the fit are untouched
+datapath reset  self-timed (16 core       merger, RF tracker (unlocked), phase stage, histogram control,
+(SOFT_RESET     cycles)                   fit and result; both buffers are then cleared (256 cycles, hits
+bit 1)                                    dropped and counted in INIT_DROP_CNT); chip disarmed;
+                                          registers, flags, references and link queues are kept
+ring resync     64 zeros on ring_in       after a frame error only the ring receiver waits; nothing else
+                                          is reset
+==============  ========================  =============================================================
+
+The response to the SOFT_RESET write itself is sent normally. An access in the first cycle after a reset ends is treated like any other.
+
+In test mode (test_mode = 1) every clock domain runs on clk and every flip-flop's asynchronous reset follows rst_n alone, so that a shifted pattern cannot reset part of a chain.

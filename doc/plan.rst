@@ -1,0 +1,195 @@
+pgtrv plan
+==========
+
+pgtrv, the prompt-gamma timing range verifier, is a flat IHP SG13G2 chip in a 50-pad ring with eight SRAM macros and about 32,000 standard cells, clocked at 115 MHz (8.695 ns). It sits behind eight scintillator digitizers on a proton-therapy range monitor. For each beam spot it histograms every detector's gamma hits by accelerator RF phase, compares the histograms with reference shapes over 32 trial shifts, and reports the falloff shift of each detector and a beam interlock. This plan is the specification: the ports, frames and registers are in the interface note, and this note gives the data flow, the exact arithmetic, the memories, the clocking and the floorplan, with the sizes and margins derived.
+
+Data flow
+---------
+
+Hit words travel one per cycle from the south edge to the two memory channels, and the control and the register ring sit in the middle band.
+
+==============  ==========  ===============================================================
+Unit            Clock       Function
+==============  ==========  ===============================================================
+link_rx         lnk_clk     17 lane deserializers aligned by lnk_frame, a holding register
+                            for the whole frame, and a toggle per frame
+link_capture    clk         toggle synchronizer, in-step test, leaf queues (12 words per
+                            detector, 6 for RF)
+merge_tree      clk         eight 2-way merge nodes with 2-entry output buffers
+rf_tracker      clk         RF period, IIR filter, glitch rejection, sequential reciprocal
+phase_stage     clk         offset, phase multiply, bin, energy window
+hist_bank       clk         spot control, swap and clears, spot totals, two read-modify-write
+                            pipelines (detectors 0-3 and 4-7)
+fit_seq         clk gated   lockstep fit sequence and memory addresses
+fit_lane        clk gated   one absolute difference per cycle, SAD and minimum search
+fit_result      clk         parabola per detector, result word, interlock decision
+result_tx       res_clk     16 nibbles per result
+ring_link       ring_clk    frame receiver, hop handling, transmitter
+ring_regs       clk         register map, memory windows, soft resets, BIST control
+mbist           clk gated   March C- on all eight macros through their BIST ports
+==============  ==========  ===============================================================
+
+The wrappers sram_hist, sram_ref, clock_gate, sync_cell, reset_sync and clock_mux hold every macro, clock gate, synchronizer and test clock mux, and pgtrv_chip holds the pads around pgtrv_core.
+
+Datapath arithmetic
+-------------------
+
+All widths are exact; the reference model in the testbench follows this section bit for bit.
+
+RF tracker
+~~~~~~~~~~
+
+Only RF words with a non-zero low field (crossing words) reach the tracker; they arrive in merged order. The tracker keeps the previous crossing time t_prev, a filtered period F of 20 bits (64 RF periods in 1/16 count), a lock flag, a count of consecutive rejections, the phase reference t_rf and the reciprocal R in use.
+
+For each crossing word with time t and count c:
+
+1. The first crossing after a datapath reset only sets t_prev.
+2. Otherwise D = (t - t_prev) mod 2^22. When unlocked, the word is accepted if c = 64 and 16,384 <= D <= 65,535. When locked, it is accepted if c = 64 and abs(D - (F >> 4)) <= (F >> 4) >> 5, about 3%.
+3. An accepted word loads F = D << 4 when unlocked and sets the lock; when locked it updates F = F + (((D << 4) - F) >>> 3), with an arithmetic shift of the signed difference. It then makes the pending reciprocal active (if one is pending), sets t_rf = t, and starts the divider on the new F. The rejection count returns to zero.
+4. A rejected word increments GLITCH_CNT, sets FLAGS.RF_GLITCH and, when locked, the rejection count. The fourth consecutive rejection clears the lock, the pending and the active reciprocal.
+5. t_prev = t in every case.
+
+The divider computes R = min(floor(2^42 / F), 2^24 - 1) as pending. So each hit uses the reciprocal of F as it stood after the previous accepted crossing, and the phase is valid from the second accepted crossing after lock. The divider takes 44 cycles. If an accepted crossing arrives while it is still busy, the phase stage holds the merger until it is done, so the rule above holds in every case (this happens only when RF words leave the merger in a burst).
+
+Phase and bin
+~~~~~~~~~~~~~
+
+For a hit of detector d with time t and energy e:
+
+- delta = (t - sext(OFFSET[d]) - t_rf) mod 2^22, taken as a signed 22-bit number;
+- x = delta * R, a signed 46-bit product;
+- bin = x[31:24].
+
+Since R = 2^42 / F and F = 1024 periods in counts, x / 2^24 = 256 delta / period, so bin is the phase in 1/256 of the RF period. The hit is dropped (PHASE_DROP) without a valid reciprocal, and (GATE_DROP) unless EWIN[d].LO <= e <= EWIN[d].HI. Markers never reach this stage.
+
+Histograms
+~~~~~~~~~~
+
+Each accepted hit increments count[d][bin] of the active buffer, saturating at 65,535, and the spot total T_d, saturating at 2^24 - 1.
+
+Fit
+~~~
+
+For each detector d and shift s = 0 to 31 the fit lanes compute
+
+  SAD[s] = sum over b = 0..255 of abs(count[d][b] - ((T_d * ref[d][(4b + s - 16) mod 1024]) >> 16))
+
+with the product of 40 bits, the expected count of 24 bits, and SAD saturating at 2^32 - 1. The sample index wraps because the 256 bins span exactly one RF period (review finding R8). m is the first shift with the least SAD. With A = SAD[m-1], B = SAD[m], C = SAD[m+1] for 1 <= m <= 30:
+
+- n = 4 (A - C), d = A - 2B + C, where d >= 1 because m is the first minimum;
+- delta8 = sign(n) * floor((2 abs(n) + d) / (2 d)), the vertex of the parabola rounded half away from zero, between -4 and 4;
+- shift_d = 8 (16 - m) - delta8, between -116 and 124.
+
+The result byte is shift_d when T_d >= MIN_COUNT and 1 <= m <= 30, and 0x80 otherwise. The interface note (section Interlock) gives the decision that uses it.
+
+Memories
+--------
+
+=======================  ====================  =================================================
+Memory                   Macros                Organization
+=======================  ====================  =================================================
+histogram buffer k       u_hist_k_a (det 0-3)  RM_IHPSG13_2P_512x32_c2_bm_bist; word {det[1],
+(k = 0, 1)               u_hist_k_b (det 4-7)  bin[7:0]}; det[0] selects the 16-bit half
+reference                u_ref_0 .. u_ref_3    RM_IHPSG13_1P_512x64_c2_bm_bist; macro {det[2],
+                                               det[0]}; row {det[1], k[9:2]}; sample k[1:0]
+=======================  ====================  =================================================
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+A hit reads port A of the active buffer's macro in cycle t, the read data is registered at the macro pins in t+1, the incremented word is formed in t+2 and written through port B in t+3. A read and a write to one address on the same edge are not resolved by the 2P macro, so the macro data is never used for an address with a write in flight. Every read address is compared with the writes issued by the hits of cycles t-1, t-2 and t-3 (to the same buffer), and the youngest match supplies the whole word, since two detectors share a word (review finding R1). The model of this pipeline checks every count cycle by cycle (models note).
+
+Fit schedule
+~~~~~~~~~~~~
+
+With FIT_LANES = 4, lane j works on detector 4 j[1] + 2q + j[0] and reads reference macro j. Lanes 0 and 1 share the count word of port A of the frozen a macro, lanes 2 and 3 that of the b macro. The sequencer loops q = 0..1, s = 0..31, b = 0..255, so the fit takes 2 x 32 x 256 = 16,384 cycles. Shift s of bin b reads reference row {q, (b + s[4:2] - 4) mod 256} and sample s[1:0] of it. With FIT_LANES = 2 each lane takes one macro half and the q loop runs to 3 (32,768 cycles). Three, five or six lanes would need lanes to share rows and count words in another schedule.
+
+After its 32 shifts a lane hands (A, B, C, m) to fit_result, whose shared sequential divider forms delta8. The first four detectors finish halfway through the fit, so only four divisions remain at its end.
+
+Macro read budget
+~~~~~~~~~~~~~~~~~
+
+The slow clock-to-output of the macros is 6.3 to 6.74 ns (clock slew up to 0.6 ns). The period less 3% uncertainty leaves 8.434 ns; less 6.98 ns with 5% derate and 0.34 ns of scan flip-flop setup, 1.1 ns remain, of which 0.5 ns must stay as slack. Wire, skew and clock derate share the remaining 0.6 ns (review finding R11), so the read registers sit at the macro pins inside the wrappers, the macro clock pins get a slew limit, and BIST compares these registers, never the raw outputs. A_DLY and B_DLY are tied high.
+
+Sizes and margins
+-----------------
+
+Leaf queue depth
+~~~~~~~~~~~~~~~~
+
+A detector may run up to 640 ns ahead of RF and its merge partner up to 640 ns behind. The early channel's words then wait up to 1,280 ns, four frames of two words, for the late one. With the two words of the current frame and two of margin, a detector queue needs 12 words. RF sits at the root and waits only for the slowest detector, at most 640 ns behind: two frames, the current one and margin give 6 words. The link delivers at most 17 words per 320 ns (0.46 per core cycle), so the merger drains a frame in about 20 cycles.
+
+Result latency
+~~~~~~~~~~~~~~
+
+=================================================  ==========
+Step                                               Core cycles
+=================================================  ==========
+spot synchronizer and edge detect                  3
+phase and read-modify-write pipeline drain         about 12
+fit, 65,536 / FIT_LANES                            16,384
+lane pipeline and hand-over                        about 10
+four remaining divisions and result word           about 160
+16 beats at clk/2                                  32
+total with four lanes                              about 16,600
+=================================================  ==========
+
+The requirement is 65,536 / FIT_LANES + 600 = 16,984 cycles. The frozen buffer's clear (256 cycles) follows the result, so it ends near 16,900 cycles, before the earliest next swap at 16,984 cycles, and no hit is ever dropped for a clear (review finding R3).
+
+BIST
+~~~~
+
+March C- has ten operations per address, {up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; down r0}, so a 512-word port takes 5,120 cycles. The two-port macros run it on port A and then on port B, and all eight macros run in parallel, so a run takes 10,240 cycles and a few more for the pipeline. Starting it and reading the result over the ring adds about two frames (1,300 core cycles), well within the 25,000 allowed.
+
+Scan
+~~~~
+
+Every flip-flop is swapped to a scan flip-flop with asynchronous reset after the floorplan and stitched by location after global placement into four chains of equal length within 5%. The chain length is a quarter of the flip-flop count from synthesis.
+
+Clocks and resets
+-----------------
+
+=========  =========  =====================================================================
+Clock      Period     Source and tree
+=========  =========  =====================================================================
+clk        8.695 ns   west pad at mid-height; roots the core tree; 40 ns in shift mode
+lnk_clk    10 ns      south pad; small tree over link_rx beside the link pads
+ring_clk   100 ns     north pad; small tree over ring_link
+res_clk    17.39 ns   clk/2 from a divider in result_tx, forwarded on its port; result_tx's
+                      data registers run on it, so data and forwarded clock share one clock
+=========  =========  =====================================================================
+
+lnk_clk, ring_clk and clk are asynchronous to each other, as are spot and interlock. The crossings are the link frame toggle (with the frame held stable for a whole frame beside it), the ring request and acknowledge toggles (with their fields held beside them), spot, and the deassertion of rst_n and of the soft resets. All use sync_cell, and each reset enters its domain through reset_sync: asserted at once, released after two edges of that domain's clock.
+
+In test mode clock_mux cells put every domain on clk, so the four chains need no lockup latches. Every flip-flop's asynchronous reset then comes straight from rst_n, through a mux in reset_sync and in each soft-reset generator (review finding R5). Clock gates take scan_en on their test pin, and macro enables are held off while scan_en is high.
+
+Floorplan
+---------
+
+The macros cover 1.203 mm2 (four 685.49 x 219.77 um and four 784.48 x 191.34 um). With the standard-cell area after scan, tree and repair the core side follows from the 52% utilization limit, and the die adds the pad ring. The first synthesis sets the figures; the run records give them.
+
+The south edge holds 21 pads (19 link pads and an I/O supply pair), 80 um each, so it needs only 1,680 um plus corners and does not set the side.
+
+Macros keep R0 or MX so that their pins face a channel. From south to north:
+
+===================  ===========  ===============================================================
+Band                 Height (um)  Contents
+===================  ===========  ===============================================================
+south band           300          link_rx beside the link pads, link_capture, merge_tree,
+                                  rf_tracker, phase_stage
+reference row S      191          u_ref_2, u_ref_3, pins up
+channel S            230          lanes 2 and 3, read registers, read-modify-write for detectors
+                                  4-7, BIST comparators
+histogram row S      220          u_hist_0_b, u_hist_1_b, pins down
+middle band          230          ring_regs, fit_seq, fit_result, mbist controller, result_tx
+                                  toward the east pads
+histogram row N      220          u_hist_0_a, u_hist_1_a, pins up
+channel N            230          lanes 0 and 1, read registers, read-modify-write for detectors
+                                  0-3, BIST comparators
+reference row N      191          u_ref_0, u_ref_1, pins down
+north band           rest         ring_link beside the ring pads
+===================  ===========  ===============================================================
+
+Each macro row is centred with about 40 um between its two macros, which leaves side columns of 200 to 300 um. The hit stream and configuration reach the north channel through them; both are registered and can take extra pipeline stages.
+
+The power grid has a core ring on TopMetal1 and TopMetal2 fed from the VDD and VSS pads, TopMetal2 and TopMetal1 straps, Metal5 straps across the macros' Metal4 supply pins, and Metal1 rails. Signals stay on Metal1 to Metal5. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.
