@@ -1,0 +1,15 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# COMMON OPTIONS
+THREADS ?= 8
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+SIM_RUN = $(SIM) sim
+EQUIV_RUN = $(EQUIV) --config
+
+# HOOKS
+export PNR_ESTIMATE_HOOK := tools/pnr_estimates.tcl
