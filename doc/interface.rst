@@ -215,7 +215,7 @@ Address  Name           Access  Reset        Fields
                                              (0 A, 1 B), [10] valid
 =======  =============  ======  ===========  ===========================================
 
-Macro numbers m in BIST_RESULT and BIST_FAIL: 0 u_hist_0_a, 1 u_hist_0_b, 2 u_hist_1_a, 3 u_hist_1_b, 4 to 7 u_ref_0 to u_ref_3. Counters and flags other than those noted are cleared only by rst_n. DROP, GATE_DROP, PHASE_DROP and INIT_DROP_CNT saturate at 65,535.
+Macro numbers m in BIST_RESULT and BIST_FAIL: 0 u_hist_0_a, 1 u_hist_0_b, 2 u_hist_1_a, 3 u_hist_1_b, 4 to 7 u_ref_0 to u_ref_3. Counters and flags other than those noted are cleared only by rst_n. SPOT_TOTAL, RESULT_LO, RESULT_HI, RESULT_FLAGS, RF_PERIOD and RF_RECIP show datapath state and are also cleared by a datapath reset. DROP, GATE_DROP, PHASE_DROP and INIT_DROP_CNT saturate at 65,535.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -279,7 +279,9 @@ bit 0)          clock edges)              histograms and the fit are untouched
 datapath reset  self-timed (16 core       merger, RF tracker (unlocked), phase stage, histogram control,
 (SOFT_RESET     cycles)                   fit and result; both buffers are then cleared (256 cycles, hits
 bit 1)                                    dropped and counted in INIT_DROP_CNT); chip disarmed;
-                                          registers, flags, references and link queues are kept
+                                          registers, flags, references and link queues are kept,
+                                          except the datapath status registers named in the
+                                          register map
 ring resync     64 zeros on ring_in       after a frame error only the ring receiver waits; nothing else
                                           is reset
 ==============  ========================  =============================================================
