@@ -67,14 +67,16 @@ Times are compared modulo 2^22: a is older than b when (a - b) mod 2^22 is 2^21 
 In-step window
 ~~~~~~~~~~~~~~
 
-Every detector word is tested once, when its frame arrives, against the RF word of the same frame. A word more than 40,960 counts (640 ns) before or after it is out of step: it is dropped, counted in the channel's drop counter and flags OUT_OF_STEP. When both words of a channel's frame are dropped, a marker stamped 40,960 counts before the RF word is queued in their place, so that the channel keeps advancing and never holds the merger. A disabled channel (CHAN_EN bit 0) queues nothing and never holds the merger. RF words are never dropped by this test.
+Every detector word, markers included, is tested once, when its frame arrives, against the RF word of the same frame. A word more than 40,960 counts (640 ns) before or after it is out of step: it is dropped, counted in the channel's drop counter and flags OUT_OF_STEP. When both words of a channel's frame are dropped, a marker stamped 40,960 counts before the RF word is queued in their place, so that the channel keeps advancing and never holds the merger. A disabled channel (CHAN_EN bit 0) queues nothing and never holds the merger. RF words are never dropped by this test.
+
+When the links stop, their last words stay queued until every live channel delivers later ones. If the links resume after a pause of more than half the timestamp wrap (32.8 us), the new words look older in modular order than those left in the queues and are held behind them. The host must therefore apply a link reset while the links are silent, after they stop and before they resume.
 
 Leaf queues hold 12 words for each detector and 6 for RF. A word arriving at a full queue is dropped, counted and flags LINK_OVF. With every enabled channel within the window no queue overflows (plan, section Leaf queue depth).
 
 Merged stream
 ~~~~~~~~~~~~~
 
-The merger issues at most one word per core cycle. Hits and RF crossings leave in (time, channel) order. Markers keep their channels moving and are discarded after the merger. A hit is histogrammed when the datapath is enabled, the RF phase is valid, and its energy lies in the detector's window (EWIN.LO <= energy <= EWIN.HI). Hits that fail the last two tests are counted in PHASE_DROP and GATE_DROP. Hits while the datapath is disabled are discarded without a count.
+The merger issues at most one word per core cycle. Hits and RF crossings leave in (time, channel) order. Markers keep their channels moving and are discarded after the merger. A hit is histogrammed when the datapath is enabled, the RF phase is valid, and its energy lies in the detector's window (EWIN.LO <= energy <= EWIN.HI). The tests are made in that order, and a hit is counted once, under the first test it fails: PHASE_DROP, then GATE_DROP, then INIT_DROP_CNT for a hit that reaches the histograms while both buffers are being cleared after a reset. Hits while the datapath is disabled are discarded without a count. The RF tracker runs whether the datapath is enabled or not.
 
 Result port
 -----------
@@ -114,12 +116,12 @@ Bits       Field         Meaning
 [31:0]     data          write data, read data or echoed data
 =========  ============  ==========================================================
 
-The parity bit makes the number of ones in the 48 bits and the parity bit even. A frame whose parity is wrong, or whose stop bit is 1, is not executed and is not passed on: ring_out stays idle for that frame, and FLAGS.RING_FRAME_ERR is set. The receiver then ignores its input until it has seen 64 consecutive zeros. It also starts that way after rst_n. Once synchronized it takes a start bit right after a stop bit, so frames may follow each other without gaps.
+The parity bit makes the number of ones in the 48 bits and the parity bit even. A frame whose parity is wrong, or whose stop bit is 1, is not executed and is not passed on: ring_out stays idle for that frame, and FLAGS.RING_FRAME_ERR is set. The receiver then ignores its input until it has seen 64 consecutive zeros, counted from the bit after the failed frame's stop bit. It also starts that way after rst_n. Once synchronized it takes a start bit right after a stop bit, so frames may follow each other without gaps.
 
 Forwarding
 ~~~~~~~~~~
 
-Each chip stores a whole frame and sends it on, with its parity recomputed, 55 ring_clk cycles after its start bit was sampled (the outgoing start bit is launched on the fourth rising edge after the incoming stop bit was sampled). A chip therefore sends one frame for every good frame it receives, in the same order.
+Each chip stores a whole frame and sends it on with its parity recomputed. The outgoing start bit is launched on the fourth rising edge of ring_clk after the incoming stop bit was sampled, which is 54 edges after the incoming start bit was sampled, so the next chip samples it 55 edges after this chip sampled the incoming one. Seen from a host that launches a start bit on ring_in after edge n, the chip's start bit is sampled from ring_out on edge n + 56. A chip therefore sends one frame for every good frame it receives, in the same order.
 
 ==================  ==================================================================
 Incoming frame      Action and outgoing frame
@@ -143,16 +145,16 @@ A refused access changes nothing, answers with op 3 and sets FLAGS.REFUSED, plus
 - it writes a read-only or unmapped address, or reads an unmapped one;
 - it writes ARM, SOFT_RESET or BIST_CTRL without the key 0x5AC3 in data[31:16] (KEY_ERR);
 - it arms while REF_VALID is low or BIST runs;
-- it starts BIST while CTRL.DP_EN is set, while BIST already runs, or while a swap, fit, result, frozen-buffer clear or reset clear is pending or running;
+- it starts BIST while CTRL.DP_EN is set, while BIST already runs, while a datapath reset is applied, while the frozen buffer is held, or while a swap, fit, result, frozen-buffer clear or reset clear is pending or running;
 - it sets CTRL.DP_EN while BIST runs;
-- it reads or writes REF_DATA or reads HIST_DATA while BIST runs;
+- it reads or writes REF_DATA or reads HIST_DATA while BIST runs, or reads HIST_DATA while a datapath reset is applied;
 - it reads or writes REF_DATA while the fit runs (REF_CONFLICT);
 - it reads HIST_DATA while the frozen buffer or both buffers are being cleared (HIST_CONFLICT).
 
 Register map
 ------------
 
-Addresses are word addresses. RW1C bits are cleared by writing 1. Where hardware sets a flag in the cycle that a write clears it, the flag stays set.
+Addresses are word addresses. Reserved bits read as zero and are ignored on writes. RW1C bits are cleared by writing 1. Where hardware sets a flag in the cycle that a write clears it, the flag stays set.
 
 =======  =============  ======  ===========  ===========================================
 Address  Name           Access  Reset        Fields
@@ -215,7 +217,7 @@ Address  Name           Access  Reset        Fields
                                              (0 A, 1 B), [10] valid
 =======  =============  ======  ===========  ===========================================
 
-Macro numbers m in BIST_RESULT and BIST_FAIL: 0 u_hist_0_a, 1 u_hist_0_b, 2 u_hist_1_a, 3 u_hist_1_b, 4 to 7 u_ref_0 to u_ref_3. Counters and flags other than those noted are cleared only by rst_n. SPOT_TOTAL, RESULT_LO, RESULT_HI, RESULT_FLAGS, RF_PERIOD and RF_RECIP show datapath state and are also cleared by a datapath reset. DROP, GATE_DROP, PHASE_DROP and INIT_DROP_CNT saturate at 65,535.
+Macro numbers m in BIST_RESULT and BIST_FAIL: 0 u_hist_0_a, 1 u_hist_0_b, 2 u_hist_1_a, 3 u_hist_1_b, 4 to 7 u_ref_0 to u_ref_3. Counters and flags other than those noted are cleared only by rst_n. SPOT_TOTAL, RESULT_LO, RESULT_HI, RESULT_FLAGS, RF_PERIOD and RF_RECIP show datapath state and are also cleared by a datapath reset. DROP, GATE_DROP, PHASE_DROP and INIT_DROP_CNT saturate at 65,535; GLITCH_CNT, HIT_COUNT and SPOT_COUNT wrap. The reference memories are not reset by any reset, and their contents are unknown after power-up until BIST or the host writes them.
 
 Memory windows
 ~~~~~~~~~~~~~~
@@ -229,13 +231,13 @@ Control and spot sequence
 
 The chip holds two histogram buffers. The active one takes increments while the other, the frozen one, is fitted, read out and cleared.
 
-1. A rising edge on spot is seen two or three core cycles later. It is taken when CTRL.DP_EN is set, BIST is idle and no reset or reset clear is running, and is ignored otherwise.
+1. A rising edge on spot is seen two or three core cycles later. spot must stay high and low for at least 30 ns each. It is taken when CTRL.DP_EN is set, BIST is idle and no reset or reset clear is running, and is ignored otherwise.
 2. If the previous fit, result or clear is still running, or the frozen buffer is held, the swap waits (SWAP_PENDING, and FLAGS.LATE_SWAP is set). A further strobe while a swap waits sets FLAGS.OVERRUN and is merged with it.
 3. For the swap, the merger output is held for the few cycles that the phase pipeline takes to drain, so that every hit issued before the swap counts in the old spot and every later one in the new. The buffers then swap, the spot totals are frozen into SPOT_TOTAL, and the fit starts on the frozen buffer.
 4. The result is sent on res_d and the interlock decision is applied when its first beat leaves.
 5. The frozen buffer is then cleared through both ports in 256 cycles, unless CTRL.HOLD is set. A held buffer stays readable until HOLD is cleared, after which it is cleared and a waiting swap goes ahead.
 
-Clearing CTRL.DP_EN stops new strobes and new hits, and lets a waiting or running swap, fit, result and clear finish.
+Clearing CTRL.DP_EN stops new strobes and new hits, and lets a waiting or running swap, fit, result and clear finish. A strobe that comes 65,536/FIT_LANES + 600 core cycles or more after the previous taken one never waits, since the result and the clear are over by then.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -286,6 +288,6 @@ ring resync     64 zeros on ring_in       after a frame error only the ring rece
                                           is reset
 ==============  ========================  =============================================================
 
-The response to the SOFT_RESET write itself is sent normally. An access in the first cycle after a reset ends is treated like any other.
+The response to the SOFT_RESET write itself is sent normally. res_clk keeps running through a datapath reset. An access in the first cycle after a reset ends is treated like any other.
 
 In test mode (test_mode = 1) every clock domain runs on clk and every flip-flop's asynchronous reset follows rst_n alone, so that a shifted pattern cannot reset part of a chain.

@@ -1,0 +1,185 @@
+module pgtrv_tb;
+
+  import pgtrv_ring_pkg::*;
+  import pgtrv_traffic_pkg::*;
+  import pgtrv_env_pkg::*;
+
+  // PINS
+  pgtrv_pins   pins ();
+  logic        scan_en;
+  logic        test_mode;
+  wire         ring_in;
+  wire         ring_out;
+  wire         host_tx;
+  wire         host_rx;
+  wire         before_tx;
+  wire         after_tx;
+  wire         lnk_clk;
+  wire  [15:0] lnk_d;
+  wire         lnk_frame;
+  wire         lnk_rf;
+  real         period_ns;
+
+  // RING TOPOLOGY
+  assign ring_in = pins.use_neighbours ? before_tx : host_tx;
+  assign host_rx = pins.use_neighbours ? after_tx : ring_out;
+
+  pgtrv_chip dut (
+    .lnk_d     (lnk_d),
+    .lnk_clk   (lnk_clk),
+    .lnk_frame (lnk_frame),
+    .lnk_rf    (lnk_rf),
+    .clk       (pins.clk),
+    .rst_n     (pins.rst_n),
+    .spot      (pins.spot),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .ring_clk  (pins.ring_clk),
+    .ring_in   (ring_in),
+    .ring_out  (ring_out),
+    .res_clk   (pins.res_clk),
+    .res_d     (pins.res_d),
+    .res_frame (pins.res_frame),
+    .interlock (pins.interlock)
+  );
+
+  link_source link (
+    .lnk_clk   (lnk_clk),
+    .lnk_d     (lnk_d),
+    .lnk_frame (lnk_frame),
+    .lnk_rf    (lnk_rf)
+  );
+
+  ring_host host (
+    .ring_clk (pins.ring_clk),
+    .ring_tx  (host_tx),
+    .ring_rx  (host_rx)
+  );
+
+  // the neighbours see the line only while they are in the ring
+  wire before_rx = pins.use_neighbours & host_tx;
+  wire after_rx  = pins.use_neighbours & ring_out;
+
+  ring_node before_chip (
+    .ring_clk (pins.ring_clk),
+    .ring_rx  (before_rx),
+    .ring_tx  (before_tx)
+  );
+
+  ring_node after_chip (
+    .ring_clk (pins.ring_clk),
+    .ring_rx  (after_rx),
+    .ring_tx  (after_tx)
+  );
+
+  pgtrv_env env;
+
+  // CLOCKS
+  initial begin
+    pins.clk            = 1'b0;
+    pins.ring_clk       = 1'b0;
+    pins.rst_n          = 1'b1;
+    pins.spot           = 1'b0;
+    pins.use_neighbours = 1'b0;
+    scan_en             = 1'b0;
+    test_mode           = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 8.695;
+  end
+
+  initial begin : core_clock
+    #(3.1ns);
+    forever begin
+      #(period_ns * 0.5ns);
+      pins.clk = ~pins.clk;
+    end
+  end
+
+  initial begin : ring_clock
+    #(17ns);
+    forever begin
+      #(50ns);
+      pins.ring_clk = ~pins.ring_clk;
+    end
+  end
+
+  // RESULT PORT
+  logic [63:0] res_shift;
+  int          res_beats;
+  bit          res_active;
+  realtime     res_first_time;
+  realtime     res_last_time;
+
+  initial begin
+    res_shift  = 64'h0;
+    res_beats  = 0;
+    res_active = 0;
+  end
+
+  always @(posedge pins.res_clk) begin
+    if (env != null && env.judge) begin
+      if (pins.res_frame === 1'b1) begin
+        if (!res_active) begin
+          res_active     = 1;
+          res_beats      = 0;
+          res_first_time = $realtime;
+          if (env.results_forbidden || env.bist_running)
+            env.fail("res_frame rose while no result may be sent");
+        end
+        res_shift = {res_shift[59:0], pins.res_d};
+        res_beats++;
+        res_last_time = $realtime;
+        if (res_beats == 17)
+          env.fail("res_frame high for more than 16 beats");
+      end else begin
+        if (res_active) begin
+          res_active = 0;
+          if (res_beats != 16)
+            env.fail($sformatf("res_frame high for %0d beats", res_beats));
+          else
+            env.result_arrived(res_shift, res_first_time, res_last_time, pins.interlock);
+        end
+        if (pins.res_d !== 4'h0)
+          env.fail($sformatf("res_d %h between results", pins.res_d));
+      end
+    end else begin
+      res_active = 0;
+    end
+  end
+
+  always @(posedge pins.interlock)
+    if (env != null)
+      env.interlock_rose = $realtime;
+
+  always @(negedge pins.interlock)
+    if (env != null)
+      env.interlock_fell = $realtime;
+
+  // WATCHDOG
+  initial begin : watchdog
+    real limit_us;
+    limit_us = 30000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1us);
+    $display("CHECK FAILED watchdog at %0t", $realtime);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // MAIN
+  initial begin : main
+    string       test_name;
+    int unsigned seed;
+    #(1ns);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    env = new(pins, host.port, before_chip.state, after_chip.state, period_ns);
+    link.traffic = env.traffic;
+    env.run(test_name, seed);
+    $finish;
+  end
+
+endmodule
