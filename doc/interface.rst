@@ -76,7 +76,7 @@ Leaf queues hold 12 words for each detector and 6 for RF. A word arriving at a f
 Merged stream
 ~~~~~~~~~~~~~
 
-The merger issues at most one word per core cycle. Hits and RF crossings leave in (time, channel) order. Markers keep their channels moving and are discarded after the merger. A hit is histogrammed when the datapath is enabled, the RF phase is valid, and its energy lies in the detector's window (EWIN.LO <= energy <= EWIN.HI). The tests are made in that order, and a hit is counted once, under the first test it fails: PHASE_DROP, then GATE_DROP, then INIT_DROP_CNT for a hit that reaches the histograms while both buffers are being cleared after a reset. Hits while the datapath is disabled are discarded without a count. The RF tracker runs whether the datapath is enabled or not.
+The merger issues at most one word per core cycle. Hits and RF crossings leave in (time, channel) order, and a hit's time is never more than 960 ns behind the latest RF word that has arrived when it leaves. Markers keep their channels moving and are discarded after the merger, so they are not ordered: a substitute marker can leave after newer words and up to 1.92 us late. A node input whose channels are all disabled never holds the node. A hit is histogrammed when the datapath is enabled, the RF phase is valid, and its energy lies in the detector's window (EWIN.LO <= energy <= EWIN.HI). The tests are made in that order, and a hit is counted once, under the first test it fails: PHASE_DROP, then GATE_DROP, then INIT_DROP_CNT for a hit that reaches the histograms while both buffers are being cleared after a reset. Hits while the datapath is disabled are discarded without a count. The RF tracker runs whether the datapath is enabled or not.
 
 Result port
 -----------
@@ -216,6 +216,8 @@ Address  Name           Access  Reset        Fields
 0x068+m  BIST_FAIL[m]   RO      0            [8:0] first failing address, [9] port
                                              (0 A, 1 B), [10] valid
 =======  =============  ======  ===========  ===========================================
+
+In STATUS, SWAP_PENDING is set from a taken strobe until its swap, FIT_BUSY while the fit runs, RESULT_BUSY from the swap until the result's last beat has left, CLEARING while the frozen buffer is cleared, and HELD while a fitted buffer is kept by CTRL.HOLD. RESULT_FLAGS follows the rules of section Interlock for the last result.
 
 Macro numbers m in BIST_RESULT and BIST_FAIL: 0 u_hist_0_a, 1 u_hist_0_b, 2 u_hist_1_a, 3 u_hist_1_b, 4 to 7 u_ref_0 to u_ref_3. Counters and flags other than those noted are cleared only by rst_n. SPOT_TOTAL, RESULT_LO, RESULT_HI, RESULT_FLAGS, RF_PERIOD and RF_RECIP show datapath state and are also cleared by a datapath reset. DROP, GATE_DROP, PHASE_DROP and INIT_DROP_CNT saturate at 65,535; GLITCH_CNT, HIT_COUNT and SPOT_COUNT wrap. The reference memories are not reset by any reset, and their contents are unknown after power-up until BIST or the host writes them.
 

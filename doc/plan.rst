@@ -117,7 +117,7 @@ Sizes and margins
 Leaf queue depth
 ~~~~~~~~~~~~~~~~
 
-A detector may run up to 640 ns ahead of RF and its merge partner up to 640 ns behind. The early channel's words then wait up to 1,280 ns, four frames of two words, for the late one. With the two words of the current frame and two of margin, a detector queue needs 12 words. RF sits at the root and waits only for the slowest detector, at most 640 ns behind: two frames, the current one and margin give 6 words. The link delivers at most 17 words per 320 ns (0.46 per core cycle), so the merger drains a frame in about 20 cycles.
+A detector may run up to 640 ns ahead of RF and its merge partner up to 640 ns behind. The early channel's words then wait up to 1,280 ns, four frames of two words, for the late one, and the merger model shows that ties and the frame arrival add a fifth frame and the current one: with detector 0 at -640 ns and detector 1 at +640 ns in every frame, detector 1's words wait five frames and its queue reaches exactly 12 words. So 12 is the need, with no margin. RF sits at the root and waits only for the slowest detector, at most 640 ns behind; the model reaches 4 words when both detectors lag by the full window, so the 6-word RF queue leaves 2 spare. An 8-word detector queue overflows in the fifth frame of that case, and an 11-word one in the sixth (models note). The link delivers at most 17 words per 320 ns (0.46 per core cycle), so the merger drains a frame in about 20 cycles.
 
 Result latency
 ~~~~~~~~~~~~~~
@@ -166,9 +166,15 @@ In test mode clock_mux cells put every domain on clk, so the four chains need no
 Floorplan
 ---------
 
-The macros cover 1.203 mm2 (four 685.49 x 219.77 um and four 784.48 x 191.34 um). With the standard-cell area after scan, tree and repair the core side follows from the 52% utilization limit, and the die adds the pad ring. The first synthesis sets the figures; the run records give them.
+The macros cover 1.203 mm2 (four 685.49 x 219.77 um and four 784.48 x 191.34 um). The floorplan script sizes the core from the synthesized netlist, so the side follows the design:
 
-The south edge holds 21 pads (19 link pads and an I/O supply pair), 80 um each, so it needs only 1,680 um plus corners and does not set the side.
+- standard cells from synthesis: 828,703 um2, with 9,359 flip-flops;
+- the scan swap adds 14.5 um2 per flip-flop, 135,772 um2;
+- the clock tree and repair are allowed 20% and a margin of 3%, which gives 1,181,011 um2;
+- with the macros at a 51% target the side is 2,162 um, rounded up to 2,177.28 um, a multiple of 30.24 um so that rows (3.78 um) and tracks (0.48 and 0.42 um) start together at the core corner;
+- the die adds 362.88 um on each side (140 um for the seal ring and bond pads, 180 um of pad and 42.88 um for the core supply ring), which gives 2,903.04 um.
+
+This is larger than the first estimate of 2,040 and 2,640 um because the leaf queues came out larger than planned (first synthesis run record). The predicted utilization is 50.3% against the limit of 52%. The macro stack needs 1,962 um, the widest row 1,609 um and the south pads 1,594 um, so utilization sets the side.
 
 Macros keep R0 or MX so that their pins face a channel. From south to north:
 
