@@ -50,7 +50,8 @@ if {[llength $clock_gates] > 0} {
 }
 
 # BUILD
-synthesize
+# The inner stages guide the equivalence proof and leave the netlist as it is.
+synthesize -stages [file dirname $::env(SYNTH_NETLIST)]/stages
 
 # REPORTS
 report_results > $reports/results.txt

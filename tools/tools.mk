@@ -13,3 +13,4 @@ EQUIV_RUN = $(EQUIV) --config
 
 # HOOKS
 export PNR_ESTIMATE_HOOK := tools/pnr_estimates.tcl
+export PNR_CTS_HOOK := tools/pnr_cts.tcl
