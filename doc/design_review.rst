@@ -19,7 +19,7 @@ First review
      - Detectors 0 and 1 hit bin 7 two cycles apart; the second read returns the word before the first write lands and the write loses detector 0's increment. At a spacing of three the read and the write meet on one edge of the 2P macro.
      - serious
      - Every read address is compared with all three writes in flight; the youngest match supplies the whole word; macro data is never used for an address being written.
-     - histogram pipeline model; bench run `test=hist_spacing`
+     - histogram pipeline model; bench run `test=histogram`
    * - R2
      - After power-up or a datapath reset mid-spot the active buffer holds random or stale counts, so the first fit and interlock decision are wrong.
      - serious
@@ -34,7 +34,7 @@ First review
      - A digitizer running 2 us behind holds the merger to its own pace; other queues overflow. A lane stuck at zero sends markers at time 0.
      - serious
      - Every detector word is tested on arrival against the RF word of its frame; an out-of-step word is dropped and counted, and a substitute marker keeps the channel moving; queues of 12 and 6 words.
-     - merger model; bench run `test=merger` (lagging, stuck and disabled channels)
+     - merger model; bench run `test=channels` (lagging, stuck and disabled channels)
    * - R5
      - Soft-reset and reset-synchronizer flip-flops sit in the chains; a shifted pattern that sets one resets thousands of flip-flops mid-shift.
      - serious
@@ -54,7 +54,7 @@ First review
      - With samples outside 0..1023 forced to zero, a flat background adds a step to the SAD at the search edges; at 70% background and a true shift of -1.0 quarter-bin the result was -3 instead of -8.
      - serious
      - The sample index is taken modulo 1,024.
-     - bench run `test=fit_background` (high flat background, shifts from -5 to +5 quarter-bins)
+     - bench run `test=background` (high flat background, shifts from -5 to +5 quarter-bins)
    * - R9
      - A hop-0 write forwarded unchanged is executed by the next chip too; decremented, it becomes a broadcast.
      - serious
@@ -97,12 +97,12 @@ Second review
      - Detector B runs 530 ns behind RF (legal); healthy detector A's words wait in the queue for B's and are then judged against RF's latest word and dropped.
      - serious
      - Each word is tested once, on arrival, against the RF word of its own frame.
-     - merger model; bench run `test=merger`
+     - merger model; bench run `test=channels`
    * - S3
      - Detector A 600 ns ahead of RF and its merge partner 600 ns behind; A's eight-word queue overflows every fifth frame.
      - serious
      - Detector queues of 12 words; RF queue of 6.
-     - merger model; bench run `test=merger`
+     - merger model; bench run `test=channels`
    * - S4
      - In test mode the former link, ring and core domains run on clk through separate trees, but capture paths between them are timed in no mode.
      - serious
@@ -117,4 +117,4 @@ Second review
      - BIST starts during a fit after the host disables the datapath; the fit reads March data and a false result is sent.
      - serious
      - A BIST start is refused while a swap, fit, result or clear is pending or running; disabling the datapath lets these finish.
-     - bench run `test=bist`
+     - bench run `test=interlock` (datapath disabled during the fit, BIST start refused, result sent)

@@ -2,7 +2,9 @@ package pgtrv_traffic_pkg;
 
   import pgtrv_model_pkg::*;
 
-  localparam int FRAME_COUNTS = 20480;    // 320 ns of timestamp
+  localparam int     FRAME_COUNTS = 20480;    // 320 ns of timestamp
+  localparam longint TIME_SPAN    = 64'h40_0000;
+  localparam longint TIME_HALF    = 64'h20_0000;
 
   function automatic real urand();
     return real'($urandom) / 4294967296.0;
@@ -203,6 +205,8 @@ package pgtrv_traffic_pkg;
       bit     hit[2];
       int     n;
       bit     send;
+      longint wrap_point;
+      bit     near_wrap;
 
       frame_index++;
       win_end   = stamp0 + frame_index * FRAME_COUNTS;
@@ -244,11 +248,16 @@ package pgtrv_traffic_pkg;
       end
 
       // detector lanes
+      // A lane stuck at zero is in step within 40,960 counts of the timestamp wrap, and
+      // its words then come after the next frame's lane 0 in modular order. Its detector
+      // sends only markers around each wrap, so that no hit depends on that order.
+      wrap_point = (win_end + TIME_HALF) & ~longint'(TIME_SPAN - 1);
+      near_wrap  = (win_end > wrap_point - 3 * FRAME_COUNTS) && (win_start < wrap_point + FRAME_COUNTS);
       base = place_at_phase(win_start + urange(0, FRAME_COUNTS - 64), cluster_phase[$urandom % 2],
                             win_start, win_end - 64);
       for (int d = 0; d < 8; d++) begin
         for (int l = 0; l < 2; l++) begin
-          hit[l] = det_on[d] && (urand() < rate[d]);
+          hit[l] = det_on[d] && (urand() < rate[d]) && !(near_wrap && stuck_lane[d] >= 0);
           if (hit[l] && fixed[d]) begin
             pair[l]   = win_end + fixed_rel[d][l];
             energy[l] = (poison && !uncertain[d]) ? 1023 : urange(e_lo, e_hi);
@@ -282,8 +291,9 @@ package pgtrv_traffic_pkg;
             stamps[2 * d] = pair[0] + oos_next[d];
           end
           if (stuck_lane[d] == l) begin
-            words[2 * d + l] = 32'h0;
-            energy[l]        = 0;
+            words[2 * d + l]  = 32'h0;
+            stamps[2 * d + l] = (stamps[16] + TIME_HALF) & ~longint'(TIME_SPAN - 1);
+            energy[l]         = 0;
           end
           poison_mask[2 * d + l] = poison || uncertain[d];
           if (energy[l] != 0 && send && cut_bits == 0) begin

@@ -97,6 +97,8 @@ package pgtrv_env_pkg;
       interlock_rose      = 0;
       interlock_fell      = 0;
       last_first_beat     = 0;
+      last_result         = null;
+      last_result_read    = 0;
       armed_expect        = 0;
       bist_running        = 0;
       results_forbidden   = 0;
@@ -328,6 +330,10 @@ package pgtrv_env_pkg;
     bit          expect_measure [$];
     string       expect_label [$];
 
+    spot_result  last_result;
+    string       last_result_label;
+    bit          last_result_read;
+
     realtime     interlock_rose;       // last rising edge of the interlock pin
     realtime     interlock_fell;
     bit          pin_check_off;
@@ -382,7 +388,10 @@ package pgtrv_env_pkg;
         end else begin
           note($sformatf("%s: result %s", expect_label[0], bytes_text(seen_word[0])));
         end
-        last_first_beat = seen_first[0];
+        last_first_beat   = seen_first[0];
+        last_result       = r;
+        last_result_label = expect_label[0];
+        last_result_read  = 0;
         if (r.trip && armed_expect && at_arrival && !pin_check_off &&
             (interlock_rose < seen_first[0] - 40ns || interlock_rose > seen_first[0] + 80ns))
           fail($sformatf("%s: interlock rose at %0t, the result's first beat at %0t", expect_label[0],
@@ -410,6 +419,7 @@ package pgtrv_env_pkg;
       match_results();
     endfunction
 
+    // the result registers hold the last result once every expected one has left
     task wait_results(int timeout_us);
       realtime limit;
       limit = $realtime + timeout_us * 1us;
@@ -417,6 +427,10 @@ package pgtrv_env_pkg;
         wait_ns(1000.0);
       if (expect_result.size() != 0)
         fail($sformatf("%0d expected results never arrived", expect_result.size()));
+      else if (last_result != null && !last_result_read) begin
+        last_result_read = 1;
+        check_result_registers(last_result, last_result_label);
+      end
     endtask
 
     // SPOT STROBE
@@ -743,6 +757,22 @@ package pgtrv_env_pkg;
       traffic.silent = was_silent;
     endtask
 
+    // fit of every hit the model holds for the running spot, which it leaves in place
+    function spot_result preview_fit();
+      int unsigned hist [8][256];
+      int unsigned total [8];
+      for (int d = 0; d < 8; d++) begin
+        total[d] = 0;
+        for (int b = 0; b < 256; b++)
+          hist[d][b] = 0;
+      end
+      foreach (model.log[i]) begin
+        hist[model.log[i].det][model.log[i].bin] = sat_inc(hist[model.log[i].det][model.log[i].bin], COUNT_MAX);
+        total[model.log[i].det] = sat_inc(total[model.log[i].det], TOTAL_MAX);
+      end
+      return model.fit(hist, total);
+    endfunction
+
     // lets the model catch up with everything the chip has issued by now
     task settle_model();
       wait_ns(3000.0);
@@ -820,14 +850,14 @@ package pgtrv_env_pkg;
     endtask
 
     // reads every non-zero word of the frozen histogram through HIST_DATA
-    task check_frozen_words(string what, bit ok);
+    task check_frozen_words(string what, bit ok, int first = 0, int last = 1023);
       ring_txn     t [$];
       int          address [$];
       logic [31:0] expected;
       int          a;
       int          next_address;
       next_address = -1;
-      for (a = 0; a < 1024; a++) begin
+      for (a = first; a <= last; a++) begin
         if (model.hist_word(frozen_hist, a) == 0)
           continue;
         if (a != next_address)
@@ -849,9 +879,12 @@ package pgtrv_env_pkg;
     endtask
 
     task check_result_registers(spot_result r, string what);
-      reg_check(A_RESULT_LO, r.word[31:0], 32'hFFFF_FFFF, {what, " RESULT_LO"});
-      reg_check(A_RESULT_HI, r.word[63:32], 32'hFFFF_FFFF, {what, " RESULT_HI"});
-      reg_check(A_RESULT_FLAGS, {16'h0, r.flags}, 32'h0000_FFFF, {what, " RESULT_FLAGS"});
+      logic [63:0] byte_mask;
+      for (int d = 0; d < 8; d++)
+        byte_mask[8 * d +: 8] = r.ignore[d] ? 8'h00 : 8'hFF;
+      reg_check(A_RESULT_LO, r.word[31:0], byte_mask[31:0], {what, " RESULT_LO"});
+      reg_check(A_RESULT_HI, r.word[63:32], byte_mask[63:32], {what, " RESULT_HI"});
+      reg_check(A_RESULT_FLAGS, {16'h0, r.flags}, {16'h0, ~r.ignore, ~r.ignore}, {what, " RESULT_FLAGS"});
     endtask
 
     // RF_PERIOD and RF_RECIP against the model when the period is constant
@@ -885,6 +918,7 @@ package pgtrv_env_pkg;
         wait_until(first + i * interval * 1ns);
         strobe();
         take_spot(last_strobe, 1, $sformatf("spot %0d", i));
+        status_check(32'h0000_000C, 32'h0000_001E, $sformatf("spot %0d fit", i));
         set_shifts(5.0);
         if (i == 2)
           traffic.rf_bad_count = 1;
@@ -1030,6 +1064,7 @@ package pgtrv_env_pkg;
       strobe();
       t1 = last_strobe;
       take_spot(t1, 1, "held spot");
+      status_check(32'h0000_000C, 32'h0000_001F, "during the fit");
       check_spacing_cover(3);
       t = post_read(A_REF_DATA, 0, "REF_DATA read during the fit");
       t = post_write(A_REF_DATA, 32'h0, 0, "REF_DATA write during the fit");
@@ -1069,6 +1104,9 @@ package pgtrv_env_pkg;
       wait_txn(t);
       wait_results(200);
       flags_check(32'h1 << F_HIST_CONFLICT, 32'h0, "HIST_DATA during the clear");
+      t = post_read(A_HIST_DATA, 1, "HIST_DATA of the cleared buffer");
+      t.expect_response(1, 1, 32'h0, 32'hFFFF_FFFF);
+      wait_txn(t);
       check_counters(1, "histogram");
       check_tracker_registers("constant RF period");
       check_accounting("histogram");
@@ -1147,10 +1185,62 @@ package pgtrv_env_pkg;
       hits_on(1.0);
       wait_ns(140000.0);
       strobe();
+      hits_off();     // the next spot holds only the next phase's hits
       take_spot(last_strobe, 0, "partners 600 ns either side of RF");
       wait_results(200);
       check_counters(1, "partners 600 ns either side of RF");
       flags_check(32'h0, (32'h1 << F_LINK_OVF) | (32'h1 << F_OUT_OF_STEP), "partners 600 ns either side of RF");
+
+      // Every detector 300 ns behind an RF lane with 8 counts of jitter, so that an RF
+      // word issued ahead of older hits moves their bins by up to 7. A longer lag would
+      // take words out of step against crossings late in the frame. First the upper quad
+      // is disabled and one pair of the held histogram is read back, then one channel of
+      // each pair is enabled.
+      pause_link(4000.0);
+      traffic.fixed[2]  = 0;
+      traffic.fixed[3]  = 0;
+      traffic.rf_fixed  = 0;
+      traffic.rf_jitter = 8;
+      for (int d = 0; d < 8; d++)
+        traffic.skew[d] = -19200;
+      config_write(A_CHAN_EN, 32'h0000_000F, "CHAN_EN lower quad");
+      datapath_on(32'h3);
+      resume_link();
+      hits_on(1.0);
+      wait_ns(60000.0);
+      strobe();
+      take_spot(last_strobe, 0, "upper quad disabled, detectors 300 ns behind RF");
+      wait_results(200);
+      check_frozen_words("upper quad disabled, detectors 0 and 1", 1, 0, 255);
+      config_write(A_CTRL, 32'h1, "release HOLD");
+
+      pause_link(4000.0);
+      config_write(A_CHAN_EN, 32'h0000_0055, "CHAN_EN one of each pair");
+      resume_link();
+      hits_on(1.0);
+      wait_ns(60000.0);
+      strobe();
+      take_spot(last_strobe, 0, "one channel of each pair, detectors 300 ns behind RF");
+      wait_results(200);
+      check_counters(1, "disabled channels behind RF");
+      flags_check(32'h0, (32'h1 << F_LINK_OVF) | (32'h1 << F_OUT_OF_STEP), "disabled channels behind RF");
+
+      // RF alone: after a datapath reset the tracker must lock on RF words that no
+      // detector holds back
+      pause_link(2000.0);
+      config_write(A_CHAN_EN, 32'h0000_0000, "CHAN_EN none");
+      traffic.rf_quiet = 1;
+      resume_link();
+      reg_write(A_SOFT_RESET, KEY | 32'h2, 1, "datapath reset with RF alone");
+      model.process_until(stamp_now());
+      model.dp_reset();
+      traffic.rf_quiet = 0;
+      wait_ns(8000.0);
+      status_check(32'h0000_3000, 32'h0000_3000, "RF alone: locked with a valid phase");
+      traffic.rf_quiet = 1;
+      wait_ns(2000.0);
+      check_tracker_registers("RF alone");
+      traffic.rf_quiet = 0;
       check_accounting("channels");
     endtask
 
@@ -1499,6 +1589,9 @@ package pgtrv_env_pkg;
     task run_interlock();
       ring_txn     t;
       ring_txn     b;
+      int          refined;
+      int          raw;
+      int          tol;
       realtime     t0;
       realtime     trip_rise;
       realtime     arm_fall;
@@ -1535,7 +1628,6 @@ package pgtrv_env_pkg;
       if (r.word != 64'h8080_8080_8080_8080 || r.flags != 16'hFF00)
         fail($sformatf("model: moved falloffs give %016h flags %04h", r.word, r.flags));
       wait_results(200);
-      check_result_registers(r, "tripped spot");
       status_check(32'h0000_0800, 32'h0000_0C00, "after the trip");
 
       // NMIN 0 trips at every result; ARM bit 0 low disarms
@@ -1573,6 +1665,29 @@ package pgtrv_env_pkg;
       config_write(A_ILK_CFG, 32'h0000_0340, "ILK_CFG NMIN 3 TOL 64");
       arm(1, "re-arm");
 
+      // TOL between the shift of detector 7's raw minimum and its refined shift, so that
+      // the exceed flag must follow the parabola vertex. The hits stop well before the
+      // strobe, so the model knows the spot beforehand.
+      traffic.shift_q[7] = 2.5;
+      wait_ns(100000.0);
+      hits_off();
+      settle_model();
+      r       = preview_fit();
+      refined = int'($signed(r.word[63:56]));
+      raw     = 8 * (16 - r.min_shift[7]);
+      refined = (refined < 0) ? -refined : refined;
+      raw     = (raw < 0) ? -raw : raw;
+      tol     = (refined > raw && refined > 0) ? refined - 1 : refined;
+      if (!r.flags[7])
+        tol = 64;
+      config_write(A_ILK_CFG, 32'h0000_0800 | 32'(tol), "ILK_CFG NMIN 8");
+      strobe();
+      take_spot(last_strobe, 0, $sformatf("TOL %0d at the refined shift of detector 7", tol));
+      wait_results(200);
+      traffic.shift_q[7] = 0.0;
+      hits_on(1.0);
+      config_write(A_ILK_CFG, 32'h0000_0340, "ILK_CFG NMIN 3 TOL 64");
+
       // last spot at cycle 0, datapath off at cycle 2,000, BIST start a frame later
       wait_ns(140000.0);
       strobe();
@@ -1601,7 +1716,7 @@ package pgtrv_env_pkg;
       logic [31:0] v;
       realtime     release_time;
       traffic.rf_period = 603.78125;
-      traffic.skew[1]   = -20000;
+      traffic.skew[2]   = -20000;
       standard_start(1, 3.0, 5.0, 0);
       reg_write(A_REF_STATE, 32'h1, 1, "REF_STATE");
       arm(1, "arm");
@@ -1645,8 +1760,16 @@ package pgtrv_env_pkg;
         note($sformatf("INIT_DROP_CNT %0d after the datapath reset", v));
       flags_check(32'h1 << F_INIT_DROP, 32'h0, "datapath reset");
       arm(1, "re-arm after the datapath reset");
-      wait_ns(140000.0);
+
+      // The old spot holds an unknown number of detector 7's hits, so its split is set
+      // by the others. Detector 7 sends no hits around the strobe to keep that split
+      // from moving its hits between the two spots.
+      wait_ns(136000.0);
+      traffic.det_on[7] = 0;
+      wait_ns(4000.0);
       strobe();
+      wait_ns(2000.0);
+      traffic.det_on[7] = 1;
       take_spot(last_strobe, 0, "first spot after the datapath reset", 0, 8'h80);
       wait_results(200);
       check_counters(1, "after the datapath reset");
@@ -1751,6 +1874,48 @@ package pgtrv_env_pkg;
       traffic.running = 1;
     endtask
 
+    // TEST CLOCKING
+    // With test_mode high and scan_en low every domain runs on clk and every reset
+    // follows rst_n, which stays high. Frames clocked by clk must then reach the link
+    // capture, which counts the out-of-step word of each in DROP[7]. The ring is used
+    // only in normal clocking, since its handshake needs the faster core clock.
+    task test_clocking(int frames);
+      logic [31:0] words [17];
+      logic [31:0] count_before;
+      reg_read(A_DROP + 10'd7, count_before, 1, "DROP[7] before test clocking");
+      drain_ring();
+      repeat (10) @(posedge vif.ring_clk);
+      traffic.running   = 0;
+      vif.link_from_env = 1;
+      vif.test_mode     = 1'b1;
+      for (int i = 0; i < 17; i++)
+        words[i] = 32'h0;
+      words[14] = {22'd100000, 10'd500};
+      repeat (100) @(posedge vif.clk);
+      for (int f = 0; f < frames; f++) begin
+        for (int k = 0; k < 32; k++) begin
+          @(posedge vif.clk);
+          #(2ns);
+          vif.env_lnk_frame = (k == 0);
+          for (int i = 0; i < 16; i++)
+            vif.env_lnk_d[i] = words[i][31 - k];
+          vif.env_lnk_rf = words[16][31 - k];
+        end
+        model.drop[7] = sat_inc(model.drop[7], COUNT_MAX);
+      end
+      @(posedge vif.clk);
+      #(2ns);
+      vif.env_lnk_frame = 1'b0;
+      vif.env_lnk_d     = 16'h0;
+      vif.env_lnk_rf    = 1'b0;
+      repeat (100) @(posedge vif.clk);
+      vif.test_mode     = 1'b0;
+      vif.link_from_env = 0;
+      repeat (70) @(posedge vif.ring_clk);
+      reg_check(A_DROP + 10'd7, count_before + 32'(frames), 32'hFFFF, "link frames clocked by clk in test mode");
+      restart_link(400.0);
+    endtask
+
     task run_reset_sweep();
       ring_txn     t;
       logic [31:0] v;
@@ -1821,6 +1986,8 @@ package pgtrv_env_pkg;
         wait_ns(1000.0);
         reg_check(A_DROP + 10'd7, 32'(drops), 32'hFFFF, $sformatf("link alive after soft reset %0d", j));
       end
+
+      test_clocking(3);
 
       // rst_n while both soft resets run
       t = post_write(A_SOFT_RESET, KEY | 32'h3, 1, "both soft resets");

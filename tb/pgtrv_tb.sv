@@ -6,8 +6,6 @@ module pgtrv_tb;
 
   // PINS
   pgtrv_pins   pins ();
-  logic        scan_en;
-  logic        test_mode;
   wire         ring_in;
   wire         ring_out;
   wire         host_tx;
@@ -20,20 +18,32 @@ module pgtrv_tb;
   wire         lnk_rf;
   real         period_ns;
 
+  // TEST MODE PIN
+  // The simulator does not re-evaluate logic that joins test_mode and rst_n when the
+  // env changes test_mode through the interface, so the pin is driven from a register.
+  logic chip_test_mode;
+  initial chip_test_mode = 1'b0;
+  always @(posedge pins.clk) chip_test_mode <= pins.test_mode;
+
+  // LINK PINS
+  wire  [15:0] chip_lnk_d     = pins.link_from_env ? pins.env_lnk_d : lnk_d;
+  wire         chip_lnk_frame = pins.link_from_env ? pins.env_lnk_frame : lnk_frame;
+  wire         chip_lnk_rf    = pins.link_from_env ? pins.env_lnk_rf : lnk_rf;
+
   // RING TOPOLOGY
   assign ring_in = pins.use_neighbours ? before_tx : host_tx;
   assign host_rx = pins.use_neighbours ? after_tx : ring_out;
 
   pgtrv_chip dut (
-    .lnk_d     (lnk_d),
+    .lnk_d     (chip_lnk_d),
     .lnk_clk   (lnk_clk),
-    .lnk_frame (lnk_frame),
-    .lnk_rf    (lnk_rf),
+    .lnk_frame (chip_lnk_frame),
+    .lnk_rf    (chip_lnk_rf),
     .clk       (pins.clk),
     .rst_n     (pins.rst_n),
     .spot      (pins.spot),
-    .scan_en   (scan_en),
-    .test_mode (test_mode),
+    .scan_en   (pins.scan_en),
+    .test_mode (chip_test_mode),
     .ring_clk  (pins.ring_clk),
     .ring_in   (ring_in),
     .ring_out  (ring_out),
@@ -81,8 +91,12 @@ module pgtrv_tb;
     pins.rst_n          = 1'b1;
     pins.spot           = 1'b0;
     pins.use_neighbours = 1'b0;
-    scan_en             = 1'b0;
-    test_mode           = 1'b0;
+    pins.scan_en        = 1'b0;
+    pins.test_mode      = 1'b0;
+    pins.link_from_env  = 1'b0;
+    pins.env_lnk_d      = 16'h0;
+    pins.env_lnk_frame  = 1'b0;
+    pins.env_lnk_rf     = 1'b0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.695;
   end
