@@ -66,6 +66,121 @@ $(FLOW_DIR)/placed.png: flow/image.tcl $(FLOW_DIR)/4_place_detail.odb
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(FLOW_DIR)/4_place_detail.def IMAGE=$@ \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/image.log
 
+# CLOCK TREE AND ROUTING
+# A stage writes its database before its last reports, so a failed stage
+# must not leave it behind as if it were done.
+.DELETE_ON_ERROR:
+
+SHIFT_SDC ?= constraints/pgtrv_chip.shift.sdc
+export SHIFT_SDC
+STAGE_COMMON := flow/settings.tcl flow/scenes.tcl flow/figures.tcl flow/repair.tcl \
+  $(PNR_ESTIMATE_HOOK) $(PNR_CTS_HOOK) $(SDC) $(SHIFT_SDC) constraints/pgtrv_chip.sdc
+KIT := $(PDK_ROOT)/ihp-sg13g2
+KLAYOUT ?= klayout
+LAYOUT_LEFS := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
+  $(foreach macro,$(MACROS),$(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+.PHONY: cts route_global route eco final gds gds-density layout
+comma := ,
+
+cts: $(FLOW_DIR)/5_cts.odb
+
+$(FLOW_DIR)/5_cts.odb: flow/cts.tcl $(STAGE_COMMON) $(FLOW_DIR)/4_place_detail.odb
+	FROM_DB=$(FLOW_DIR)/4_place_detail.odb $(PNR_RUN) -log $(FLOW_DIR)/logs/5_cts.log flow/cts.tcl
+
+route_global: $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/congestion.png
+
+$(FLOW_DIR)/6_grt.odb: flow/route_global.tcl $(STAGE_COMMON) $(FLOW_DIR)/5_cts.odb
+	FROM_DB=$(FLOW_DIR)/5_cts.odb $(PNR_RUN) -log $(FLOW_DIR)/logs/6_grt.log flow/route_global.tcl
+
+$(FLOW_DIR)/congestion.png: flow/congestion_map.py $(FLOW_DIR)/6_grt.odb
+	$(KLAYOUT) -zz -r flow/congestion_map.py -rd def_file=$(FLOW_DIR)/6_grt.def -rd "lefs=$(LAYOUT_LEFS)" \
+	  -rd report=$(FLOW_DIR)/reports/6_grt.congestion.rpt -rd image=$@ 2>&1 | grep -v "No mapping for layer"
+
+route: $(FLOW_DIR)/7_route.odb $(FLOW_DIR)/routed.png
+
+$(FLOW_DIR)/7_route.odb: flow/route_detail.tcl $(STAGE_COMMON) $(FLOW_DIR)/6_grt.odb
+	FROM_DB=$(FLOW_DIR)/6_grt.odb $(PNR_RUN) -log $(FLOW_DIR)/logs/7_route.log flow/route_detail.tcl
+
+$(FLOW_DIR)/routed.png: flow/image.tcl $(FLOW_DIR)/7_route.odb
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(FLOW_DIR)/7_route.def IMAGE=$@ \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/routed_image.log
+
+eco: $(FLOW_DIR)/8_eco.odb
+
+$(FLOW_DIR)/8_eco.odb: flow/eco.tcl $(STAGE_COMMON) $(FLOW_DIR)/7_route.odb
+	FROM_DB=$(FLOW_DIR)/7_route.odb $(PNR_RUN) -log $(FLOW_DIR)/logs/8_eco.log flow/eco.tcl
+
+final: $(FLOW_DIR)/pgtrv_chip.def
+
+$(FLOW_DIR)/pgtrv_chip.def $(FLOW_DIR)/pgtrv_chip.final.v &: flow/final.tcl flow/settings.tcl $(FLOW_DIR)/8_eco.odb
+	FROM_DB=$(FLOW_DIR)/8_eco.odb $(PNR_RUN) -log $(FLOW_DIR)/logs/9_final.log flow/final.tcl
+
+# GDS
+# The kit's cell layouts go in by name, the kit's script draws the seal ring
+# over the whole die, and fill is added layer by layer side by side.
+GDS_DIR := $(FLOW_DIR)/gds
+GDS := $(FLOW_DIR)/pgtrv_chip.gds
+KIT_TECH := $(KIT)/libs.tech/klayout/tech
+CELL_GDS := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+  $(foreach macro,$(MACROS),$(KIT)/libs.ref/sg13g2_sram/gds/$(macro).gds)
+FILL_GROUPS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1,TopMetal2 Activ,GatPoly
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT)/libs.tech/klayout $(KLAYOUT) -n sg13g2
+
+gds: $(GDS)
+
+$(GDS_DIR)/pgtrv_chip.merged.gds: flow/gds_merge.py $(FLOW_DIR)/pgtrv_chip.def
+	mkdir -p $(GDS_DIR)
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(FLOW_DIR)/pgtrv_chip.def -rd "lefs=$(LAYOUT_LEFS)" \
+	  -rd "cell_gds=$(CELL_GDS)" -rd layer_map=$(KIT_TECH)/sg13g2.map -rd top=pgtrv_chip -rd output=$@ \
+	  2>&1 | grep -v "No mapping for layer" | tee $(GDS_DIR)/merge.log
+
+$(GDS_DIR)/pgtrv_chip.sealed.gds: $(GDS_DIR)/pgtrv_chip.merged.gds
+	side=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000}' $(FLOW_DIR)/pgtrv_chip.def); \
+	$(KIT_KLAYOUT) -zz -r $(KIT_TECH)/scripts/sealring.py -rd width=$$side -rd height=$$side \
+	  -rd input=$< -rd output=$@ > $(GDS_DIR)/sealring.log 2>&1
+
+$(GDS_DIR)/fill.done: flow/fill.py $(GDS_DIR)/pgtrv_chip.sealed.gds
+	pids=""; for group in $(FILL_GROUPS); do \
+	  name=$$(echo $$group | tr , _); \
+	  $(KLAYOUT) -zz -r flow/fill.py -rd input=$(GDS_DIR)/pgtrv_chip.sealed.gds -rd top=pgtrv_chip \
+	    -rd layers=$$group -rd output=$(GDS_DIR)/fill_$$name.gds > $(GDS_DIR)/fill_$$name.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(GDS_DIR)/fill_*.log; exit $$status
+	touch $@
+
+$(GDS): flow/gds_join.py $(GDS_DIR)/fill.done
+	$(KLAYOUT) -zz -r flow/gds_join.py -rd input=$(GDS_DIR)/pgtrv_chip.sealed.gds \
+	  -rd "parts=$(foreach group,$(subst $(comma),_,$(FILL_GROUPS)),$(GDS_DIR)/fill_$(group).gds)" \
+	  -rd top=pgtrv_chip -rd output=$@
+
+# The kit's density rules on the final GDS; any marker fails.
+gds-density: $(GDS)
+	rm -rf $(GDS_DIR)/density
+	python3 $(KIT_TECH)/drc/run_drc.py --path=$(GDS) --topcell=pgtrv_chip --density_only \
+	  --density_thr=$(THREADS) --run_dir=$(GDS_DIR)/density > $(GDS_DIR)/density.log 2>&1
+	markers=$$(cat $(GDS_DIR)/density/*.lyrdb | grep -c "<item>"); \
+	echo "density markers: $$markers"; test $$markers -eq 0
+
+layout: gds $(FLOW_DIR)/congestion.png $(FLOW_DIR)/routed.png
+
+# HAND-OFF VIEWS
+# Liberty for each corner in a session of its own, LEF and SDC beside them.
+VIEW_DIR := $(FLOW_DIR)/views
+VIEW_CORNERS := slow typ fast
+
+.PHONY: views
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pgtrv_chip_$(corner).lib) $(GDS)
+	cp $(FLOW_DIR)/pgtrv_chip.final.v $(FLOW_DIR)/8_eco.spef $(VIEW_DIR)/
+	ln -sf ../pgtrv_chip.gds $(VIEW_DIR)/pgtrv_chip.gds
+
+$(VIEW_DIR)/pgtrv_chip_%.lib: flow/views.tcl flow/settings.tcl $(FLOW_DIR)/pgtrv_chip.def
+	mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=$* $(PNR_RUN) -log $(FLOW_DIR)/logs/views_$*.log flow/views.tcl
+
 # SCAN
 SCAN_DIR := build/scan
 SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
@@ -85,33 +200,35 @@ scan-doc: doc/scan_chains.rst
 doc/scan_chains.rst: flow/scan_summary.py $(SCAN_CHAINS) $(FLOW_DIR)/3_scan_stitch.odb
 	python3 flow/scan_summary.py $(SCAN_CHAINS) $(FLOW_DIR)/3_scan_stitch.figures > $@
 
-# Scan shift simulation of the placed netlist. SCAN_SIM_CHAINS and
-# SCAN_SIM_DIR point it at another chain description.
+# Scan shift simulation of the netlist of a later database. SCAN_SIM_CHAINS,
+# SCAN_NETLIST and SCAN_SIM_DIR point it at another chain description or
+# netlist.
+SCAN_DB ?= $(FLOW_DIR)/4_place_detail.odb
 SCAN_SIM_CHAINS ?= $(SCAN_CHAINS)
 SCAN_SIM_DIR ?= $(SCAN_DIR)/sim
-SCAN_NETLIST := $(SCAN_DIR)/pgtrv_chip.scan.v
+SCAN_NETLIST ?= $(SCAN_DIR)/$(basename $(notdir $(SCAN_DB))).v
 SRAM_MODELS := $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v) \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 SCAN_SIM_SOURCES := tests/scan_shift/tb_scan_shift.sv $(SCAN_NETLIST) $(SCAN_DIR)/cells.v \
   tests/scan_shift/clock_gates.v tests/scan_shift/pad_cells.v $(SRAM_MODELS)
-VERILATOR_FLAGS := --binary --timing -j $(THREADS) -CFLAGS -O1 -DFUNCTIONAL \
+VERILATOR_FLAGS := --binary --timing -j $(THREADS) -CFLAGS -O0 -DFUNCTIONAL \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-SPECIFYIGN
 
-$(SCAN_NETLIST): tests/scan_shift/netlist.tcl $(FLOW_DIR)/4_place_detail.odb
+$(SCAN_NETLIST): tests/scan_shift/netlist.tcl $(SCAN_DB)
 	mkdir -p $(SCAN_DIR)
-	FROM_DB=$(FLOW_DIR)/4_place_detail.odb NETLIST=$@ $(PNR_RUN) tests/scan_shift/netlist.tcl
+	FROM_DB=$(SCAN_DB) NETLIST=$@ $(PNR_RUN) tests/scan_shift/netlist.tcl
 
-# Cell models from Liberty, since the kit's Verilog models are built on
-# primitives that the simulator cannot take.
+# Cell models come from Liberty, because Verilator cannot take the kit's
+# models, which are built on user-defined primitives.
 $(SCAN_DIR)/cells.v: $(STD_LIB_SLOW)
 	mkdir -p $(SCAN_DIR)
 	yosys -q -p "read_liberty -ignore_miss_func $(STD_LIB_SLOW); write_verilog -noattr $@"
 
-$(SCAN_SIM_DIR)/scan_access.svh $(SCAN_SIM_DIR)/patterns.mem &: tests/scan_shift/scan_patterns.py $(SCAN_SIM_CHAINS)
+$(SCAN_SIM_DIR)/scan_params.svh $(SCAN_SIM_DIR)/scan_access.svh $(SCAN_SIM_DIR)/patterns.mem &: tests/scan_shift/scan_patterns.py $(SCAN_SIM_CHAINS)
 	python3 tests/scan_shift/scan_patterns.py $(SCAN_SIM_CHAINS) $(SCAN_SIM_DIR)
 
-$(SCAN_SIM_DIR)/obj/Vtb_scan_shift: $(SCAN_SIM_SOURCES) $(SCAN_SIM_DIR)/scan_access.svh
+$(SCAN_SIM_DIR)/obj/Vtb_scan_shift: $(SCAN_SIM_SOURCES) $(SCAN_SIM_DIR)/scan_params.svh $(SCAN_SIM_DIR)/scan_access.svh
 	verilator $(VERILATOR_FLAGS) --top-module tb_scan_shift -Mdir $(SCAN_SIM_DIR)/obj \
 	  -I$(SCAN_SIM_DIR) $(SCAN_SIM_SOURCES) > $(SCAN_SIM_DIR)/build.log 2>&1 || (tail -20 $(SCAN_SIM_DIR)/build.log; exit 1)
 
@@ -126,6 +243,81 @@ check-floorplan: $(FLOW_DIR)/4_place_detail.odb $(SCAN_CHAINS)
 	mkdir -p $(SCAN_DIR)
 	python3 tests/checks/floorplan_check.py --def $(CHECK_DEF) --chains $(SCAN_CHAINS) --pads $(CHECK_PADS) \
 	  --plan doc/plan.rst --settings flow/settings.tcl 2>&1 | tee $(SCAN_DIR)/floorplan_check.log
+
+# CI
+include tools/equiv.mk
+
+CI_DIR := build/ci
+CHECK_FLOW_DB ?= $(FLOW_DIR)/3_scan_stitch.odb
+FLOW_CASES := $(CI_DIR)/cases
+EARLY_INPUT ?= $(EQUIV_NETLIST)
+CI_STEPS := ci-signoff ci-place check-flow check-flow-cases check-floorplan equiv signoff-early
+
+.PHONY: ci ci-signoff ci-place check-flow check-flow-cases signoff-early
+
+ci-signoff:
+	signoff run signoff/pgtrv_chip.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/signoff
+
+ci-place: $(FLOW_DIR)/4_place_detail.odb $(SCAN_CHAINS)
+
+# Constraints, macros and supplies of the globally placed database, after
+# the chain stitch.
+check-flow: tests/checks/flow_checks.tcl $(CHECK_FLOW_DB)
+	mkdir -p $(CI_DIR)
+	FROM_DB=$(CHECK_FLOW_DB) $(PNR_RUN) tests/checks/flow_checks.tcl 2>&1 | tee $(CI_DIR)/flow_checks.log
+
+# Bad inputs that the flow check must refuse, each with a line that it must
+# print: flow_case SETTINGS, NAME, LINE.
+define flow_case
+	$(1) $(PNR_RUN) tests/checks/flow_checks.tcl > $(FLOW_CASES)/$(2).log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q -F -- '$(3)' $(FLOW_CASES)/$(2).log; then \
+	  echo "flow check case $(2): refused"; \
+	else \
+	  echo "flow check case $(2): not refused, see $(FLOW_CASES)/$(2).log"; exit 1; \
+	fi
+endef
+
+$(FLOW_CASES)/%.odb: tests/cases/damage.tcl $(CHECK_FLOW_DB)
+	mkdir -p $(FLOW_CASES)
+	FROM_DB=$(CHECK_FLOW_DB) TO_DB=$@ DAMAGE=$* $(PNR_RUN) tests/cases/damage.tcl > $(FLOW_CASES)/$*.damage.log 2>&1
+
+check-flow-cases: tests/checks/flow_checks.tcl tests/cases/unknown_port.sdc tests/cases/ring_out_open.sdc \
+  $(foreach damage,macro_overlap macro_outside macro_off_grid supply_open,$(FLOW_CASES)/$(damage).odb)
+	$(call flow_case,FROM_DB=$(CHECK_FLOW_DB) SDC=tests/cases/unknown_port.sdc,unknown_port,lnk_d[16])
+	$(call flow_case,FROM_DB=$(CHECK_FLOW_DB) SDC=tests/cases/ring_out_open.sdc,ring_out_open,ring_out is not timed)
+	$(call flow_case,FROM_DB=$(FLOW_CASES)/macro_overlap.odb,macro_overlap,u_core/u_ref_0/u_mem overlaps u_core/u_ref_1/u_mem)
+	$(call flow_case,FROM_DB=$(FLOW_CASES)/macro_outside.odb,macro_outside,leaves the core)
+	$(call flow_case,FROM_DB=$(FLOW_CASES)/macro_off_grid.odb,macro_off_grid,u_core/u_hist_0_a/u_mem at)
+	$(call flow_case,FROM_DB=$(FLOW_CASES)/supply_open.odb,supply_open,ack_toggle$$_DFFE_PN0P_/VDD (sg13g2_sdfrbpq_1) is open)
+
+# The sign-off reader cannot take the placed DEF, whose generated via rules
+# its technology LEF lacks, so the early run reads the netlist written from
+# the placed database. The kit needs no taps, which are all that a DEF would
+# add here.
+signoff-early: $(EARLY_INPUT)
+	signoff run signoff/pgtrv_chip.toml -j $(THREADS) --early $(EARLY_INPUT) --out $(CI_DIR)/early
+
+# Every step runs even after a failure, so that one fault does not hide the
+# next, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    verdict=passed; passed=$$((passed + 1)); \
+	  else \
+	    verdict=FAILED; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "ci step $$step: $$verdict in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# PROTOCOL MODELS
+# Run outside CI: the model checker is a Debian package (rumur).
+.PHONY: model
+model:
+	$(MAKE) -C model all
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)/logs $(FLOW_DIR)/reports

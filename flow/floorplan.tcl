@@ -36,9 +36,9 @@ proc row_macros {names} {
   return $insts
 }
 
-proc row_size {insts} {
-  global dbu macro_gap
-  set width [expr {$macro_gap * ([llength $insts] - 1)}]
+proc row_size {insts gap} {
+  global dbu
+  set width [expr {$gap * ([llength $insts] - 1)}]
   set height 0.0
   foreach inst $insts {
     set master [$inst getMaster]
@@ -76,8 +76,8 @@ set side_by_area [expr {sqrt(($macro_area + $final_cell_area) / $utilization_tar
 set side_by_stack $north_band_min
 set side_by_row 0.0
 foreach row $macro_rows {
-  lassign $row band names facing
-  lassign [row_size [row_macros $names]] width height
+  lassign $row band names facing gap
+  lassign [row_size [row_macros $names] $gap] width height
   set side_by_stack [expr {$side_by_stack + $band + $height}]
   set side_by_row [expr {max($side_by_row, $width)}]
 }
@@ -171,12 +171,14 @@ set row_y $core_offset
 set core_middle [expr {$core_offset + $core_side / 2.0}]
 set row_pitch [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 set macro_report [open $flow_dir/1_floorplan.macros w]
+set macro_gaps {}
 foreach row $macro_rows {
-  lassign $row band names facing
+  lassign $row band names facing gap
   set insts [row_macros $names]
-  lassign [row_size $insts] width height
+  lassign [row_size $insts $gap] width height
   set row_y [expr {$core_offset + ceil(($row_y + $band - $core_offset) / $row_pitch) * $row_pitch}]
   set x [expr {$core_offset + floor(($core_middle - $width / 2.0 - $core_offset) / $track_pitch_x) * $track_pitch_x}]
+  set previous NULL
   foreach inst $insts {
     set master [$inst getMaster]
     if {($facing eq "up") == ([pin_edge $master] eq "top")} {
@@ -186,7 +188,11 @@ foreach row $macro_rows {
     }
     place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation $orientation -exact
     puts $macro_report "[$inst getName] [$master getName] $orientation [format %.2f $x] [format %.2f $row_y] pins_$facing"
-    set x [expr {$x + double([$master getWidth]) / $dbu + $macro_gap}]
+    if {$previous ne "NULL"} {
+      lappend macro_gaps [list $previous $inst]
+    }
+    set previous $inst
+    set x [expr {$x + double([$master getWidth]) / $dbu + $gap}]
     set x [expr {$core_offset + ceil(($x - $core_offset) / $track_pitch_x) * $track_pitch_x}]
   }
   set row_y [expr {$row_y + $height}]
@@ -200,22 +206,36 @@ if {$core_top - $row_y < $north_band_min} {
 # The kit has no well-tap cell, so cutting the rows is all of this step.
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# The gap between the two macros of a row is too narrow for useful logic.
-# A soft blockage keeps global placement out and leaves it to buffers.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend macros $inst
-  }
-}
-foreach left $macros {
-  foreach right $macros {
-    set a [$left getBBox]
-    set b [$right getBBox]
-    if {[$a yMin] == [$b yMin] && [$b xMin] > [$a xMax]
-        && [$b xMin] - [$a xMax] <= 2 * $macro_gap * $dbu} {
-      set blockage [odb::dbBlockage_create $block [$a xMax] [$a yMin] [$b xMin] [expr {max([$a yMax], [$b yMax])}]]
-      $blockage setSoft
+# The gap between the two macros of a row is a passage for wires between
+# the bands, not a place for logic. Its rows are removed, so that neither
+# cells nor the rails with their via stacks up to TopMetal1 narrow it.
+foreach pair $macro_gaps {
+  lassign $pair left right
+  set a [$left getBBox]
+  set b [$right getBBox]
+  set gap_left [$a xMax]
+  set gap_right [$b xMin]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $gap_left || [$box xMin] >= $gap_right
+        || [$box yMax] <= [$a yMin] - $macro_halo_y * $dbu || [$box yMin] >= [$a yMax] + $macro_halo_y * $dbu} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set pitch [$row getSpacing]
+    lassign [$row getOrigin] x y
+    set count [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set west [expr {max(0, ($gap_left - $x) / $pitch)}]
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west $pitch
+    }
+    set east_x [expr {$x + int(ceil(double($gap_right - $x) / $pitch)) * $pitch}]
+    set east [expr {$count - ($east_x - $x) / $pitch}]
+    if {$east > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east $pitch
     }
   }
 }

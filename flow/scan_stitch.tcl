@@ -366,4 +366,7 @@ close $figures
 puts "scan stitch: chains of $lengths flops, [dict size $second_stage] synchronizer pairs,\
   [dict size $reset_source] reset sources, [llength $changes] changes of clock domain"
 
+# The new output muxes need their supply pins on the grid.
+global_connect
+
 write_db $flow_dir/3_scan_stitch.odb

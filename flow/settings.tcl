@@ -6,10 +6,20 @@ set pad_lef $kit/sg13g2_io/lef/sg13g2_io.lef
 set slow_libs [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set fast_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 set macro_lefs {}
 foreach macro $::env(MACROS) {
   lappend macro_lefs $kit/sg13g2_sram/lef/$macro.lef
   lappend slow_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  lappend fast_libs $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+set typ_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
+foreach macro $::env(MACROS) {
+  lappend typ_libs $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
 }
 
 # WIRES
@@ -49,15 +59,19 @@ set io_fillers {
 }
 
 # Macro rows from south to north. Each entry gives the band below the row,
-# the wrapper instances from west to east, and the side that the pins face.
+# the wrapper instances from west to east, the side that the pins face and
+# the gap between the macros. The histogram rows stand between the middle
+# band and both channels, and with 40 um their gap was the only passage near
+# the middle for the fit and memory window wires, which overflowed it at
+# global routing. A gap of 120 um keeps these rows narrower than the
+# reference rows, so the core does not grow.
 set macro_rows {
-  {300 {u_ref_2 u_ref_3} up}
-  {230 {u_hist_0_b u_hist_1_b} down}
-  {230 {u_hist_0_a u_hist_1_a} up}
-  {230 {u_ref_0 u_ref_1} down}
+  {300 {u_ref_2 u_ref_3} up 40.0}
+  {230 {u_hist_0_b u_hist_1_b} down 120.0}
+  {230 {u_hist_0_a u_hist_1_a} up 120.0}
+  {230 {u_ref_0 u_ref_1} down 40.0}
 }
 set macro_inst_path {u_core/%s/u_mem}
-set macro_gap 40.0
 set north_band_min 150.0
 
 # Rows are cut 10 um beside each macro and 5 um along its edges, so the read
@@ -87,3 +101,37 @@ set macro_strap_offset 6.0
 # off once scan was stitched, so it stays a switch.
 set place_density 0.60
 set timing_driven 1
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, so a leaf drives 8
+# pins at most. Typical clock pin slews come to about 0.77 of the slow ones.
+# An aim of 0.25 ns left the read registers along the macro edges at 150 ps
+# at the typical corner, right at the limit; 0.2 ns leaves room for
+# extraction.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_max_slew 0.2
+set cts_max_skew 0.15
+set macro_node_buffer sg13g2_buf_8
+set read_register_hops 3
+
+# TIMING REPAIR
+set setup_margin 0.1
+set hold_margin 0.08
+set hold_delay_cell sg13g2_dlygate4sd1_1
+set hold_setup_room 2.0
+
+# GLOBAL ROUTE
+# Share of each layer's capacity kept back for the detailed router. The
+# vertical wires between the bands pass the histogram row gaps and the side
+# columns, where a larger reserve on Metal2 left over 1,400 tracks above the
+# reduced capacity. With 0.15 on every layer about ten gcell edges at the gap
+# corners stay one or two tracks above it, and none is short of real tracks.
+set grt_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 20
+
+# DETAILED ROUTE
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_bottom_layer Metal2
+set route_top_layer Metal5

@@ -1,6 +1,23 @@
 include = "signoff/pgtrv_chip.limits.toml"
 design = "design.json"
 
+# The router's database is not readable by the sign-off's own sessions, so
+# the layout comes as DEF.
+[files]
+synth = "build/synth/pgtrv_chip.v"
+def = "build/flow/pgtrv_chip.def"
+gds = "build/flow/pgtrv_chip.gds"
+
+# The layout is built on the PDK's own LEF files. The flow platform's copies
+# name the TopVia rules differently, lack the TopMetal2 spacing table and
+# the pad corner site, and a DEF that uses them cannot be read with those.
+[platform]
+lef = [
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
+  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
+]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

@@ -352,7 +352,7 @@ def check_chains(check, design, masters, description_path):
         net = netlist.net_of.get((head, "p2c"))
         while net is not None:
             scan_loads = [(i, p, v) for i, p, v in netlist.loads(net)
-                          if (i in scan_flops and p == "SCD") or (p == "A1" and components[i]["master"].startswith("sg13g2_mux2"))]
+                          if (i in scan_flops and p == "SCD") or (p == "A1" and i.startswith("u_scan_out_") and components[i]["master"].startswith("sg13g2_mux2"))]
             flop_loads = [load for load in scan_loads if load[1] == "SCD"]
             if len(scan_loads) != 1 or scan_loads[0][2] % 2:
                 if len(scan_loads) == 0:

@@ -1,0 +1,2 @@
+read_db $::env(FROM_DB)
+write_verilog $::env(NETLIST)
