@@ -313,6 +313,69 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGN-OFF CHECKS
+# Targets that the sign-off command does not measure, on the final layout.
+# TM2_GDS, SLACK_DB, SLACK_SPEF and RESET_NETLIST point them at other inputs.
+CHECKS_DIR ?= build/checks
+TM2_GDS ?= $(GDS)
+SLACK_DB ?= $(FLOW_DIR)/pgtrv_chip.odb
+SLACK_SPEF ?= $(FLOW_DIR)/8_eco.spef
+RESET_NETLIST ?= $(FLOW_DIR)/pgtrv_chip.final.v
+KIT_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+RESET_SIM_SOURCES := tests/reset_sim/tb_reset.sv $(RESET_NETLIST) $(KIT_CELL_MODELS) \
+  tests/scan_shift/pad_cells.v $(SRAM_MODELS)
+PYTHON_EXE ?= python3
+
+.PHONY: check-tm2 check-macro-slack reset-sim signoff
+
+check-tm2: tests/checks/tm2_spacing.py $(TM2_GDS)
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) tests/checks/tm2_spacing.py --gds $(TM2_GDS) --top pgtrv_chip \
+	  --report $(CHECKS_DIR)/tm2_spacing.rpt 2>&1 | tee $(CHECKS_DIR)/tm2_spacing.log
+
+check-macro-slack: tests/checks/macro_slack.tcl $(SLACK_DB) $(SLACK_SPEF)
+	mkdir -p $(CHECKS_DIR)
+	FROM_DB=$(SLACK_DB) SPEF=$(SLACK_SPEF) REPORT=$(CHECKS_DIR)/macro_slack.rpt \
+	  $(PNR_RUN) tests/checks/macro_slack.tcl 2>&1 | tee $(CHECKS_DIR)/macro_slack.log
+
+# The kit's cell models run without their timing, from an unknown start.
+reset-sim: $(RESET_SIM_SOURCES)
+	mkdir -p $(CHECKS_DIR)
+	$(GATE_SIM_RUN) tb_reset $(RESET_SIM_SOURCES) \
+	  2>&1 | tee $(CHECKS_DIR)/reset_sim.log
+
+# The whole sign-off from a clean checkout. A failed layout stops the run,
+# since every later step reads it. After that each step runs even when one
+# fails, and the last line counts them. The command exits 0 on SIGNOFF OPEN
+# as well, so its step passes on SIGNOFF PASS alone.
+SIGNOFF_CHECKS := scan-sim check-floorplan check-tm2 check-macro-slack reset-sim
+
+signoff:
+	@start=$$(date +%s); \
+	if ! $(MAKE) --no-print-directory layout; then \
+	  echo "signoff: layout FAILED in $$(($$(date +%s) - start)) s, nothing checked"; exit 1; \
+	fi; \
+	echo "signoff step layout: passed in $$(($$(date +%s) - start)) s"; \
+	passed=1; failed=0; \
+	for step in signoff-run $(SIGNOFF_CHECKS); do \
+	  start=$$(date +%s); \
+	  if [ $$step = signoff-run ]; then \
+	    mkdir -p $(CHECKS_DIR); \
+	    signoff run signoff/pgtrv_chip.toml -j $(THREADS) 2>&1 | tee $(CHECKS_DIR)/signoff_run.log \
+	      && tail -1 $(CHECKS_DIR)/signoff_run.log | grep -q "^SIGNOFF PASS"; \
+	  else \
+	    $(MAKE) --no-print-directory $$step; \
+	  fi; \
+	  if [ $$? -eq 0 ]; then \
+	    verdict=passed; passed=$$((passed + 1)); \
+	  else \
+	    verdict=FAILED; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "signoff step $$step: $$verdict in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # PROTOCOL MODELS
 # Run outside CI: the model checker is a Debian package (rumur).
 .PHONY: model
