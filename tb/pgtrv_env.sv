@@ -485,6 +485,7 @@ package pgtrv_env_pkg;
     // RANDOM START AND CHIP RESET
     task power_up();
       judge              = 0;
+      port.rx_hold       = 1;
       vif.rst_n              = 1'b1;
       vif.spot               = 1'b0;
       traffic.garbage       = 1;
@@ -495,6 +496,7 @@ package pgtrv_env_pkg;
       end
       vif.spot  = 1'b0;
       chip_reset(1000.0, 1);
+      port.rx_hold = 0;
       judge = 1;
     endtask
 

@@ -79,7 +79,9 @@ module ring_host (
     shift  = '0;
     forever begin
       @(posedge ring_clk);
-      if (!active) begin
+      if (port.rx_hold) begin
+        active = 0;
+      end else if (!active) begin
         if (ring_rx === 1'b1) begin
           active     = 1;
           count      = 0;

@@ -83,6 +83,7 @@ package pgtrv_ring_pkg;
     bit          in_order;          // match responses to requests in order
     bit          garbage;           // random line before the first reset
     bit          allow_loss;        // resets may cut frames: count, do not complain
+    bit          rx_hold;           // return line not read before the first reset has acted
     int          mismatches;
     int          unexpected;
     int          rx_bad;
