@@ -109,7 +109,7 @@ After its 32 shifts a lane hands (A, B, C, m) to fit_result, whose shared sequen
 Macro read budget
 ~~~~~~~~~~~~~~~~~
 
-The slow clock-to-output of the macros is 6.3 to 6.74 ns (clock slew up to 0.6 ns). The period less 3% uncertainty leaves 8.434 ns; less 6.98 ns with 5% derate and 0.34 ns of scan flip-flop setup, 1.1 ns remain, of which 0.5 ns must stay as slack. Wire, skew and clock derate share the remaining 0.6 ns (review finding R11), so the read registers sit at the macro pins inside the wrappers, the macro clock pins get a slew limit, and BIST compares these registers, never the raw outputs. A_DLY and B_DLY are tied high.
+The slow clock-to-output of the macros is 6.3 to 6.74 ns (clock slew up to 0.6 ns). The period less 3% uncertainty leaves 8.434 ns; less 6.98 ns with 5% derate and 0.34 ns of scan flip-flop setup, 1.1 ns remain, of which 0.5 ns must stay as slack. Wire, skew and clock derate share the remaining 0.6 ns (review finding R11), so the read registers sit at the macro pins inside the wrappers, each macro's clock pins and its read registers hang on one clock buffer with a slew aim of 0.2 ns, and BIST compares these registers, never the raw outputs. A_DLY and B_DLY are tied high.
 
 Sizes and margins
 -----------------
@@ -196,6 +196,6 @@ reference row N      191          u_ref_0, u_ref_1, pins down
 north band           rest         ring_link beside the ring pads
 ===================  ===========  ===============================================================
 
-Each macro row is centred with about 40 um between its two macros, which leaves side columns of 200 to 300 um. The hit stream and configuration reach the north channel through them; both are registered and can take extra pipeline stages.
+Each macro row is centred. The reference rows keep 40 um between their two macros, and the histogram rows 120 um with no cell rows in the gap, because the vertical wires between the middle band and the channels funnel through those gaps (second layout run record). This leaves side columns of about 200 to 300 um, through which the hit stream and configuration reach the north channel; both are registered and can take extra pipeline stages.
 
-The power grid has a core ring on TopMetal1 and TopMetal2 fed from the VDD and VSS pads, TopMetal2 and TopMetal1 straps, Metal5 straps across the macros' Metal4 supply pins, and Metal1 rails. Signals stay on Metal1 to Metal5. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.
+The power grid has a core ring on TopMetal1 and TopMetal2 fed from the VDD and VSS pads, TopMetal2 and TopMetal1 straps, Metal5 straps across the macros' Metal4 supply pins, and Metal1 rails. Signals stay on Metal1 to Metal5, the chip's signal ports included, which sit on the Metal5 shape of their pad pins. Each supply net is fed at its pads, where every supply pad's pin strip on TopMetal2 at the pad's outer edge is a pin of the net. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.

@@ -148,6 +148,25 @@ connect_by_abutment
 place_io_terminals */pad
 remove_io_rows
 
+# The pads' signal pins reach every layer from Metal2 to TopMetal2 in the same
+# strip, and the port terminals are put on its Metal5 shape, since signals
+# keep to Metal1..Metal5 up to the chip's ports.
+set port_layer [[ord::get_db_tech] findLayer [lindex [split $signal_layers -] end]]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > [$port_layer getRoutingLevel]} {
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $port_layer {*}$rect
+      }
+    }
+  }
+}
+
 # MACRO ROWS
 # Each row is centred on the core, on the site and row grid, and turned so
 # that the pin edge that the LEF gives faces the channel of the row table.
