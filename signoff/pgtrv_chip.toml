@@ -3,10 +3,13 @@ design = "design.json"
 
 # The router's database is not readable by the sign-off's own sessions, so
 # the layout comes as DEF.
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/pgtrv_chip.v"
-def = "build/flow/pgtrv_chip.def"
-gds = "build/flow/pgtrv_chip.gds"
+def = "$flow/pgtrv_chip.def"
+gds = "$flow/pgtrv_chip.gds"
 
 # The layout is built on the PDK's own LEF files. The flow platform's copies
 # name the TopVia rules differently, lack the TopMetal2 spacing table and
