@@ -14,8 +14,9 @@ CELL_MARGIN = 1.5  # um around cells for front-end fill, above AFil.d and GFil.e
 # grid (3.78 um) between the rails of the filler cells. Metal5 squares are
 # smaller, since Metal5 also fills over the macros and must stay under its
 # global 60% (M5.k). The space to wires
-# stays above the 0.42 um of MFil.c. TopMetal squares stay under 5 um, so
-# TM2.bR never applies to them. Activ squares and GatPoly bars share one
+# stays above the 0.42 um of MFil.c. TopMetal squares are exactly 5 um,
+# the least filler width (TMxFil.a), so TM2.bR, which starts above 5 um,
+# never applies to them. Activ squares and GatPoly bars share one
 # pattern, 1.1 um apart (GFil.d), and go only where no cell stands.
 PATTERNS = {
     "Metal1": (8, 1.2, 2.44, 1.7, 3.78, 0.67, 0.45),
@@ -23,14 +24,15 @@ PATTERNS = {
     "Metal3": (30, 2.4, 2.4, 3.0, 3.0, 0.0, 0.6),
     "Metal4": (50, 2.4, 2.4, 3.0, 3.0, 0.0, 0.6),
     "Metal5": (67, 2.0, 2.0, 3.0, 3.0, 0.0, 0.6),
-    "TopMetal1": (126, 4.8, 4.8, 7.8, 7.8, 0.0, 3.0),
-    "TopMetal2": (134, 4.8, 4.8, 7.8, 7.8, 0.0, 3.0),
+    "TopMetal1": (126, 5.0, 5.0, 8.0, 8.0, 0.0, 3.0),
+    "TopMetal2": (134, 5.0, 5.0, 8.0, 8.0, 0.0, 3.0),
     "Activ": (1, 3.4, 3.4, 7.6, 5.0, 0.0, None),
     "GatPoly": (5, 1.4, 3.4, 7.6, 5.0, 0.0, None),
 }
 GATPOLY_SHIFT = 4.5  # um from the Activ square to the GatPoly bar
 SMALL_SIDE = 1.0  # um, metal squares for the room left between the pattern's
 SMALL_PITCH = 1.6
+FILL_SPACE = 0.5  # um between a small square and the pattern, above MxFil.b
 
 source = pya.Layout()
 source.read(input)
@@ -104,7 +106,8 @@ for name in layers.split(","):
     square.shapes(result.layer(number, FILLER)).insert(pya.Box(um(x0), um(offset_y), um(x0 + width), um(offset_y + height)))
     footprint = pya.Box(um(x0), um(offset_y), um(x0 + width), um(offset_y + height))
     rest = pya.Region()
-    margin = um(pitch_x - width) // 2
+    # The small squares keep the filler space (MxFil.b, 0.42 um) to the pattern.
+    margin = max(um(pitch_x - width) // 2, um(FILL_SPACE))
     result_top.fill_region(room, square.cell_index(), footprint, pya.Vector(um(pitch_x), 0),
                            pya.Vector(0, um(pitch_y)), pya.Point(0, 0), rest, pya.Vector(margin, margin), None, pya.Box())
     count = sum(instance.cell_inst.size() for instance in result_top.each_inst() if instance.cell_index == square.cell_index())
