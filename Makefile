@@ -256,7 +256,7 @@ CI_STEPS := ci-signoff ci-place check-flow check-flow-cases check-floorplan equi
 .PHONY: ci ci-signoff ci-place check-flow check-flow-cases signoff-early
 
 ci-signoff:
-	signoff run signoff/pgtrv_chip.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/signoff
+	signoff run signoff/pgtrv_chip.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
 
 ci-place: $(FLOW_DIR)/4_place_detail.odb $(SCAN_CHAINS)
 

@@ -31,4 +31,15 @@ Diagnosis and fixes:
 - routing: the terminal placer put the 34 signal ports on the top shape of their pad pins, TopMetal2, while signals and ports must stay on Metal1 to Metal5. The pad pin strip is drawn on every layer from Metal2 up, so the ports now sit on its Metal5 shape (commit 9fcfdfd).
 - gatesim: every run passed from the three random starts and failed from the all-ones start, all at the same time. From ones the ring transmitter shows a start bit before reset acts, and the bench's host monitor decoded a frame from it before the first reset. The monitor now starts with the first reset (commit 4e2df49). The chip's own behaviour is unchanged.
 
-The rerun of these checks on the rebuilt layout is run 005. DRC of this run's GDS had not finished when the record was written; its result is in the run table.
+The rerun of these checks on the rebuilt layout is run 005.
+
+DRC was still running when this record was written. Of its parts, density, the front-end, well and four of the six extra rule parts were clean, and one extra part reported 429,490 markers, all of the kit's filler rules:
+
+.. code-block:: text
+
+   TM1Fil.a 103,370   Min. TopMetal1:filler width = 5.00
+   TM2Fil.a 102,338   Min. TopMetal2:filler width = 5.00
+   M4Fil.b   85,201   Min. Metal4:filler space = 0.42
+   M2Fil.b   75,018   M3Fil.b 57,871   M1Fil.b 5,688   M5Fil.b 4
+
+The TopMetal fill squares had been drawn 4.8 um wide to keep them out of TM2.bR, which applies to lines over 5 um; the filler rule asks for at least 5 um. The metal fill places a regular pattern and then small 1 um squares in the room it leaves, but that room was taken 0.3 um around the pattern, under the filler space of 0.42 um. Run 006 covers the fix. The remaining extra part and the main tiled deck had not finished.

@@ -132,8 +132,11 @@ def parse_section(design, section, body):
             connections = []
             layers = set()
             index = 2
+            routed = False
             while index < len(tokens):
-                if tokens[index] == "(" and index + 3 < len(tokens) and tokens[index + 3] == ")":
+                if tokens[index] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                    routed = True
+                if not routed and tokens[index] == "(" and index + 3 < len(tokens) and tokens[index + 3] == ")":
                     connections.append((plain(tokens[index + 1]), tokens[index + 2]))
                     index += 4
                     continue
@@ -473,7 +476,7 @@ def main():
         area = master["size"][0] * master["size"][1]
         if master["class"].startswith("BLOCK"):
             macro_area += area
-        elif master["class"].startswith("CORE"):
+        elif master["class"].startswith("CORE") and not master["class"].startswith("CORE SPACER"):
             cell_area += area
     utilization = (cell_area + macro_area) / core_area
     target = float(settings["utilization_target"])
