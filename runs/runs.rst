@@ -8,12 +8,16 @@ Run    Commit   Stage reached          WNS              TNS   Hold             O
 =====  =======  =====================  ===============  ====  ===============  ==========  ==========  ======================
 001    d9cd1fb  detailed placement     +0.796 (flow)    0     not timed        not routed  not run     1,007,718 um2, 46.6%
 002    1a60a11  detailed route, ECO    +1.049 (flow)    0     +0.073 (flow)    0           0 router    1,039,751 um2, 47.3%
-003    1a60a11  clock tree             +1.094 (flow)    0     +0.089 (flow)    not routed  not run     58,163 cells, 47.2%  
-004    1a60a11  whole sign-off         +1.094 (sign-    0     +0.082 (sign-    0           running at  1,039,751 um2, 47.3%
-                                       off)                   off)                         record
+003    1a60a11  clock tree             +1.094 (flow)    0     +0.089 (flow)    not routed  not run     58,163 cells, 47.2%
+004    1a60a11  whole sign-off         +1.094 (sign-    0     +0.082 (sign-    0           429,490     1,039,751 um2, 47.3%
+                                       off)                   off)                         filler
 005    9fcfdfd  grid, ir, power,       +1.034 (flow)    0     +0.060 (flow)    0           0 router,   1,042,003 um2, 47.4%
                 routing, gatesim                                                           deck not
                                                                                            run
+006    5298766  GDS fill, density,     +1.034 (flow)    0     +0.060 (flow)    0           density 0,  1,042,003 um2, 47.4%
+                own checks                                                                 filler
+                                                                                           deck see
+                                                                                           record
 =====  =======  =====================  ===============  ====  ===============  ==========  ==========  ======================
 
-Records: 001 first synthesis and placement, 002 route congestion in the histogram-row gaps, 003 clock tree for the macro read paths, 004 first whole sign-off run, 005 sign-off checks after the port and supply pin fixes.
+Records: 001 first synthesis and placement, 002 route congestion in the histogram-row gaps, 003 clock tree for the macro read paths, 004 first whole sign-off run, 005 sign-off checks after the port and supply pin fixes, 006 fill to the kit's filler rules.
