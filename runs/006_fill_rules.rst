@@ -11,11 +11,11 @@ Run 004's DRC reported 429,490 markers of the filler rules (record 004). Two fau
 =========================================  ===========  ===========
 Check                                      Run 004      Run 006
 =========================================  ===========  ===========
-filler rules (TMxFil, MxFil)               429,490      FILLER_RESULT
+filler rules (TMxFil, MxFil)               429,490      not finished
 density deck                               0            0
 TopMetal2 spacing, own check (TM2.bR)      0            0, closest 5.000 um
 =========================================  ===========  ===========
 
 The project's own checks also ran on this layout: macro path slack +1.091 ns, the four-state reset simulation with no unknown control output in 517 cycles, the scan shift simulation 64 passed and 0 failed, and the floorplan check 12 of 12 on the routed DEF.
 
-Not run on this layout: the sign-off command's whole DRC (including its main tiled deck), LVS and the timing groups.
+The filler part of the maximal deck ran for more than 45 minutes on one core on the new GDS, with its many more small squares, and had not finished when the session ended, so the fix is not yet confirmed by the deck. Not run on this layout: the sign-off command's whole DRC (including its main tiled deck), LVS and the timing groups.
