@@ -141,10 +141,17 @@ $(GDS_DIR)/pgtrv_chip.sealed.gds: $(GDS_DIR)/pgtrv_chip.merged.gds
 	$(KIT_KLAYOUT) -zz -r $(KIT_TECH)/scripts/sealring.py -rd width=$$side -rd height=$$side \
 	  -rd input=$< -rd output=$@ > $(GDS_DIR)/sealring.log 2>&1
 
-$(GDS_DIR)/fill.done: flow/fill.py $(GDS_DIR)/pgtrv_chip.sealed.gds
+# Bond pads go in ahead of the fill, which then keeps clear of them.
+$(GDS_DIR)/pgtrv_chip.bonded.gds $(GDS_DIR)/bondpads.csv &: flow/bondpads.py $(GDS_DIR)/pgtrv_chip.sealed.gds
+	$(KIT_KLAYOUT) -zz -r flow/bondpads.py -rd input=$(GDS_DIR)/pgtrv_chip.sealed.gds \
+	  -rd def_file=$(FLOW_DIR)/pgtrv_chip.def -rd pad_lef=$(KIT)/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
+	  -rd top=pgtrv_chip -rd diameter=70 -rd output=$(GDS_DIR)/pgtrv_chip.bonded.gds \
+	  -rd centres=$(GDS_DIR)/bondpads.csv
+
+$(GDS_DIR)/fill.done: flow/fill.py $(GDS_DIR)/pgtrv_chip.bonded.gds
 	pids=""; for group in $(FILL_GROUPS); do \
 	  name=$$(echo $$group | tr , _); \
-	  $(KLAYOUT) -zz -r flow/fill.py -rd input=$(GDS_DIR)/pgtrv_chip.sealed.gds -rd top=pgtrv_chip \
+	  $(KLAYOUT) -zz -r flow/fill.py -rd input=$(GDS_DIR)/pgtrv_chip.bonded.gds -rd top=pgtrv_chip \
 	    -rd layers=$$group -rd output=$(GDS_DIR)/fill_$$name.gds > $(GDS_DIR)/fill_$$name.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
@@ -152,7 +159,7 @@ $(GDS_DIR)/fill.done: flow/fill.py $(GDS_DIR)/pgtrv_chip.sealed.gds
 	touch $@
 
 $(GDS): flow/gds_join.py $(GDS_DIR)/fill.done
-	$(KLAYOUT) -zz -r flow/gds_join.py -rd input=$(GDS_DIR)/pgtrv_chip.sealed.gds \
+	$(KLAYOUT) -zz -r flow/gds_join.py -rd input=$(GDS_DIR)/pgtrv_chip.bonded.gds \
 	  -rd "parts=$(foreach group,$(subst $(comma),_,$(FILL_GROUPS)),$(GDS_DIR)/fill_$(group).gds)" \
 	  -rd top=pgtrv_chip -rd output=$@
 
@@ -174,7 +181,7 @@ VIEW_CORNERS := slow typ fast
 .PHONY: views
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pgtrv_chip_$(corner).lib) $(GDS)
-	cp $(FLOW_DIR)/pgtrv_chip.final.v $(FLOW_DIR)/8_eco.spef $(VIEW_DIR)/
+	cp $(FLOW_DIR)/pgtrv_chip.final.v $(FLOW_DIR)/8_eco.spef $(GDS_DIR)/bondpads.csv $(VIEW_DIR)/
 	ln -sf ../pgtrv_chip.gds $(VIEW_DIR)/pgtrv_chip.gds
 
 $(VIEW_DIR)/pgtrv_chip_%.lib: flow/views.tcl flow/settings.tcl $(FLOW_DIR)/pgtrv_chip.def
