@@ -1,6 +1,9 @@
 include = "signoff/pgtrv_chip.limits.toml"
 design = "design.json"
 
+# The full-die DRC with the extra rules runs for hours on one core.
+patience = 3
+
 # The router's database is not readable by the sign-off's own sessions, so
 # the layout comes as DEF.
 [vars]
