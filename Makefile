@@ -333,7 +333,7 @@ RESET_SIM_SOURCES := tests/reset_sim/tb_reset.sv $(RESET_NETLIST) $(KIT_CELL_MOD
   tests/scan_shift/pad_cells.v $(SRAM_MODELS)
 PYTHON_EXE ?= python3
 
-.PHONY: check-tm2 check-macro-slack reset-sim signoff
+.PHONY: check-tm2 check-macro-slack reset-sim check-views check-views-cases signoff
 
 check-tm2: tests/checks/tm2_spacing.py $(TM2_GDS)
 	mkdir -p $(CHECKS_DIR)
@@ -345,6 +345,26 @@ check-macro-slack: tests/checks/macro_slack.tcl $(SLACK_DB) $(SLACK_SPEF)
 	FROM_DB=$(SLACK_DB) SPEF=$(SLACK_SPEF) REPORT=$(CHECKS_DIR)/macro_slack.rpt \
 	  $(PNR_RUN) tests/checks/macro_slack.tcl 2>&1 | tee $(CHECKS_DIR)/macro_slack.log
 
+# The hand-off views against the final DEF, then a damaged copy of them:
+# one LEF pin renamed and one bond pad moved by 1 um must both be found.
+check-views: tests/checks/views_check.py views
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) tests/checks/views_check.py --views $(VIEW_DIR) --def $(FLOW_DIR)/pgtrv_chip.def \
+	  --report $(CHECKS_DIR)/views.rpt
+
+BAD_VIEWS := $(CHECKS_DIR)/bad_views
+
+check-views-cases: tests/checks/views_check.py views
+	rm -rf $(BAD_VIEWS) && mkdir -p $(BAD_VIEWS)
+	for view in $(VIEW_DIR)/*; do ln -s $$(realpath $$view) $(BAD_VIEWS)/; done
+	rm $(BAD_VIEWS)/pgtrv_chip.lef $(BAD_VIEWS)/bondpads.csv
+	sed 's/PIN res_d\[0\]/PIN res_d[9]/; s/END res_d\[0\]/END res_d[9]/' $(VIEW_DIR)/pgtrv_chip.lef > $(BAD_VIEWS)/pgtrv_chip.lef
+	awk -F, -v OFS=, '$$1 == "u_pad_clk" {$$3 = $$3 + 1} {print}' $(VIEW_DIR)/bondpads.csv > $(BAD_VIEWS)/bondpads.csv
+	! $(PYTHON_EXE) tests/checks/views_check.py --views $(BAD_VIEWS) --def $(FLOW_DIR)/pgtrv_chip.def \
+	  --report $(BAD_VIEWS)/views.rpt > $(BAD_VIEWS)/views.log
+	grep "FAIL  lef pins: missing \['res_d\[0\]'\], extra \['res_d\[9\]'\]" $(BAD_VIEWS)/views.rpt
+	grep "FAIL  bond pad places: 1 not centred .*u_pad_clk" $(BAD_VIEWS)/views.rpt
+
 # The kit's cell models run without their timing, from an unknown start.
 reset-sim: $(RESET_SIM_SOURCES)
 	mkdir -p $(CHECKS_DIR)
@@ -355,7 +375,7 @@ reset-sim: $(RESET_SIM_SOURCES)
 # since every later step reads it. After that each step runs even when one
 # fails, and the last line counts them. The command exits 0 on SIGNOFF OPEN
 # as well, so its step passes on SIGNOFF PASS alone.
-SIGNOFF_CHECKS := scan-sim check-floorplan check-tm2 check-macro-slack reset-sim
+SIGNOFF_CHECKS := scan-sim check-floorplan check-tm2 check-macro-slack reset-sim check-views check-views-cases
 
 signoff:
 	@start=$$(date +%s); \
