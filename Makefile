@@ -371,11 +371,21 @@ reset-sim: $(RESET_SIM_SOURCES)
 	$(GATE_SIM_RUN) tb_reset $(RESET_SIM_SOURCES) \
 	  2>&1 | tee $(CHECKS_DIR)/reset_sim.log
 
-# The whole sign-off from a clean checkout. A failed layout stops the run,
+# The whole sign-off from a clean checkout, with the scan shift simulation and
+# the floorplan check on the final database. A failed layout stops the run,
 # since every later step reads it. After that each step runs even when one
 # fails, and the last line counts them. The command exits 0 on SIGNOFF OPEN
 # as well, so its step passes on SIGNOFF PASS alone.
-SIGNOFF_CHECKS := scan-sim check-floorplan check-tm2 check-macro-slack reset-sim check-views check-views-cases
+SIGNOFF_CHECKS := scan-sim-final check-floorplan-final check-tm2 check-macro-slack reset-sim check-views \
+  check-views-cases
+
+.PHONY: scan-sim-final check-floorplan-final
+
+scan-sim-final:
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FLOW_DIR)/pgtrv_chip.odb SCAN_SIM_DIR=$(SCAN_DIR)/sim_final
+
+check-floorplan-final:
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/pgtrv_chip.def
 
 signoff:
 	@start=$$(date +%s); \
