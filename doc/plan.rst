@@ -176,6 +176,24 @@ The macros cover 1.203 mm2 (four 685.49 x 219.77 um and four 784.48 x 191.34 um)
 
 This is larger than the first estimate of 2,040 and 2,640 um because the leaf queues came out larger than planned (first synthesis run record). The predicted utilization is 50.3% against the limit of 52%. The macro stack needs 1,962 um, the widest row 1,609 um and the south pads 1,594 um, so utilization sets the side.
 
+Final outline
+~~~~~~~~~~~~~
+
+The outline is fixed at RTL freeze. The final layout (flow of commit 9fcfdfd, unchanged since) gives:
+
+==========================  ==============================================
+Item                        Value
+==========================  ==============================================
+die                         2,903.04 x 2,903.04 um (8.428 mm2), square
+core                        2,177.28 x 2,177.28 um, 362.88 um in from each die edge
+standard-cell area          1,042,003 um2 (59,351 cells with the clock tree, repair and scan)
+macro area                  1,203,010 um2
+utilization                 47.4% of the core, against the limit of 52%
+pads                        50 pad cells 140 um in from the die edge, bond pads outside them
+==========================  ==============================================
+
+The floorplan check reads these figures from the final DEF (make check-floorplan-final).
+
 Macros keep R0 or MX so that their pins face a channel. From south to north:
 
 ===================  ===========  ===============================================================
