@@ -194,7 +194,7 @@ SCAN_CHAINS := $(FLOW_DIR)/scan_chains.txt
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STD_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: scan-sim scan-doc check-floorplan
+.PHONY: scan-sim scan-doc check-scan-doc check-floorplan
 
 $(FLOW_DIR)/1_scan_swap.odb: flow/scan_swap.tcl flow/settings.tcl $(FLOW_DIR)/1_floorplan.odb
 	FROM_DB=$(FLOW_DIR)/1_floorplan.odb $(PNR_RUN) -log $(FLOW_DIR)/logs/1_scan_swap.log flow/scan_swap.tcl
@@ -202,10 +202,16 @@ $(FLOW_DIR)/1_scan_swap.odb: flow/scan_swap.tcl flow/settings.tcl $(FLOW_DIR)/1_
 $(FLOW_DIR)/3_scan_stitch.odb $(SCAN_CHAINS) &: flow/scan_stitch.tcl flow/settings.tcl $(FLOW_DIR)/3_place_global.odb
 	FROM_DB=$(FLOW_DIR)/3_place_global.odb $(PNR_RUN) -log $(FLOW_DIR)/logs/3_scan_stitch.log flow/scan_stitch.tcl
 
-scan-doc: doc/scan_chains.rst
+scan-doc: doc/scan.rst
 
-doc/scan_chains.rst: flow/scan_summary.py $(SCAN_CHAINS) $(FLOW_DIR)/3_scan_stitch.odb
+doc/scan.rst: flow/scan_summary.py $(SCAN_CHAINS) $(FLOW_DIR)/3_scan_stitch.odb
 	python3 flow/scan_summary.py $(SCAN_CHAINS) $(FLOW_DIR)/3_scan_stitch.figures > $@
+
+# The committed description must be the one the current layout gives.
+check-scan-doc: flow/scan_summary.py $(SCAN_CHAINS) $(FLOW_DIR)/3_scan_stitch.odb
+	mkdir -p $(SCAN_DIR)
+	python3 flow/scan_summary.py $(SCAN_CHAINS) $(FLOW_DIR)/3_scan_stitch.figures > $(SCAN_DIR)/scan.rst
+	diff doc/scan.rst $(SCAN_DIR)/scan.rst
 
 # Scan shift simulation of the netlist of a later database. SCAN_SIM_CHAINS,
 # SCAN_NETLIST and SCAN_SIM_DIR point it at another chain description or
@@ -376,7 +382,7 @@ reset-sim: $(RESET_SIM_SOURCES)
 # since every later step reads it. After that each step runs even when one
 # fails, and the last line counts them. The command exits 0 on SIGNOFF OPEN
 # as well, so its step passes on SIGNOFF PASS alone.
-SIGNOFF_CHECKS := scan-sim-final check-floorplan-final check-tm2 check-macro-slack reset-sim check-views \
+SIGNOFF_CHECKS := scan-sim-final check-floorplan-final check-scan-doc check-tm2 check-macro-slack reset-sim check-views \
   check-views-cases
 
 .PHONY: scan-sim-final check-floorplan-final
