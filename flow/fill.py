@@ -33,6 +33,8 @@ GATPOLY_SHIFT = 4.5  # um from the Activ square to the GatPoly bar
 SMALL_SIDE = 1.0  # um, metal squares for the room left between the pattern's
 SMALL_PITCH = 1.6
 FILL_SPACE = 0.5  # um between a small square and the pattern, above MxFil.b
+FILLER_SPACE = 0.42  # um, MxFil.b
+MANUFACTURING_GRID = 0.005  # um
 
 source = pya.Layout()
 source.read(input)
@@ -120,7 +122,37 @@ for name in layers.split(","):
         small.shapes(result.layer(number, FILLER)).insert(small_box)
         result_top.fill_region(rest, small.cell_index(), small_box, pya.Vector(um(SMALL_PITCH), 0),
                                pya.Vector(0, um(SMALL_PITCH)), None, None, pya.Vector(), None, pya.Box())
-        count += sum(instance.cell_inst.size() for instance in result_top.each_inst() if instance.cell_index == small.cell_index())
+
+        # Each piece of the room gets a grid of its own, so squares of two
+        # pieces can meet closer than the filler space across a thin wire's
+        # keep-out. One square of each such pair is dropped. A piece cut by a
+        # bond pad's diagonal edge starts off the manufacturing grid, so every
+        # square is moved onto it, by 2.5 nm at most.
+        squares = pya.Region()
+        grid = um(MANUFACTURING_GRID)
+        for instance in list(result_top.each_inst()):
+            if instance.cell_index == small.cell_index():
+                for index in instance.cell_inst.each_trans():
+                    corner = index.disp
+                    snapped = pya.Vector(round(corner.x / grid) * grid, round(corner.y / grid) * grid)
+                    squares.insert(small_box.moved(snapped))
+                instance.delete()
+        dropped = 0
+        while True:
+            close = squares.space_check(um(FILLER_SPACE))
+            if close.is_empty():
+                break
+            offenders = squares.interacting(close.second_edges())
+            dropped += offenders.count()
+            squares -= offenders
+        result.delete_cell(small.cell_index())
+        result_top.shapes(result.layer(number, FILLER)).insert(squares)
+        count += squares.count()
+        print(f"{name} small squares: {squares.count()}, {dropped} dropped for the filler space", flush=True)
+    written = pya.Region(result_top.begin_shapes_rec(result.layer(number, FILLER)))
+    off_grid = written.grid_check(um(MANUFACTURING_GRID), um(MANUFACTURING_GRID))
+    if not off_grid.is_empty():
+        raise RuntimeError(f"{name} fill: {off_grid.count()} vertices off the {MANUFACTURING_GRID} um grid")
     print(f"{name} fill: {count} shapes", flush=True)
 
 result_top.flatten(True)
