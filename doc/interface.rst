@@ -292,4 +292,6 @@ ring resync     64 zeros on ring_in       after a frame error only the ring rece
 
 The response to the SOFT_RESET write itself is sent normally. res_clk keeps running through a datapath reset. An access in the first cycle after a reset ends is treated like any other.
 
+Each clock domain leaves reset on the second rising edge of its clock after rst_n rises. res_clk is low while rst_n is low and first rises on the fifth rising edge of clk after rst_n rises, when test_mode is low.
+
 In test mode (test_mode = 1) every clock domain runs on clk and every flip-flop's asynchronous reset follows rst_n alone, so that a shifted pattern cannot reset part of a chain.
