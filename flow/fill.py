@@ -110,8 +110,11 @@ for name in layers.split(","):
     rest = pya.Region()
     # The small squares keep the filler space (MxFil.b, 0.42 um) to the pattern.
     margin = max(um(pitch_x - width) // 2, um(FILL_SPACE))
+    # fill_region puts the footprint's corner on the grid, so the GatPoly
+    # bars take their shift from the grid's origin.
     result_top.fill_region(room, square.cell_index(), footprint, pya.Vector(um(pitch_x), 0),
-                           pya.Vector(0, um(pitch_y)), pya.Point(0, 0), rest, pya.Vector(margin, margin), None, pya.Box())
+                           pya.Vector(0, um(pitch_y)), pya.Point(um(x0), 0), rest, pya.Vector(margin, margin), None,
+                           pya.Box())
     count = sum(instance.cell_inst.size() for instance in result_top.each_inst() if instance.cell_index == square.cell_index())
 
     # Small squares then take the narrow room that the pattern leaves,
