@@ -18,6 +18,8 @@ Run    Commit   Stage reached          WNS              TNS   Hold             O
                 own checks                                                                 filler
                                                                                            deck see
                                                                                            record
+007    2209bef  whole sign-off, bond   +1.092 (sign-    0     +0.075 (sign-    0           126,307     1,042,003 um2, 47.4%
+                pads                   off)                   off)                         fill only
 =====  =======  =====================  ===============  ====  ===============  ==========  ==========  ======================
 
-Records: 001 first synthesis and placement, 002 route congestion in the histogram-row gaps, 003 clock tree for the macro read paths, 004 first whole sign-off run, 005 sign-off checks after the port and supply pin fixes, 006 fill to the kit's filler rules.
+Records: 001 first synthesis and placement, 002 route congestion in the histogram-row gaps, 003 clock tree for the macro read paths, 004 first whole sign-off run, 005 sign-off checks after the port and supply pin fixes, 006 fill to the kit's filler rules, 007 whole sign-off with bond pads.
