@@ -133,6 +133,8 @@ package pgtrv_env_pkg;
 
       if (results_checked != results_expected)
         fail($sformatf("%0d results expected, %0d checked", results_expected, results_checked));
+      if (vif.releases_timed == 0)
+        fail("no release of rst_n was timed against res_clk");
       errors += port.mismatches + port.unexpected + port.rx_bad;
       if (errors == 0)
         $display("BENCH PASS");

@@ -14,4 +14,5 @@ interface pgtrv_pins;
   logic [15:0] env_lnk_d;
   logic        env_lnk_frame;
   logic        env_lnk_rf;
+  int          releases_timed;  // rst_n releases with the res_clk start checked
 endinterface

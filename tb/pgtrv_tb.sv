@@ -97,6 +97,7 @@ module pgtrv_tb;
     pins.env_lnk_d      = 16'h0;
     pins.env_lnk_frame  = 1'b0;
     pins.env_lnk_rf     = 1'b0;
+    pins.releases_timed = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 8.695;
   end
@@ -160,6 +161,52 @@ module pgtrv_tb;
       res_active = 0;
     end
   end
+
+  // RESET RELEASE
+  // The clk domain leaves reset on the second clk edge after rst_n rises, and
+  // the divider raises res_clk three edges later. A release closer than 0.5 ns
+  // to a clk edge may count that edge either way, so it is not judged.
+  realtime clk_rise;
+  realtime release_time;
+  int      release_edges;
+  bit      release_judged;
+
+  initial begin
+    clk_rise       = 0;
+    release_time   = 0;
+    release_edges  = 0;
+    release_judged = 0;
+  end
+
+  always @(posedge pins.clk) begin
+    clk_rise = $realtime;
+    release_edges++;
+    if (release_edges == 1 && clk_rise - release_time < 0.5ns)
+      release_judged = 0;
+    if (chip_test_mode !== 1'b0)
+      release_judged = 0;
+    if (env != null && release_judged && release_edges == 6) begin
+      release_judged = 0;
+      env.fail("res_clk did not rise within five clk edges after rst_n rose");
+    end
+  end
+
+  always @(negedge pins.rst_n)
+    release_judged = 0;
+
+  always @(posedge pins.rst_n) begin
+    release_time   = $realtime;
+    release_edges  = 0;
+    release_judged = (release_time - clk_rise >= 0.5ns) && (chip_test_mode === 1'b0);
+  end
+
+  always @(posedge pins.res_clk)
+    if (env != null && release_judged) begin
+      release_judged = 0;
+      pins.releases_timed++;
+      if (release_edges != 5)
+        env.fail($sformatf("res_clk first rose on clk edge %0d after rst_n rose, not on edge 5", release_edges));
+    end
 
   always @(posedge pins.interlock)
     if (env != null)
