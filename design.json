@@ -71,6 +71,7 @@
       "+test=channels",
       "+test=ring",
       "+test=background",
+      "+test=dense",
       "+test=interlock",
       "+test=resets",
       "+test=reset_sweep"

@@ -125,6 +125,7 @@ package pgtrv_env_pkg;
         "channels":    run_channels();
         "ring":        run_ring();
         "background":  run_background();
+        "dense":       run_dense();
         "interlock":   run_interlock();
         "resets":      run_resets();
         "reset_sweep": run_reset_sweep();
@@ -1552,6 +1553,80 @@ package pgtrv_env_pkg;
       end
       wait_results(200);
       check_counters(1, "background");
+    endtask
+
+    // DENSE SPOT: SCALED REFERENCE ABOVE 2^14, READS ACROSS THE SWAP
+    // Every detector has a narrow reference with a sample of 65,535 and collects
+    // about 17,000 hits, so that the scaled reference exceeds 2^14 where the
+    // sample meets the peak. A train of HIST_DATA reads of one peak word runs
+    // across the swap, and HOLD keeps the fitted buffer readable after it.
+    task run_dense();
+      logic [15:0] samples [1024];
+      int          centre;
+      int          peak_word;
+      ring_txn     reads [$];
+      logic [31:0] expected;
+      logic [31:0] word;
+      int          old_reads;
+      int          new_reads;
+      traffic.rf_period = 603.78125;
+      standard_start(1, 0.0, 0.0, 0);
+      for (int d = 0; d < 8; d++) begin
+        centre = 96 + 112 * d;
+        for (int k = 0; k < 1024; k++)
+          samples[k] = 16'd0;
+        samples[centre - 2] = 16'd9000;
+        samples[centre - 1] = 16'd41000;
+        samples[centre]     = 16'd65535;
+        samples[centre + 1] = 16'd52000;
+        samples[centre + 2] = 16'd12000;
+        load_reference(d, samples, centre - 2, centre + 3);
+      end
+      drain_ring();
+      reg_write(A_REF_STATE, 32'h1, 1, "REF_STATE");
+      datapath_on(32'h3);
+      set_shifts(3.0);
+      hits_on(1.0);
+      while (traffic.hits_sent < 8 * 17600)
+        wait_ns(10000.0);
+
+      // detectors 2 and 3 at the peak bin of detector 2
+      peak_word = 256 + (96 + 112 * 2) / 4;
+      for (int i = 0; i < 16; i++) begin
+        void'(post_write(A_HIST_ADDR, 32'(peak_word), 1, "HIST_ADDR"));
+        reads.push_back(post_read(A_HIST_DATA, 1, $sformatf("HIST_DATA %03h across the swap", peak_word)));
+      end
+      wait_sent(reads[7]);
+      strobe();
+      take_spot(last_strobe, 0, "dense spot");
+      for (int d = 0; d < 8; d++)
+        if (frozen_total[d] < 16385)
+          fail($sformatf("dense spot: detector %0d has %0d hits, too few to reach 2^14", d, frozen_total[d]));
+
+      // the frozen word reads zero before the swap and the spot's counts after it
+      expected = model.hist_word(frozen_hist, peak_word);
+      old_reads = 0;
+      new_reads = 0;
+      foreach (reads[i]) begin
+        wait_txn(reads[i]);
+        word = reads[i].resp_data();
+        if (word === expected && expected != 0)
+          new_reads++;
+        else if (word === 32'h0 && new_reads == 0)
+          old_reads++;
+        else
+          fail($sformatf("HIST_DATA read %0d across the swap: %08h, expected 0 before the swap or %08h after it",
+                         i, word, expected));
+      end
+      note($sformatf("HIST_DATA across the swap: %0d reads before it, %0d after", old_reads, new_reads));
+      if (old_reads == 0 || new_reads == 0)
+        fail("the HIST_DATA reads do not straddle the swap");
+
+      wait_results(200);
+      check_frozen_words("dense spot", 1);
+      config_write(A_CTRL, 32'h1, "release HOLD");
+      check_accounting("dense spot");
+      check_counters(1, "dense spot");
     endtask
 
     // INTERLOCK
