@@ -1193,6 +1193,8 @@ package pgtrv_env_pkg;
       hits_off();     // the next spot holds only the next phase's hits
       take_spot(last_strobe, 0, "partners 600 ns either side of RF");
       wait_results(200);
+      // RF words leave the merger close together here, and many wait for the divider
+      check_tracker_registers("partners 600 ns either side of RF");
       check_counters(1, "partners 600 ns either side of RF");
       flags_check(32'h0, (32'h1 << F_LINK_OVF) | (32'h1 << F_OUT_OF_STEP), "partners 600 ns either side of RF");
 
