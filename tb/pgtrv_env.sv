@@ -588,11 +588,10 @@ package pgtrv_env_pkg;
         bist_cycles_figure = cycles_between(t_start, t_end);
         note($sformatf("%s: BIST done %0d cycles after the start frame", label, bist_cycles_figure));
       end
-      reg_read(A_BIST_CYCLES, r, 1, "BIST_CYCLES");
-      if (r[15:0] < 10240 || r[15:0] > 25000)
-        fail($sformatf("BIST_CYCLES %0d outside 10,240 to 25,000", r[15:0]));
+      // 2 x 10 x 512 operations and two cycles of compare pipeline
+      reg_check(A_BIST_CYCLES, 32'd10242, 32'h0000_FFFF, "BIST_CYCLES");
       for (int m = 0; m < 8; m++)
-        reg_check(A_BIST_FAIL + 10'(m), 32'h0, 32'h0000_0400, $sformatf("BIST_FAIL[%0d] valid", m));
+        reg_check(A_BIST_FAIL + 10'(m), 32'h0, 32'h0000_07FF, $sformatf("BIST_FAIL[%0d]", m));
       status_check(32'h0000_0080, 32'h0000_03C0, "after BIST");
       for (int d = 0; d < 8; d++)
         for (int k = 0; k < 1024; k++)
