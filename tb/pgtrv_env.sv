@@ -513,6 +513,8 @@ package pgtrv_env_pkg;
       wait_ns(low_ns);
       traffic.garbage = 0;
       port.garbage = 0;
+      // released between clk edges, so that the start of res_clk is always timed
+      @(negedge vif.clk);
       vif.rst_n        = 1'b1;
       armed_expect = 0;
       bist_running = 0;
