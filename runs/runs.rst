@@ -20,6 +20,9 @@ Run    Commit   Stage reached          WNS              TNS   Hold             O
                                                                                            record
 007    2209bef  whole sign-off, bond   +1.092 (sign-    0     +0.075 (sign-    0           126,307     1,042,003 um2, 47.4%
                 pads                   off)                   off)                         fill only
+008    fee8cef  DRC, LVS; bench,       as run 007       0     as run 007       0           0           1,042,003 um2, 47.4%
+       00b1a89  mutants, gatesim       (layout
+                                       unchanged)
 =====  =======  =====================  ===============  ====  ===============  ==========  ==========  ======================
 
-Records: 001 first synthesis and placement, 002 route congestion in the histogram-row gaps, 003 clock tree for the macro read paths, 004 first whole sign-off run, 005 sign-off checks after the port and supply pin fixes, 006 fill to the kit's filler rules, 007 whole sign-off with bond pads.
+Records: 001 first synthesis and placement, 002 route congestion in the histogram-row gaps, 003 clock tree for the macro read paths, 004 first whole sign-off run, 005 sign-off checks after the port and supply pin fixes, 006 fill to the kit's filler rules, 007 whole sign-off with bond pads, 008 DRC and LVS on the fixed fill and the bench checks on the new bench.
