@@ -19,7 +19,7 @@ density                                    0            0
 every other rule, main deck and extra      0            0
 =========================================  ===========  ===========
 
-Every part of the deck, the extra rules included, reported no marker (drc_violations 0). The only failed item was the pending row for DRC, under which nothing failed any more, so the row was removed and signoff/pending is empty:
+Every part of the deck, the extra rules included, reported no marker (drc_violations 0). The only failed item was the pending row for DRC, under which nothing failed any more, so the row was removed:
 
 .. code-block:: text
 
