@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
-FIT_LANES ?= 4
+FIT_LANES ?= 2
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow

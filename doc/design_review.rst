@@ -118,3 +118,28 @@ Second review
      - serious
      - A BIST start is refused while a swap, fit, result or clear is pending or running; disabling the datapath lets these finish.
      - bench run `test=interlock` (datapath disabled during the fit, BIST start refused, result sent)
+
+Sizing review of the first layout
+---------------------------------
+
+The first full layout (four lanes, whole sign-off run 007) was read against the requirements' sizing rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The requirements make the lane count the sizing parameter, set after trial synthesis to the accepted value nearest the estimate of about 32,000 cells. Four lanes gave 50,003 cells at first synthesis, about 2,650 a lane, so two lanes come nearer, and the count was never set.
+     - serious
+     - FIT_LANES = 2 is the default; the sequencer and the lane wiring serve 2 and 4 lanes (plan, section Fit schedule).
+     - two-lane synthesis run record; bench at two lanes in sign-off, workload run at four lanes in CI
+   * - F2
+     - The final four-lane layout uses 47.4% of the core against the limit of at most 52%, so the die is 2,903.04 um where 52% gives 2,812.32 um. The floorplan allowed 20% and 3% for growth after scan where the layouts grew about 8%.
+     - moderate
+     - The growth allowance is taken from the measured growth, and the two-lane core is sized for a final utilization of 50 to 52% (plan, section Floorplan).
+     - outline run record; floorplan check on the final layout

@@ -90,7 +90,7 @@ Bits       Result word
            at 106 MHz); 0x80 when the detector is not valid
 =========  =====================================================================
 
-A detector is valid when its spot total is at least MIN_COUNT and its SAD minimum lies at a shift from 1 to 30. A positive shift means that the measured distribution lies later in phase than the reference. The result's last beat leaves within 65,536/FIT_LANES + 600 core cycles of the spot edge at the pin (16,984 cycles with four lanes).
+A detector is valid when its spot total is at least MIN_COUNT and its SAD minimum lies at a shift from 1 to 30. A positive shift means that the measured distribution lies later in phase than the reference. The result's last beat leaves within 65,536/FIT_LANES + 600 core cycles of the spot edge at the pin (33,368 cycles with the two lanes of the default build, 16,984 with four).
 
 Interlock
 ~~~~~~~~~

@@ -102,9 +102,11 @@ A hit reads port A of the active buffer's macro in cycle t, the read data is reg
 Fit schedule
 ~~~~~~~~~~~~
 
-With FIT_LANES = 4, lane j works on detector 4 j[1] + 2q + j[0] and reads reference macro j. Lanes 0 and 1 share the count word of port A of the frozen a macro, lanes 2 and 3 that of the b macro. The sequencer loops q = 0..1, s = 0..31, b = 0..255, so the fit takes 2 x 32 x 256 = 16,384 cycles. Shift s of bin b reads reference row {q, (b + s[4:2] - 4) mod 256} and sample s[1:0] of it. With FIT_LANES = 2 each lane takes one macro half and the q loop runs to 3 (32,768 cycles). Three, five or six lanes would need lanes to share rows and count words in another schedule.
+FIT_LANES is 2, the value nearest the size estimate among those the requirements accept (two-lane synthesis run record). Lane L fits detectors 4 L + q for q = 0..3. Lane 0 reads the a macro of the frozen buffer and reference macros u_ref_0 and u_ref_1, lane 1 the b macro and u_ref_2 and u_ref_3, so each lane needs only the macros on its own side of the middle band. The sequencer loops q = 0..3, s = 0..31, b = 0..255, so the fit takes 4 x 32 x 256 = 32,768 cycles. In pass q, shift s of bin b reads row {q[1], (b + s[4:2] - 4) mod 256} of reference macro {L, q[0]} and sample s[1:0] of it, and count word {q[1], b} with half q[0]. Only the two reference macros of the pass (u_ref_0 and u_ref_2 for even q, u_ref_1 and u_ref_3 for odd q) are enabled.
 
-After its 32 shifts a lane hands (A, B, C, m) to fit_result, whose shared sequential divider forms delta8. The first four detectors finish halfway through the fit, so only four divisions remain at its end.
+The RTL also builds FIT_LANES = 4, the first plan: lane j works on detector 4 j[1] + 2q + j[0] and reads reference macro j, lanes 0 and 1 share the count word of the a macro and lanes 2 and 3 that of the b macro, and q runs 0..1 (16,384 cycles). Three, five or six lanes would need lanes to share rows and count words in another schedule and are not built.
+
+After its 32 shifts a lane hands (A, B, C, m) to fit_result, whose shared sequential divider forms delta8. The hand-over stays valid for the 256 cycles of the lane's next first shift, and the two lanes finish together, so the second job waits about 10 cycles. With two lanes a pair of detectors finishes every 8,192 cycles, so only the last two divisions remain at the end of the fit.
 
 Macro read budget
 ~~~~~~~~~~~~~~~~~
@@ -127,14 +129,14 @@ Step                                               Core cycles
 =================================================  ==========
 spot synchronizer and edge detect                  3
 phase and read-modify-write pipeline drain         about 12
-fit, 65,536 / FIT_LANES                            16,384
+fit, 65,536 / FIT_LANES                            32,768
 lane pipeline and hand-over                        about 10
-four remaining divisions and result word           about 160
+two remaining divisions and result word            about 30
 16 beats at clk/2                                  32
-total with four lanes                              about 16,600
+total with two lanes                               about 32,860
 =================================================  ==========
 
-The requirement is 65,536 / FIT_LANES + 600 = 16,984 cycles. The frozen buffer's clear (256 cycles) follows the result, so it ends near 16,900 cycles, before the earliest next swap at 16,984 cycles, and no hit is ever dropped for a clear (review finding R3).
+The requirement is 65,536 / FIT_LANES + 600 = 33,368 cycles (290 us at 8.695 ns). The frozen buffer's clear (256 cycles) follows the result, so it ends near 33,120 cycles, before the earliest next swap at 33,368 cycles, and no hit is ever dropped for a clear (review finding R3). With four lanes the same steps give about 16,600 cycles against 16,984.
 
 BIST
 ~~~~
@@ -202,13 +204,13 @@ Band                 Height (um)  Contents
 south band           300          link_rx beside the link pads, link_capture, merge_tree,
                                   rf_tracker, phase_stage
 reference row S      191          u_ref_2, u_ref_3, pins up
-channel S            230          lanes 2 and 3, read registers, read-modify-write for detectors
+channel S            230          fit lane 1, read registers, read-modify-write for detectors
                                   4-7, BIST comparators
 histogram row S      220          u_hist_0_b, u_hist_1_b, pins down
 middle band          230          ring_regs, fit_seq, fit_result, mbist controller, result_tx
                                   toward the east pads
 histogram row N      220          u_hist_0_a, u_hist_1_a, pins up
-channel N            230          lanes 0 and 1, read registers, read-modify-write for detectors
+channel N            230          fit lane 0, read registers, read-modify-write for detectors
                                   0-3, BIST comparators
 reference row N      191          u_ref_0, u_ref_1, pins down
 north band           rest         ring_link beside the ring pads

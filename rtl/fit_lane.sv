@@ -1,6 +1,7 @@
 // One fit lane: scaled reference, absolute difference, SAD and its minimum.
 module fit_lane #(
-  parameter logic [1:0] LANE = 2'd0
+  parameter int         FIT_LANES = 2,
+  parameter logic [1:0] LANE      = 2'd0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,7 +12,7 @@ module fit_lane #(
   input  logic        acc_first,
   input  logic        sad_valid,
   input  logic [4:0]  sad_shift,
-  input  logic        sad_pass,
+  input  logic [1:0]  sad_pass,
   output logic        done,
   output logic [31:0] sad_a,
   output logic [31:0] sad_b,
@@ -92,7 +93,7 @@ module fit_lane #(
         sad_c <= sad;
       end
       if (sad_shift == 5'd31) begin
-        detector <= {LANE[1], sad_pass, LANE[0]};
+        detector <= (FIT_LANES == 4) ? {LANE[1], sad_pass[0], LANE[0]} : {LANE[0], sad_pass};
       end
     end
   end

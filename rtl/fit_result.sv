@@ -1,13 +1,15 @@
 // Parabola vertex per detector on a shared divider, result word and trip decision.
-module fit_result (
+module fit_result #(
+  parameter int FIT_LANES = 2
+) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [3:0]       lane_done,
-  input  logic [3:0][31:0] lane_sad_a,
-  input  logic [3:0][31:0] lane_sad_b,
-  input  logic [3:0][31:0] lane_sad_c,
-  input  logic [3:0][4:0]  lane_min_shift,
-  input  logic [3:0][2:0]  lane_detector,
+  input  logic [FIT_LANES-1:0]       lane_done,
+  input  logic [FIT_LANES-1:0][31:0] lane_sad_a,
+  input  logic [FIT_LANES-1:0][31:0] lane_sad_b,
+  input  logic [FIT_LANES-1:0][31:0] lane_sad_c,
+  input  logic [FIT_LANES-1:0][4:0]  lane_min_shift,
+  input  logic [FIT_LANES-1:0][2:0]  lane_detector,
   input  logic [7:0][23:0] spot_total,
   input  logic [23:0]      min_count,
   input  logic [7:0]       tol,
@@ -22,8 +24,10 @@ module fit_result (
 );
 
   // A lane keeps its hand-over for 256 cycles, until the SAD of the first
-  // shift of its next detector, and the four jobs have read theirs within 40
+  // shift of its next detector, and the lanes' jobs have read theirs within 40
   // cycles, so the lanes need no copy here.
+
+  localparam int LANE_BITS = $clog2(FIT_LANES);
 
   localparam logic [3:0] STEP_IDLE  = 4'd0;
   localparam logic [3:0] STEP_LEFT  = 4'd1;   // A - B
@@ -36,9 +40,9 @@ module fit_result (
   localparam logic [3:0] STEP_DIV1  = 4'd8;
   localparam logic [3:0] STEP_WRITE = 4'd9;
 
-  logic [3:0]        waiting;
-  logic [1:0]        lane_next;
-  logic [1:0]        lane;
+  logic [FIT_LANES-1:0] waiting;
+  logic [LANE_BITS-1:0] lane_next;
+  logic [LANE_BITS-1:0] lane;
   logic [3:0]        step;
   logic [2:0]        jobs;          // detectors written for this result
   logic              load_next;
@@ -69,10 +73,10 @@ module fit_result (
 
   // LANE SELECTION
   always_comb begin
-    lane_next = 2'd0;
-    for (int j = 3; j >= 0; j--) begin
+    lane_next = '0;
+    for (int j = FIT_LANES - 1; j >= 0; j--) begin
       if (waiting[j]) begin
-        lane_next = 2'(j);
+        lane_next = LANE_BITS'(j);
       end
     end
   end
@@ -80,15 +84,15 @@ module fit_result (
   // JOB SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      waiting     <= 4'd0;
-      lane        <= 2'd0;
+      waiting     <= '0;
+      lane        <= '0;
       step        <= STEP_IDLE;
       jobs        <= 3'd0;
       load_next   <= 1'b0;
       result_load <= 1'b0;
     end else begin
       if (step == STEP_IDLE && (|waiting)) begin
-        waiting <= (waiting & ~(4'd1 << lane_next)) | lane_done;
+        waiting <= (waiting & ~(FIT_LANES'(1) << lane_next)) | lane_done;
         lane    <= lane_next;
         step    <= STEP_LEFT;
       end else begin

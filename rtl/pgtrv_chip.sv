@@ -1,7 +1,7 @@
 // Chip top of pgtrv: the pad ring around the core.
 
 module pgtrv_chip #(
-  parameter int FIT_LANES = 4
+  parameter int FIT_LANES = 2
 ) (
   input  wire [15:0] lnk_d,
   input  wire        lnk_clk,

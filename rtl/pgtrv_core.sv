@@ -1,6 +1,6 @@
 // Core of pgtrv: link, merger, phase, histograms, fit, result port, ring and BIST.
 module pgtrv_core #(
-  parameter int FIT_LANES = 4
+  parameter int FIT_LANES = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -317,14 +317,16 @@ module pgtrv_core #(
 
   // FIT
   logic                          fit_busy;
-  logic                          ref_rd_en;
+  logic [3:0]                    ref_rd_en;
   logic [8:0]                    ref_row;
   logic [FIT_LANES-1:0][23:0]    lane_total;
   logic [1:0]                    lane_sample;
+  logic                          lane_ref_odd;
+  logic                          lane_count_odd;
   logic                          lane_first;
   logic                          lane_sad_valid;
   logic [4:0]                    lane_shift;
-  logic                          lane_pass;
+  logic [1:0]                    lane_pass;
   logic [FIT_LANES-1:0]          lane_done;
   logic [FIT_LANES-1:0][31:0]    lane_sad_a;
   logic [FIT_LANES-1:0][31:0]    lane_sad_b;
@@ -347,7 +349,9 @@ module pgtrv_core #(
     .gclk    (gclk_fit)
   );
 
-  fit_seq u_fit_seq (
+  fit_seq #(
+    .FIT_LANES (FIT_LANES)
+  ) u_fit_seq (
     .clk            (gclk_fit),
     .rst_n          (rst_dp_n),
     .fit_start      (fit_start),
@@ -360,25 +364,39 @@ module pgtrv_core #(
     .spot_total     (spot_total),
     .lane_total     (lane_total),
     .lane_sample    (lane_sample),
+    .lane_ref_odd   (lane_ref_odd),
+    .lane_count_odd (lane_count_odd),
     .lane_first     (lane_first),
     .lane_sad_valid (lane_sad_valid),
     .lane_shift     (lane_shift),
     .lane_pass      (lane_pass)
   );
 
-  // Lane j reads reference macro j and the count half j[0] of the a (j[1] = 0)
-  // or b macro of the frozen buffer.
+  // Four lanes: lane j reads reference macro j and the count half j[0] of the
+  // a (j[1] = 0) or b macro of the frozen buffer. Two lanes: lane L reads the
+  // reference macro and count half of the pass's detector from its own pair.
   for (genvar j = 0; j < FIT_LANES; j++) begin : g_lane
+    logic [31:0] count_word;
     logic [15:0] count;
+    logic [63:0] ref_word;
 
-    assign count = j[1] ? fit_b_word[16 * j[0] +: 16] : fit_a_word[16 * j[0] +: 16];
+    if (FIT_LANES == 4) begin : g_four
+      assign count_word = j[1] ? fit_b_word : fit_a_word;
+      assign count      = count_word[16 * j[0] +: 16];
+      assign ref_word   = ref_rdata[j];
+    end else begin : g_two
+      assign count_word = j[0] ? fit_b_word : fit_a_word;
+      assign count      = lane_count_odd ? count_word[31:16] : count_word[15:0];
+      assign ref_word   = lane_ref_odd ? ref_rdata[2 * j + 1] : ref_rdata[2 * j];
+    end
 
     fit_lane #(
-      .LANE (2'(j))
+      .FIT_LANES (FIT_LANES),
+      .LANE      (2'(j))
     ) u_fit_lane (
       .clk        (gclk_fit),
       .rst_n      (rst_dp_n),
-      .ref_word   (ref_rdata[j]),
+      .ref_word   (ref_word),
       .total      (lane_total[j]),
       .count      (count),
       .sample_sel (lane_sample),
@@ -403,7 +421,9 @@ module pgtrv_core #(
   logic        tx_start;
   logic        tx_done;
 
-  fit_result u_fit_result (
+  fit_result #(
+    .FIT_LANES (FIT_LANES)
+  ) u_fit_result (
     .clk            (clk),
     .rst_n          (rst_dp_n),
     .lane_done      (lane_done),
@@ -593,7 +613,7 @@ module pgtrv_core #(
   logic       ref_ren;
   logic [8:0] ref_addr;
 
-  assign ref_men  = fit_busy ? {4{ref_rd_en}} : ring_ref_men;
+  assign ref_men  = fit_busy ? ref_rd_en : ring_ref_men;
   assign ref_wen  = ring_ref_wen && !fit_busy;
   assign ref_ren  = ring_ref_ren || fit_busy;
   assign ref_addr = fit_busy ? ref_row : ring_ref_addr;

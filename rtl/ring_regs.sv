@@ -2,7 +2,7 @@
 module ring_regs
   import pgtrv_pkg::*;
 #(
-  parameter int FIT_LANES = 4
+  parameter int FIT_LANES = 2
 ) (
   input  logic              clk,
   input  logic              rst_n,
