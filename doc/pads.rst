@@ -3,7 +3,7 @@ pgtrv pads
 
 The chip has 50 pads: 34 signal pads and 16 supply pads. It goes into the previous part's 56-lead QFN, so the bond order is fixed, and we take it to be the order below, numbered counter-clockwise from the west end of the south edge. It is to be confirmed against the package drawing before tape-out.
 
-The south edge holds the 19 link pads and an I/O supply pair in the previous part's order. Core supply pairs sit at the ends of the other three edges, and the north and east edges each have an I/O supply pair beside their outputs. The I/O supply rails run through every pad cell, so the west edge needs none of its own. Every output is a 16 mA driver.
+The south edge holds the 19 link pads and an I/O supply pair in the previous part's order. Core supply pairs sit at both ends of the north and west edges and at the south end of the east edge, and the north and east edges each have an I/O supply pair beside their outputs. The I/O supply rails run through every pad cell, so the west edge needs none of its own. Every output is a 16 mA driver.
 
 ====  =====  ============  ======================  ============
 Pad   Edge   Name          Cell                    Use

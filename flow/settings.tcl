@@ -29,14 +29,15 @@ set clock_layers Metal2-Metal5
 
 # FLOORPLAN
 # The core is sized from the netlist's cell area, grown by the scan swap
-# (sg13g2_sdfrbpq_1 for every flop), then by 20% for the clock tree and
-# repair (15 to 20% is usual on IHP) and a 2% margin. The target is one
-# point under the 52% limit.
+# (sg13g2_sdfrbpq_1 for every flop), then by the 8% that the four-lane
+# layouts grew from the scan netlist to the routed design (964,475 to
+# 1,042,003 um2) and a 2% margin. The target keeps the final utilization
+# between 50 and 52% after the side is rounded up to the grid.
 set scan_flop sg13g2_sdfrbpq_1
 set scan_flop_pattern {sg13g2_dfrbp*}
-set tree_repair_growth 0.20
+set tree_repair_growth 0.08
 set area_margin 0.02
-set utilization_target 0.51
+set utilization_target 0.515
 
 # The core offset and side are multiples of 30.24 um (63 sites of 0.48,
 # 8 rows of 3.78, 72 tracks of 0.42), so rows and tracks start together at
