@@ -90,7 +90,9 @@ Bits       Result word
            at 106 MHz); 0x80 when the detector is not valid
 =========  =====================================================================
 
-A detector is valid when its spot total is at least MIN_COUNT and its SAD minimum lies at a shift from 1 to 30. A positive shift means that the measured distribution lies later in phase than the reference. The result's last beat leaves within 65,536/FIT_LANES + 600 core cycles of the spot edge at the pin (33,368 cycles with the two lanes of the default build, 16,984 with four).
+MIN_COUNT and ILK_CFG.TOL are read for each detector when its result byte is formed, which with two lanes happens for two detectors every 8,192 cycles of the fit, and NMIN when the first beat leaves. A write to them while a fit runs applies to the detectors formed after it, so the host changes them only while no fit runs. A detector is valid when its spot total is at least MIN_COUNT and its SAD minimum lies at a shift from 1 to 30. A positive shift means that the measured distribution lies later in phase than the reference. For a strobe that does not wait (Control and spot sequence), the result's last beat leaves within 65,536/FIT_LANES + 600 core cycles of the spot edge at the pin: 33,368 cycles (290 us) with the two lanes of the chip, 16,984 with four. For a strobe that waits, the same bound counts from its swap.
+
+A datapath reset or rst_n during a result frame ends it at once. res_frame and res_d fall, the rest of the word is not sent, and a word that was loaded but had not started is discarded, so a receiver must drop any frame of fewer than 16 beats.
 
 Interlock
 ~~~~~~~~~
@@ -239,7 +241,9 @@ The chip holds two histogram buffers. The active one takes increments while the 
 4. The result is sent on res_d and the interlock decision is applied when its first beat leaves.
 5. The frozen buffer is then cleared through both ports in 256 cycles, unless CTRL.HOLD is set. A held buffer stays readable until HOLD is cleared, after which it is cleared and a waiting swap goes ahead.
 
-Clearing CTRL.DP_EN stops new strobes and new hits, and lets a waiting or running swap, fit, result and clear finish. A strobe that comes 65,536/FIT_LANES + 600 core cycles or more after the previous taken one never waits, since the result and the clear are over by then.
+Clearing CTRL.DP_EN stops new strobes and new hits, and lets a waiting or running swap, fit, result and clear finish. With CTRL.HOLD clear, a strobe that comes 65,536/FIT_LANES + 600 core cycles or more after the previous swap never waits, since the result and the clear are over by then. A strobe that did not wait swaps within 20 cycles of its edge, so spots of at least 33,400 cycles (291 us) apart never wait. Shorter spots make the swaps wait, and a strobe during a waiting swap is merged with it (OVERRUN), so the shortest spot the chip resolves is set by the lane count.
+
+HOLD is read when the result's last beat leaves: a clear that has started always completes, and HOLD set during it takes effect at the next result. RESULT_LO, RESULT_HI and RESULT_FLAGS change together when a result word is loaded, a few cycles before its first beat, and hold until the next one. They are read in separate ring frames, so a host that needs both halves of one word reads RESULT_HI, RESULT_LO and RESULT_HI again, and repeats if the two RESULT_HI reads differ.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -252,6 +256,10 @@ HIST_DATA read of a held or fitted buffer           performed on port B of the f
 HIST_DATA read during a clear                       refused (HIST_CONFLICT)
 HIST_DATA read in the cycle of a swap               order free: the data of either the old or the new
                                                     frozen buffer, consistently for the whole word
+REF_DATA access in the cycle of a swap              order free: refused (REF_CONFLICT), or performed
+                                                    before the first reference read of the fit
+strobe in the last cycle of a clear                 order free: the swap goes ahead, with or without
+                                                    LATE_SWAP
 hits to one word in consecutive cycles, or 2 and 3  every increment counts, including the two halves of
 cycles apart                                        one word
 equal times on two channels                         lower channel first

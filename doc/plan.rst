@@ -1,7 +1,7 @@
 pgtrv plan
 ==========
 
-pgtrv, the prompt-gamma timing range verifier, is a flat IHP SG13G2 chip in a 50-pad ring with eight SRAM macros and about 32,000 standard cells, clocked at 115 MHz (8.695 ns). It sits behind eight scintillator digitizers on a proton-therapy range monitor. For each beam spot it histograms every detector's gamma hits by accelerator RF phase, compares the histograms with reference shapes over 32 trial shifts, and reports the falloff shift of each detector and a beam interlock. This plan is the specification: the ports, frames and registers are in the interface note, and this note gives the data flow, the exact arithmetic, the memories, the clocking and the floorplan, with the sizes and margins derived.
+pgtrv, the prompt-gamma timing range verifier, is a flat IHP SG13G2 chip in a 50-pad ring with eight SRAM macros and two fit lanes, clocked at 115 MHz (8.695 ns). Its planned size is the two-lane synthesis, 43,815 standard cells, above the requirements' estimate of about 32,000 because the leaf queues of the link take about 15,800 cells where the first estimate counted 4,900 for the whole link (first synthesis run record). It sits behind eight scintillator digitizers on a proton-therapy range monitor. For each beam spot it histograms every detector's gamma hits by accelerator RF phase, compares the histograms with reference shapes over 32 trial shifts, and reports the falloff shift of each detector and a beam interlock. This plan is the specification: the ports, frames and registers are in the interface note, and this note gives the data flow, the exact arithmetic, the memories, the clocking and the floorplan, with the sizes and margins derived.
 
 Data flow
 ---------
@@ -104,7 +104,9 @@ Fit schedule
 
 FIT_LANES is 2, the value nearest the size estimate among those the requirements accept (two-lane synthesis run record). Lane L fits detectors 4 L + q for q = 0..3. Lane 0 reads the a macro of the frozen buffer and reference macros u_ref_0 and u_ref_1, lane 1 the b macro and u_ref_2 and u_ref_3, so each lane needs only the macros on its own side of the middle band. The sequencer loops q = 0..3, s = 0..31, b = 0..255, so the fit takes 4 x 32 x 256 = 32,768 cycles. In pass q, shift s of bin b reads row {q[1], (b + s[4:2] - 4) mod 256} of reference macro {L, q[0]} and sample s[1:0] of it, and count word {q[1], b} with half q[0]. Only the two reference macros of the pass (u_ref_0 and u_ref_2 for even q, u_ref_1 and u_ref_3 for odd q) are enabled.
 
-The RTL also builds FIT_LANES = 4, the first plan: lane j works on detector 4 j[1] + 2q + j[0] and reads reference macro j, lanes 0 and 1 share the count word of the a macro and lanes 2 and 3 that of the b macro, and q runs 0..1 (16,384 cycles). Three, five or six lanes would need lanes to share rows and count words in another schedule and are not built.
+Two lanes double the fit against the four first planned, so the shortest spot that gets its own result is about 33,400 cycles (291 us) rather than 148 us, and the interlock decision comes about 285 us after the spot strobe. Shorter spots make the swaps wait and merge (interface note, section Control and spot sequence). The beam's shortest spot must be confirmed against this figure at integration.
+
+The RTL also builds FIT_LANES = 4, the first plan: lane j works on detector 4 j[1] + 2q + j[0] and reads reference macro j, lanes 0 and 1 share the count word of the a macro and lanes 2 and 3 that of the b macro, and q runs 0..1 (16,384 cycles). The four-lane build is simulated (a workload run in CI) but neither laid out nor signed off. Three, five or six lanes would need lanes to share rows and count words in another schedule and are not built.
 
 After its 32 shifts a lane hands (A, B, C, m) to fit_result, whose shared sequential divider forms delta8. The hand-over stays valid for the 256 cycles of the lane's next first shift, and the two lanes finish together, so the second job waits about 10 cycles. With two lanes a pair of detectors finishes every 8,192 cycles, so only the last two divisions remain at the end of the fit.
 
@@ -168,15 +170,15 @@ In test mode clock_mux cells put every domain on clk, so the four chains need no
 Floorplan
 ---------
 
-The macros cover 1.203 mm2 (four 685.49 x 219.77 um and four 784.48 x 191.34 um). The floorplan script sizes the core from the synthesized netlist, so the side follows the design:
+The macros cover 1.203 mm2 (four 685.49 x 219.77 um and four 784.48 x 191.34 um). The floorplan script sizes the core from the synthesized netlist, so the side follows the design. For the two-lane netlist it gives:
 
-- standard cells from synthesis: 828,703 um2, with 9,359 flip-flops;
-- the scan swap adds 14.5 um2 per flip-flop, 135,772 um2;
-- the clock tree and repair are allowed 20% and a margin of 3%, which gives 1,181,011 um2;
-- with the macros at a 51% target the side is 2,162 um, rounded up to 2,177.28 um, a multiple of 30.24 um so that rows (3.78 um) and tracks (0.48 and 0.42 um) start together at the core corner;
-- the die adds 362.88 um on each side (140 um for the seal ring and bond pads, 180 um of pad and 42.88 um for the core supply ring), which gives 2,903.04 um.
+- standard cells from synthesis: 745,671 um2, with 8,738 flip-flops;
+- the scan swap adds 14.51 um2 per flip-flop, 126,798 um2, which gives 872,469 um2;
+- the layout grows this by the 8% that the four-lane layouts grew from the scan netlist to the routed design (964,475 to 1,042,003 um2, first synthesis and sign-off fixes run records), and a margin of 2% is added: 872,469 x 1.08 x 1.02 = 961,112 um2;
+- with the macros at a 51.5% target the side is sqrt((1,203,010 + 961,112) / 0.515) = 2,050 um, rounded up to 2,056.32 um, a multiple of 30.24 um so that rows (3.78 um) and tracks (0.48 and 0.42 um) start together at the core corner;
+- the die adds 362.88 um on each side (140 um for the seal ring and bond pads, 180 um of pad and 42.88 um for the core supply ring), which gives 2,782.08 um.
 
-This is larger than the first estimate of 2,040 and 2,640 um because the leaf queues came out larger than planned (first synthesis run record). The predicted utilization is 50.3% against the limit of 52%. The macro stack needs 1,962 um, the widest row 1,609 um and the south pads 1,594 um, so utilization sets the side.
+The predicted utilization is 51.2% against the limit of 52%. The macro stack needs 1,962 um, the widest row 1,609 um and the south pads 1,594 um, so utilization sets the side. The four-lane netlist, sized with a 20% allowance, gave a core of 2,177.28 um and a final utilization of 47.4% (whole sign-off run 007); the 8% now used is that layout's measured growth.
 
 Final outline
 ~~~~~~~~~~~~~
