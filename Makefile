@@ -182,6 +182,11 @@ VIEW_CORNERS := slow typ fast
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pgtrv_chip_$(corner).lib) $(GDS)
 	cp $(FLOW_DIR)/pgtrv_chip.final.v $(FLOW_DIR)/8_eco.spef $(GDS_DIR)/bondpads.csv $(VIEW_DIR)/
+	$(PYTHON_EXE) flow/padlist.py --def $(FLOW_DIR)/pgtrv_chip.def --bondpads $(GDS_DIR)/bondpads.csv \
+	  --output $(VIEW_DIR)/padlist.csv
+	mkdir -p $(VIEW_DIR)/constraints
+	cp constraints/pgtrv_chip.sdc constraints/pgtrv_chip.func.sdc constraints/pgtrv_chip.shift.sdc \
+	  constraints/pgtrv_chip.bist.sdc $(VIEW_DIR)/constraints/
 	ln -sf ../pgtrv_chip.gds $(VIEW_DIR)/pgtrv_chip.gds
 
 $(VIEW_DIR)/pgtrv_chip_%.lib: flow/views.tcl flow/settings.tcl $(FLOW_DIR)/pgtrv_chip.def
@@ -356,20 +361,22 @@ check-macro-slack: tests/checks/macro_slack.tcl $(SLACK_DB) $(SLACK_SPEF)
 check-views: tests/checks/views_check.py views
 	mkdir -p $(CHECKS_DIR)
 	$(PYTHON_EXE) tests/checks/views_check.py --views $(VIEW_DIR) --def $(FLOW_DIR)/pgtrv_chip.def \
-	  --report $(CHECKS_DIR)/views.rpt
+	  --pads-doc doc/pads.rst --constraints constraints --report $(CHECKS_DIR)/views.rpt
 
 BAD_VIEWS := $(CHECKS_DIR)/bad_views
 
 check-views-cases: tests/checks/views_check.py views
 	rm -rf $(BAD_VIEWS) && mkdir -p $(BAD_VIEWS)
 	for view in $(VIEW_DIR)/*; do ln -s $$(realpath $$view) $(BAD_VIEWS)/; done
-	rm $(BAD_VIEWS)/pgtrv_chip.lef $(BAD_VIEWS)/bondpads.csv
+	rm $(BAD_VIEWS)/pgtrv_chip.lef $(BAD_VIEWS)/bondpads.csv $(BAD_VIEWS)/padlist.csv
 	sed 's/PIN res_d\[0\]/PIN res_d[9]/; s/END res_d\[0\]/END res_d[9]/' $(VIEW_DIR)/pgtrv_chip.lef > $(BAD_VIEWS)/pgtrv_chip.lef
 	awk -F, -v OFS=, '$$1 == "u_pad_clk" {$$3 = $$3 + 1} {print}' $(VIEW_DIR)/bondpads.csv > $(BAD_VIEWS)/bondpads.csv
+	sed 's/,res_d\[0\],/,res_d[X],/; s/,res_d\[1\],/,res_d[0],/; s/,res_d\[X\],/,res_d[1],/' $(VIEW_DIR)/padlist.csv > $(BAD_VIEWS)/padlist.csv
 	! $(PYTHON_EXE) tests/checks/views_check.py --views $(BAD_VIEWS) --def $(FLOW_DIR)/pgtrv_chip.def \
-	  --report $(BAD_VIEWS)/views.rpt > $(BAD_VIEWS)/views.log
+	  --pads-doc doc/pads.rst --constraints constraints --report $(BAD_VIEWS)/views.rpt > $(BAD_VIEWS)/views.log
 	grep "FAIL  lef pins: missing \['res_d\[0\]'\], extra \['res_d\[9\]'\]" $(BAD_VIEWS)/views.rpt
 	grep "FAIL  bond pad places: 1 not centred .*u_pad_clk" $(BAD_VIEWS)/views.rpt
+	grep "FAIL  pad list order: .*res_d\[1\]" $(BAD_VIEWS)/views.rpt
 
 # The kit's cell models run without their timing, from an unknown start.
 reset-sim: $(RESET_SIM_SOURCES)
@@ -404,7 +411,7 @@ signoff:
 	  start=$$(date +%s); \
 	  if [ $$step = signoff-run ]; then \
 	    mkdir -p $(CHECKS_DIR); \
-	    signoff run signoff/pgtrv_chip.toml -j $(THREADS) 2>&1 | tee $(CHECKS_DIR)/signoff_run.log \
+	    signoff run signoff/pgtrv_chip.toml -j $(THREADS) --record 2>&1 | tee $(CHECKS_DIR)/signoff_run.log \
 	      && tail -1 $(CHECKS_DIR)/signoff_run.log | grep -q "^SIGNOFF PASS"; \
 	  else \
 	    $(MAKE) --no-print-directory $$step; \

@@ -210,10 +210,21 @@ def read_spef(path):
     return {"design": design, "nets": nets}
 
 
+def read_pad_table(path):
+    rows = []
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^(\d+)\s+([SENW])\s+(\S+)\s+(sg13g2_\w+)\s", line)
+        if match:
+            rows.append(match.groups())
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the hand-off views to the final layout.")
     parser.add_argument("--views", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--pads-doc", required=True)
+    parser.add_argument("--constraints", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     views = Path(args.views)
@@ -368,6 +379,34 @@ def main():
                 off.append(f"{name} at {x:.3f} {y:.3f}")
         check("bond pad places", not off, f"{len(off)} not centred {BOND_PAD_OFFSET:g} um outside their pad cell "
               f"on its centre line: {off[:5]}")
+
+    # PAD LIST
+    pad_list_path = views / "padlist.csv"
+    if needed(pad_list_path) and needed(bond_path):
+        with open(pad_list_path) as table:
+            pad_list = list(csv.DictReader(table))
+        listed = [(row["pad"], row["edge"], row["name"], row["cell"]) for row in pad_list]
+        documented = read_pad_table(args.pads_doc)
+        check("pad list order", listed == documented,
+              f"{len(listed)} pads listed, {len(documented)} in the pads note, first difference "
+              f"{next((pair for pair in zip(listed, documented) if pair[0] != pair[1]), None)}")
+        with open(bond_path) as table:
+            centres = {row["pad"]: (row["x_um"], row["y_um"]) for row in csv.DictReader(table)}
+        moved = [row["instance"] for row in pad_list
+                 if centres.get(row["instance"]) != (row["bond_x_um"], row["bond_y_um"])]
+        check("pad list bond pads", len(pad_list) == 50 and not moved,
+              f"{len(moved)} rows differ from the bond pad centres: {moved[:5]}")
+
+    # CONSTRAINTS BY MODE
+    for mode in ("func", "shift", "bist"):
+        copy = views / "constraints" / f"pgtrv_chip.{mode}.sdc"
+        if needed(copy):
+            source = Path(args.constraints) / f"pgtrv_chip.{mode}.sdc"
+            check(f"sdc {mode} copy", copy.read_bytes() == source.read_bytes(), f"{copy} against {source}")
+    common = views / "constraints" / "pgtrv_chip.sdc"
+    if needed(common):
+        check("sdc common copy", common.read_bytes() == (Path(args.constraints) / "pgtrv_chip.sdc").read_bytes(),
+              f"{common}")
 
     lines = [f"{'PASS' if ok else 'FAIL'}  {name}: {detail}" for name, ok, detail in results]
     failed = sum(1 for _, ok, _ in results if not ok)
