@@ -35,7 +35,41 @@ proc open_items {when} {
   if {$antennas > 0} {
     lappend items "antennas $antennas"
   }
+  foreach driver [slow_clock_drivers] {
+    lappend items "clock slew $driver"
+  }
   return $items
+}
+
+# Sign-off holds every clock pin to 150 ps at the typical corner, which is
+# about 0.77 of the slow corner's slew. A clock buffer whose sinks pass
+# eco_clock_slew at the slow corner is named for one size up.
+proc slow_clock_drivers {} {
+  global block eco_clock_slew cts_buffers
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } else {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver ne "" && $worst > $eco_clock_slew} {
+      set size [lsearch $cts_buffers [[$driver getMaster] getName]]
+      if {$size >= 0 && $size < [llength $cts_buffers] - 1} {
+        lappend drivers [$driver getName]
+      }
+    }
+  }
+  return $drivers
 }
 
 # FIND
@@ -63,6 +97,13 @@ if {[llength $items] == 0} {
   remove_fillers
   global_route -start_incremental
   repair_scenes -global_routing
+  foreach item $items {
+    if {[string match "clock slew *" $item]} {
+      set driver [$block findInst [lindex $item 2]]
+      set size [lsearch $cts_buffers [[$driver getMaster] getName]]
+      replace_cell [$driver getName] [lindex $cts_buffers [expr {$size + 1}]]
+    }
+  }
 
   set locked {}
   foreach inst [$block getInsts] {
