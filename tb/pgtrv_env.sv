@@ -66,6 +66,7 @@ package pgtrv_env_pkg;
     bit          bist_running;
     bit          results_forbidden;
     int          fit_lanes;
+    int          deadline_cycles;    // result deadline after the spot edge, 65,536 / FIT_LANES + 600
     int          worst_result_cycles;
     int          bist_cycles_figure;
     logic [31:0] shadow [1024];
@@ -330,6 +331,7 @@ package pgtrv_env_pkg;
     logic        seen_pin_after [$];
     spot_result  expect_result [$];
     realtime     expect_strobe [$];
+    realtime     expect_go [$];
     bit          expect_measure [$];
     string       expect_label [$];
 
@@ -368,11 +370,13 @@ package pgtrv_env_pkg;
     function void match_results();
       spot_result r;
       realtime    ts;
+      realtime    go;
       int         cycles;
       bit         at_arrival;
       while (expect_result.size() != 0 && seen_word.size() != 0) begin
         r          = expect_result.pop_front();
         ts         = expect_strobe.pop_front();
+        go         = expect_go.pop_front();
         at_arrival = (seen_last[0] == $realtime) || ($realtime - seen_last[0] < 40ns);
         results_checked++;
         if (!bytes_match(seen_word[0], r.word, r.ignore)) begin
@@ -383,6 +387,9 @@ package pgtrv_env_pkg;
                      r.min_shift[d], r.sad[d][(r.min_shift[d] > 0) ? r.min_shift[d] - 1 : 0],
                      r.sad[d][r.min_shift[d]], r.sad[d][(r.min_shift[d] < 31) ? r.min_shift[d] + 1 : 31]);
         end
+        if (cycles_between(go, seen_last[0]) > deadline_cycles)
+          fail($sformatf("%s: last beat %0d cycles after the swap could go, deadline %0d", expect_label[0],
+                         cycles_between(go, seen_last[0]), deadline_cycles));
         if (expect_measure[0]) begin
           cycles = cycles_between(ts, seen_last[0]);
           if (cycles > worst_result_cycles)
@@ -413,21 +420,27 @@ package pgtrv_env_pkg;
       end
     endfunction
 
-    function void push_expect(spot_result r, realtime ts, bit measure, string label);
+    // go is when the swap may take place, later than the strobe for a swap that waits
+    function void push_expect(spot_result r, realtime ts, realtime go, bit measure, string label);
       expect_result.push_back(r);
       expect_strobe.push_back(ts);
+      expect_go.push_back(go);
       expect_measure.push_back(measure);
       expect_label.push_back(label);
       results_expected++;
       match_results();
     endfunction
 
-    // the result registers hold the last result once every expected one has left
-    task wait_results(int timeout_us);
+    // The result registers hold the last result once every expected one has left.
+    // The wait ends at the latest deadline, plus the res_clk beat that ends a frame.
+    task wait_results();
       realtime limit;
-      limit = $realtime + timeout_us * 1us;
+      limit = $realtime;
+      foreach (expect_go[i])
+        if (expect_go[i] + (deadline_cycles + 4) * period_ns * 1ns > limit)
+          limit = expect_go[i] + (deadline_cycles + 4) * period_ns * 1ns;
       while ((expect_result.size() != 0) && $realtime < limit)
-        wait_ns(1000.0);
+        wait_ns((limit - $realtime < 1us) ? (limit - $realtime) / 1ns : 1000.0);
       if (expect_result.size() != 0)
         fail($sformatf("%0d expected results never arrived", expect_result.size()));
       else if (last_result != null && !last_result_read) begin
@@ -446,7 +459,8 @@ package pgtrv_env_pkg;
     endtask
 
     // Reads the frozen totals, splits the model's hits at the swap and queues the result.
-    task take_spot(realtime ts, bit measure, string label, bit relaxed = 0, logic [7:0] ignore = 8'h00);
+    task take_spot(realtime ts, bit measure, string label, bit relaxed = 0, logic [7:0] ignore = 8'h00,
+                   realtime go = 0);
       ring_txn     t [8];
       int unsigned totals [8];
       longint      last_old;
@@ -482,7 +496,7 @@ package pgtrv_env_pkg;
       r = model.fit(frozen_hist, frozen_total);
       r.spot_index = model.spots;
       r.ignore     = ignore;
-      push_expect(r, ts, measure, label);
+      push_expect(r, ts, (go > ts) ? go : ts, measure, label);
     endtask
 
     // RANDOM START AND CHIP RESET
@@ -527,12 +541,16 @@ package pgtrv_env_pkg;
     // IDENTITY AND RESET VALUES
     task check_identity();
       logic [31:0] id;
+      int          lanes_built;
       reg_read(A_ID, id, 1, "ID");
       if (id[31:16] != 16'h5047 || id[15:8] != 8'h01)
         fail($sformatf("ID reads %08h", id));
       fit_lanes = id[7:0];
       if (fit_lanes != 4 && fit_lanes != 2)
         fail($sformatf("ID gives %0d fit lanes; the fit schedule covers 2 and 4", fit_lanes));
+      if ($value$plusargs("fit_lanes=%d", lanes_built) && fit_lanes != lanes_built)
+        fail($sformatf("ID gives %0d fit lanes, the chip was built with %0d", fit_lanes, lanes_built));
+      deadline_cycles = 65536 / ((fit_lanes > 0) ? fit_lanes : 1) + 600;
     endtask
 
     // BIST
@@ -918,7 +936,7 @@ package pgtrv_env_pkg;
       datapath_on(32'h1);
       set_shifts(5.0);
       hits_on(1.0);
-      interval = real'(65536 / fit_lanes + 600) * period_ns;
+      interval = real'(deadline_cycles) * period_ns;
       first    = $realtime + interval * 1ns;
       for (int i = 0; i < spots; i++) begin
         wait_until(first + i * interval * 1ns);
@@ -933,7 +951,7 @@ package pgtrv_env_pkg;
         if (v[F_LATE_SWAP] || v[F_OVERRUN] || v[F_LINK_OVF] || v[F_OUT_OF_STEP])
           fail($sformatf("FLAGS %08h during the workload", v));
       end
-      wait_results(200);
+      wait_results();
       check_accounting("workload");
       check_counters(1, "workload");
       reg_check(A_SPOT_COUNT, spots, 32'h0000_FFFF, "SPOT_COUNT");
@@ -941,8 +959,8 @@ package pgtrv_env_pkg;
       reg_check(A_GLITCH_CNT, model.tracker.glitches, 32'h0000_FFFF, "GLITCH_CNT");
       flags_check(32'h1 << F_RF_GLITCH, 32'h0000_00FF, "workload");
       $display("FIGURE result_cycles %0d", worst_result_cycles);
-      if (worst_result_cycles > 65536 / fit_lanes + 600)
-        fail($sformatf("result after %0d cycles, deadline %0d", worst_result_cycles, 65536 / fit_lanes + 600));
+      if (worst_result_cycles > deadline_cycles)
+        fail($sformatf("result after %0d cycles, deadline %0d", worst_result_cycles, deadline_cycles));
     endtask
 
     // BIST AND ITS EXCLUSION OF THE DATAPATH (R7)
@@ -1038,6 +1056,7 @@ package pgtrv_env_pkg;
     // HISTOGRAM READ-MODIFY-WRITE AND THE FROZEN BUFFER (R1, R3 hold, windows)
     task run_histogram();
       realtime     t1;
+      realtime     t_release;
       realtime     t_predict;
       int          latency;
       logic [31:0] v;
@@ -1079,7 +1098,7 @@ package pgtrv_env_pkg;
       flags_check((32'h1 << F_REF_CONFLICT) | (32'h1 << F_REFUSED), 32'h0000_005F, "REF_DATA during the fit");
       traffic.cluster = 0;
       hits_on(1.0);
-      wait_results(200);
+      wait_results();
       latency = worst_result_cycles;
       status_check(32'h0000_0020, 32'h0000_003F, "held");
       check_frozen_words("held", 1);
@@ -1094,9 +1113,11 @@ package pgtrv_env_pkg;
       status_check(32'h0000_0022, 32'h0000_0022, "swap waits for the hold");
       flags_check((32'h1 << F_LATE_SWAP) | (32'h1 << F_OVERRUN), 32'h0000_0077, "late and merged strobes");
       config_write(A_CTRL, 32'h1, "release HOLD");
+      t_release = $realtime;
       wait_ns(3000.0);
-      take_spot(t1, 0, "late spot", 1);
-      wait_results(200);
+      // the held buffer is cleared in 256 cycles before the waiting swap goes ahead
+      take_spot(t1, 0, "late spot", 1, 8'h00, t_release + 256 * period_ns * 1ns);
+      wait_results();
 
       // a HIST_DATA read inside the clear that follows a result is refused
       wait_ns(20000.0);
@@ -1108,7 +1129,7 @@ package pgtrv_env_pkg;
       wait_until(t_predict - 5400ns);
       t = post_read(A_HIST_DATA, 0, "HIST_DATA inside the clear");
       wait_txn(t);
-      wait_results(200);
+      wait_results();
       flags_check(32'h1 << F_HIST_CONFLICT, 32'h0, "HIST_DATA during the clear");
       t = post_read(A_HIST_DATA, 1, "HIST_DATA of the cleared buffer");
       t.expect_response(1, 1, 32'h0, 32'hFFFF_FFFF);
@@ -1148,7 +1169,7 @@ package pgtrv_env_pkg;
       wait_ns(140000.0);
       strobe();
       take_spot(last_strobe, 0, "lagging, stuck and disabled channels");
-      wait_results(200);
+      wait_results();
       check_counters(1, "R4");
       flags_check(32'h1 << F_OUT_OF_STEP, 32'h1 << F_LINK_OVF, "R4");
 
@@ -1171,7 +1192,7 @@ package pgtrv_env_pkg;
       wait_ns(140000.0);
       strobe();
       take_spot(last_strobe, 0, "partner 630 ns behind RF");
-      wait_results(200);
+      wait_results();
       check_counters(1, "partner 630 ns behind RF");
       flags_check(32'h0, (32'h1 << F_LINK_OVF) | (32'h1 << F_OUT_OF_STEP), "partner 630 ns behind RF");
 
@@ -1193,7 +1214,7 @@ package pgtrv_env_pkg;
       strobe();
       hits_off();     // the next spot holds only the next phase's hits
       take_spot(last_strobe, 0, "partners 600 ns either side of RF");
-      wait_results(200);
+      wait_results();
       // RF words leave the merger close together here, and many wait for the divider
       check_tracker_registers("partners 600 ns either side of RF");
       check_counters(1, "partners 600 ns either side of RF");
@@ -1218,7 +1239,7 @@ package pgtrv_env_pkg;
       wait_ns(60000.0);
       strobe();
       take_spot(last_strobe, 0, "upper quad disabled, detectors 300 ns behind RF");
-      wait_results(200);
+      wait_results();
       check_frozen_words("upper quad disabled, detectors 0 and 1", 1, 0, 255);
       config_write(A_CTRL, 32'h1, "release HOLD");
 
@@ -1229,7 +1250,7 @@ package pgtrv_env_pkg;
       wait_ns(60000.0);
       strobe();
       take_spot(last_strobe, 0, "one channel of each pair, detectors 300 ns behind RF");
-      wait_results(200);
+      wait_results();
       check_counters(1, "disabled channels behind RF");
       flags_check(32'h0, (32'h1 << F_LINK_OVF) | (32'h1 << F_OUT_OF_STEP), "disabled channels behind RF");
 
@@ -1510,7 +1531,7 @@ package pgtrv_env_pkg;
       check_shadow("after the slips");
       strobe();
       take_spot(last_strobe, 0, "spot after ring resynchronization");
-      wait_results(200);
+      wait_results();
       check_counters(1, "ring");
     endtask
 
@@ -1534,10 +1555,12 @@ package pgtrv_env_pkg;
       traffic.stratified    = 1;
       traffic.background[0] = 0.0;
       datapath_on(32'h1);
-      // about 2,700 hits a spot: below that the counts are too coarse for the fit to
-      // come within 3 of the true shift even on ideal histograms
+      // About 2,800 hits a spot at two a frame: below 2,700 the counts are too coarse for
+      // the fit to come within 3 of the true shift even on ideal histograms.
       shifts = '{-5.0, -1.0, 0.0, 2.0, 5.0};
-      interval = 3.0 * real'(65536 / fit_lanes + 600) * period_ns;
+      interval = 2800.0 * 160.0;
+      if (interval < real'(deadline_cycles) * period_ns)
+        interval = real'(deadline_cycles) * period_ns;
       traffic.det_on[0] = 1;
       traffic.rate[0]   = 1.0;
       traffic.shift_q[0] = shifts[0];
@@ -1554,7 +1577,7 @@ package pgtrv_env_pkg;
         if (got - expected > 3 || expected - got > 3)
           fail($sformatf("wrapped reference: shift %0.1f gives %0d, ideal %0d", shifts[i], got, expected));
       end
-      wait_results(200);
+      wait_results();
       check_counters(1, "background");
     endtask
 
@@ -1625,7 +1648,7 @@ package pgtrv_env_pkg;
       if (old_reads == 0 || new_reads == 0)
         fail("the HIST_DATA reads do not straddle the swap");
 
-      wait_results(200);
+      wait_results();
       check_frozen_words("dense spot", 1);
       config_write(A_CTRL, 32'h1, "release HOLD");
       check_accounting("dense spot");
@@ -1651,7 +1674,7 @@ package pgtrv_env_pkg;
       wait_until(send_edge - 50ns);
       t = post_write(A_ARM, KEY | 32'h1, 1, "ARM near the trip");
       wait_txn(t);
-      wait_results(200);
+      wait_results();
       pin_check_off = 0;
       if (interlock_rose < last_first_beat - 40ns || interlock_rose > last_first_beat + 80ns)
         fail($sformatf("offset %0d: the trip did not raise the interlock (last rise %0t, first beat %0t)", offset,
@@ -1701,15 +1724,17 @@ package pgtrv_env_pkg;
       strobe();
       for (int d = 0; d < 8; d++)
         traffic.shift_q[d] = 20.0;
-      take_spot(last_strobe, 1, "small shifts");
+      t0 = last_strobe;
+      take_spot(t0, 1, "small shifts");
       wait_ns(150000.0);
+      wait_until(t0 + deadline_cycles * period_ns * 1ns);
       strobe();
       set_shifts(2.0);
       take_spot(last_strobe, 1, "falloffs moved by 20 quarter-bins");
       r = expect_result[expect_result.size() - 1];
       if (r.word != 64'h8080_8080_8080_8080 || r.flags != 16'hFF00)
         fail($sformatf("model: moved falloffs give %016h flags %04h", r.word, r.flags));
-      wait_results(200);
+      wait_results();
       status_check(32'h0000_0800, 32'h0000_0C00, "after the trip");
 
       // NMIN 0 trips at every result; ARM bit 0 low disarms
@@ -1719,7 +1744,7 @@ package pgtrv_env_pkg;
       strobe();
       t0 = last_strobe;
       take_spot(last_strobe, 1, "NMIN 0");
-      wait_results(200);
+      wait_results();
       trip_rise = interlock_rose - t0;
       t = post_write(A_ARM, KEY | 32'h1, 1, "re-arm, timed");
       wait_txn(t);
@@ -1765,7 +1790,7 @@ package pgtrv_env_pkg;
       config_write(A_ILK_CFG, 32'h0000_0800 | 32'(tol), "ILK_CFG NMIN 8");
       strobe();
       take_spot(last_strobe, 0, $sformatf("TOL %0d at the refined shift of detector 7", tol));
-      wait_results(200);
+      wait_results();
       traffic.shift_q[7] = 0.0;
       hits_on(1.0);
       config_write(A_ILK_CFG, 32'h0000_0340, "ILK_CFG NMIN 3 TOL 64");
@@ -1782,7 +1807,7 @@ package pgtrv_env_pkg;
       wait_txn(t);
       wait_txn(b);
       model.dp_en = 0;
-      wait_results(200);
+      wait_results();
       r = expect_result[$];
       check_interlock("last spot");
       wait_ns(5000.0);
@@ -1807,7 +1832,7 @@ package pgtrv_env_pkg;
       wait_ns(60000.0);
       strobe();
       take_spot(last_strobe, 0, "before the resets");
-      wait_results(200);
+      wait_results();
       check_counters(1, "before the resets");
 
       // datapath reset, with a strobe inside its clear and a read right after it. RF keeps
@@ -1853,7 +1878,7 @@ package pgtrv_env_pkg;
       wait_ns(2000.0);
       traffic.det_on[7] = 1;
       take_spot(last_strobe, 0, "first spot after the datapath reset", 0, 8'h80);
-      wait_results(200);
+      wait_results();
       check_counters(1, "after the datapath reset");
 
       // link reset; the spot goes on
@@ -1864,7 +1889,7 @@ package pgtrv_env_pkg;
       wait_ns(100000.0);
       strobe();
       take_spot(last_strobe, 0, "spot across the link reset");
-      wait_results(200);
+      wait_results();
       check_interlock("link reset keeps the arm");
       check_counters(1, "link reset");
 
@@ -1882,7 +1907,7 @@ package pgtrv_env_pkg;
       wait_ns(100000.0);
       strobe();
       take_spot(last_strobe, 0, "spot after a 40 us pause");
-      wait_results(200);
+      wait_results();
       check_counters(1, "40 us pause");
       flags_check(32'h1 << F_OUT_OF_STEP, 32'h1 << F_LINK_OVF, "40 us pause");
 
@@ -1943,7 +1968,7 @@ package pgtrv_env_pkg;
       wait_ns(140000.0);
       strobe();
       take_spot(last_strobe, 0, "first spot after rst_n");
-      wait_results(200);
+      wait_results();
       check_counters(1, "after rst_n");
     endtask
 
@@ -2097,7 +2122,7 @@ package pgtrv_env_pkg;
       wait_ns(60000.0);
       strobe();
       take_spot(last_strobe, 0, "spot after the sweep");
-      wait_results(200);
+      wait_results();
       check_counters(1, "after the sweep");
     endtask
 
