@@ -272,6 +272,26 @@ package pgtrv_env_pkg;
       data = t.resp_data();
     endtask
 
+    // reads sent back to back and checked once all have returned
+    typedef struct {
+      logic [9:0]  address;
+      logic [31:0] value;
+      logic [31:0] mask;
+      string       what;
+    } reg_expect_t;
+
+    task reg_check_list(reg_expect_t rows[$]);
+      ring_txn t [$];
+      foreach (rows[i])
+        t.push_back(post_read(rows[i].address, 1, rows[i].what));
+      foreach (rows[i]) begin
+        wait_txn(t[i]);
+        if (((t[i].resp_data() ^ rows[i].value) & rows[i].mask) != 0)
+          fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", rows[i].what,
+                         rows[i].address, t[i].resp_data(), rows[i].value, rows[i].mask));
+      end
+    endtask
+
     task status_check(logic [31:0] value, logic [31:0] mask, string what);
       reg_check(A_STATUS, value, mask, {"STATUS ", what});
     endtask
@@ -451,6 +471,11 @@ package pgtrv_env_pkg;
 
     // SPOT STROBE
 
+    // a strobe this long after the previous one never waits for its result and clear
+    task wait_deadline();
+      wait_until(last_strobe + deadline_cycles * period_ns * 1ns);
+    endtask
+
     task strobe();
       vif.spot = 1'b1;
       last_strobe = $realtime;
@@ -563,6 +588,7 @@ package pgtrv_env_pkg;
       realtime     t_end;
       bit          finished;
       int          polls;
+      reg_expect_t rows [$];
 
       drain_ring();
       start = post_write(A_BIST_CTRL, KEY | 32'h1, 1, "BIST start");
@@ -609,10 +635,11 @@ package pgtrv_env_pkg;
         note($sformatf("%s: BIST done %0d cycles after the start frame", label, bist_cycles_figure));
       end
       // 2 x 10 x 512 operations and two cycles of compare pipeline
-      reg_check(A_BIST_CYCLES, 32'd10242, 32'h0000_FFFF, "BIST_CYCLES");
+      rows.push_back('{A_BIST_CYCLES, 32'd10242, 32'h0000_FFFF, "BIST_CYCLES"});
       for (int m = 0; m < 8; m++)
-        reg_check(A_BIST_FAIL + 10'(m), 32'h0, 32'h0000_07FF, $sformatf("BIST_FAIL[%0d]", m));
-      status_check(32'h0000_0080, 32'h0000_03C0, "after BIST");
+        rows.push_back('{A_BIST_FAIL + 10'(m), 32'h0, 32'h0000_07FF, $sformatf("BIST_FAIL[%0d]", m)});
+      rows.push_back('{A_STATUS, 32'h0000_0080, 32'h0000_03C0, "STATUS after BIST"});
+      reg_check_list(rows);
       for (int d = 0; d < 8; d++)
         for (int k = 0; k < 1024; k++)
           model.ref_mem[d][k] = 16'h0;
@@ -951,13 +978,13 @@ package pgtrv_env_pkg;
         if (v[F_LATE_SWAP] || v[F_OVERRUN] || v[F_LINK_OVF] || v[F_OUT_OF_STEP])
           fail($sformatf("FLAGS %08h during the workload", v));
       end
-      wait_results();
       check_accounting("workload");
       check_counters(1, "workload");
       reg_check(A_SPOT_COUNT, spots, 32'h0000_FFFF, "SPOT_COUNT");
       settle_model();
       reg_check(A_GLITCH_CNT, model.tracker.glitches, 32'h0000_FFFF, "GLITCH_CNT");
       flags_check(32'h1 << F_RF_GLITCH, 32'h0000_00FF, "workload");
+      wait_results();
       $display("FIGURE result_cycles %0d", worst_result_cycles);
       if (worst_result_cycles > deadline_cycles)
         fail($sformatf("result after %0d cycles, deadline %0d", worst_result_cycles, deadline_cycles));
@@ -1169,10 +1196,11 @@ package pgtrv_env_pkg;
       wait_ns(140000.0);
       strobe();
       take_spot(last_strobe, 0, "lagging, stuck and disabled channels");
-      wait_results();
       check_counters(1, "R4");
       flags_check(32'h1 << F_OUT_OF_STEP, 32'h1 << F_LINK_OVF, "R4");
 
+      // The next two phases start while the fit runs, and the previous result is
+      // waited for just ahead of their strobes.
       // RF at 320k+100 ns, detector 0 at 320k and 320k+160, its partner at 320k-530 and 320k-490
       pause_link(4000.0);
       traffic.skew[3]       = 0;
@@ -1190,9 +1218,10 @@ package pgtrv_env_pkg;
       flags_clear_all();
       hits_on(1.0);
       wait_ns(140000.0);
+      wait_deadline();
+      wait_results();
       strobe();
       take_spot(last_strobe, 0, "partner 630 ns behind RF");
-      wait_results();
       check_counters(1, "partner 630 ns behind RF");
       flags_check(32'h0, (32'h1 << F_LINK_OVF) | (32'h1 << F_OUT_OF_STEP), "partner 630 ns behind RF");
 
@@ -1211,14 +1240,17 @@ package pgtrv_env_pkg;
       flags_clear_all();
       hits_on(1.0);
       wait_ns(140000.0);
+      wait_deadline();
+      wait_results();
       strobe();
       hits_off();     // the next spot holds only the next phase's hits
       take_spot(last_strobe, 0, "partners 600 ns either side of RF");
-      wait_results();
       // RF words leave the merger close together here, and many wait for the divider
       check_tracker_registers("partners 600 ns either side of RF");
       check_counters(1, "partners 600 ns either side of RF");
       flags_check(32'h0, (32'h1 << F_LINK_OVF) | (32'h1 << F_OUT_OF_STEP), "partners 600 ns either side of RF");
+      // HOLD set during a fit would hold that fit's buffer
+      wait_results();
 
       // Every detector 300 ns behind an RF lane with 8 counts of jitter, so that an RF
       // word issued ahead of older hits moves their bins by up to 7. A longer lag would
@@ -1250,9 +1282,9 @@ package pgtrv_env_pkg;
       wait_ns(60000.0);
       strobe();
       take_spot(last_strobe, 0, "one channel of each pair, detectors 300 ns behind RF");
-      wait_results();
       check_counters(1, "disabled channels behind RF");
       flags_check(32'h0, (32'h1 << F_LINK_OVF) | (32'h1 << F_OUT_OF_STEP), "disabled channels behind RF");
+      wait_results();
 
       // RF alone: after a datapath reset the tracker must lock on RF words that no
       // detector holds back
@@ -1531,8 +1563,8 @@ package pgtrv_env_pkg;
       check_shadow("after the slips");
       strobe();
       take_spot(last_strobe, 0, "spot after ring resynchronization");
-      wait_results();
       check_counters(1, "ring");
+      wait_results();
     endtask
 
     // HIGH FLAT BACKGROUND AND WRAPPED REFERENCE (R8)
@@ -1577,8 +1609,8 @@ package pgtrv_env_pkg;
         if (got - expected > 3 || expected - got > 3)
           fail($sformatf("wrapped reference: shift %0.1f gives %0d, ideal %0d", shifts[i], got, expected));
       end
-      wait_results();
       check_counters(1, "background");
+      wait_results();
     endtask
 
     // DENSE SPOT: SCALED REFERENCE ABOVE 2^14, READS ACROSS THE SWAP
@@ -1648,11 +1680,11 @@ package pgtrv_env_pkg;
       if (old_reads == 0 || new_reads == 0)
         fail("the HIST_DATA reads do not straddle the swap");
 
+      check_accounting("dense spot");
+      check_counters(1, "dense spot");
       wait_results();
       check_frozen_words("dense spot", 1);
       config_write(A_CTRL, 32'h1, "release HOLD");
-      check_accounting("dense spot");
-      check_counters(1, "dense spot");
     endtask
 
     // INTERLOCK
@@ -1727,10 +1759,11 @@ package pgtrv_env_pkg;
       t0 = last_strobe;
       take_spot(t0, 1, "small shifts");
       wait_ns(150000.0);
-      wait_until(t0 + deadline_cycles * period_ns * 1ns);
+      wait_deadline();
       strobe();
       set_shifts(2.0);
-      take_spot(last_strobe, 1, "falloffs moved by 20 quarter-bins");
+      t0 = last_strobe;
+      take_spot(t0, 1, "falloffs moved by 20 quarter-bins");
       r = expect_result[expect_result.size() - 1];
       if (r.word != 64'h8080_8080_8080_8080 || r.flags != 16'hFF00)
         fail($sformatf("model: moved falloffs give %016h flags %04h", r.word, r.flags));
@@ -1740,7 +1773,7 @@ package pgtrv_env_pkg;
       // NMIN 0 trips at every result; ARM bit 0 low disarms
       arm(1, "re-arm");
       config_write(A_ILK_CFG, 32'h0000_0040, "ILK_CFG NMIN 0");
-      wait_ns(140000.0);
+      wait_until(t0 + 140us);
       strobe();
       t0 = last_strobe;
       take_spot(last_strobe, 1, "NMIN 0");
@@ -1790,13 +1823,14 @@ package pgtrv_env_pkg;
       config_write(A_ILK_CFG, 32'h0000_0800 | 32'(tol), "ILK_CFG NMIN 8");
       strobe();
       take_spot(last_strobe, 0, $sformatf("TOL %0d at the refined shift of detector 7", tol));
-      wait_results();
       traffic.shift_q[7] = 0.0;
       hits_on(1.0);
+      t0 = $realtime;
+      wait_results();
       config_write(A_ILK_CFG, 32'h0000_0340, "ILK_CFG NMIN 3 TOL 64");
 
       // last spot at cycle 0, datapath off at cycle 2,000, BIST start a frame later
-      wait_ns(140000.0);
+      wait_until(t0 + 140us);
       strobe();
       t0 = last_strobe;
       hits_off();
@@ -1807,13 +1841,13 @@ package pgtrv_env_pkg;
       wait_txn(t);
       wait_txn(b);
       model.dp_en = 0;
+      check_counters(1, "vif.interlock");
       wait_results();
       r = expect_result[$];
       check_interlock("last spot");
       wait_ns(5000.0);
       run_bist(0, "BIST after the last spot");
       check_interlock("after BIST");
-      check_counters(1, "vif.interlock");
     endtask
 
     // RESETS, EACH ALONE IN MID-TRAFFIC
@@ -1832,8 +1866,8 @@ package pgtrv_env_pkg;
       wait_ns(60000.0);
       strobe();
       take_spot(last_strobe, 0, "before the resets");
-      wait_results();
       check_counters(1, "before the resets");
+      wait_results();
 
       // datapath reset, with a strobe inside its clear and a read right after it. RF keeps
       // running so that the tracker locks again inside the clear, and detector 7 keeps
@@ -1878,19 +1912,20 @@ package pgtrv_env_pkg;
       wait_ns(2000.0);
       traffic.det_on[7] = 1;
       take_spot(last_strobe, 0, "first spot after the datapath reset", 0, 8'h80);
-      wait_results();
       check_counters(1, "after the datapath reset");
 
+      // The link resets below come while the fit runs, which they leave alone, and the
+      // previous result is waited for just ahead of each strobe.
       // link reset; the spot goes on
       quiet_begin(1);
       reg_write(A_SOFT_RESET, KEY | 32'h1, 1, "link reset");
       traffic.oos_next[7] = 100000;
       quiet_end(2000.0);
       wait_ns(100000.0);
+      wait_deadline();
+      wait_results();
       strobe();
       take_spot(last_strobe, 0, "spot across the link reset");
-      wait_results();
-      check_interlock("link reset keeps the arm");
       check_counters(1, "link reset");
 
       // the links stop and the merge nodes keep their last words; the link reset
@@ -1905,9 +1940,11 @@ package pgtrv_env_pkg;
       wait_ns(40000.0 - ($realtime - t.t_first_bit) / 1ns - 3000.0);
       traffic.silent = 0;
       wait_ns(100000.0);
+      wait_deadline();
+      wait_results();
+      check_interlock("link reset keeps the arm");
       strobe();
       take_spot(last_strobe, 0, "spot after a 40 us pause");
-      wait_results();
       check_counters(1, "40 us pause");
       flags_check(32'h1 << F_OUT_OF_STEP, 32'h1 << F_LINK_OVF, "40 us pause");
 
@@ -1926,6 +1963,7 @@ package pgtrv_env_pkg;
       reg_check(A_MIN_COUNT, 32'h100, 32'hFF_FFFF, "corrupted write not executed");
       flags_check(32'h1 << F_RING_FRAME_ERR, 32'h0, "ring resynchronization");
       check_interlock("ring resynchronization keeps the arm");
+      wait_results();
 
       // chip reset in mid-traffic, with a ring frame and a link frame in the first cycle after it
       quiet_begin(1);
@@ -1968,8 +2006,8 @@ package pgtrv_env_pkg;
       wait_ns(140000.0);
       strobe();
       take_spot(last_strobe, 0, "first spot after rst_n");
-      wait_results();
       check_counters(1, "after rst_n");
+      wait_results();
     endtask
 
     // RESET EDGES SWEPT OVER CLOCK-CROSSING TRANSFERS
@@ -2122,8 +2160,8 @@ package pgtrv_env_pkg;
       wait_ns(60000.0);
       strobe();
       take_spot(last_strobe, 0, "spot after the sweep");
-      wait_results();
       check_counters(1, "after the sweep");
+      wait_results();
     endtask
 
 
