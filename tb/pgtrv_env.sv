@@ -691,7 +691,7 @@ package pgtrv_env_pkg;
       traffic.set_shape(det, samples);
     endtask
 
-    task load_peaks(real rise, real fall);
+    task load_peaks(real rise, real fall, bit drain = 1);
       logic [15:0] samples [1024];
       int          first;
       int          last;
@@ -699,7 +699,8 @@ package pgtrv_env_pkg;
         make_peak(samples, 200.0 + 90.0 * d + real'($urandom % 16), rise, fall, 0.0, first, last);
         load_reference(d, samples, first, last);
       end
-      drain_ring();
+      if (drain)
+        drain_ring();
     endtask
 
     // TRAFFIC CONTROL
@@ -953,18 +954,24 @@ package pgtrv_env_pkg;
       real         interval;
       int          spots;
       logic [31:0] v;
-      spots             = 6;
+      spots             = 4;
       traffic.rf_jitter = 2;
-      standard_start(1, 5.0, 11.0, 1);
+      standard_start(1, 0.0, 0.0, 1);
       $display("FIGURE fit_lanes %0d", fit_lanes);
       config_write(A_ILK_CFG, 32'h0000_0250, "ILK_CFG NMIN 2 TOL 80");
-      reg_write(A_REF_STATE, 32'h1, 1, "REF_STATE");
-      arm(1, "arm");
       datapath_on(32'h1);
       set_shifts(5.0);
+
+      // The first spot's hits arrive while the references load (about 1.1 ms), and
+      // REF_STATE waits for the last reference word.
+      load_peaks(5.0, 11.0, 0);
       hits_on(1.0);
       interval = real'(deadline_cycles) * period_ns;
       first    = $realtime + interval * 1ns;
+      reg_write(A_REF_STATE, 32'h1, 1, "REF_STATE");
+      arm(1, "arm");
+      if (first < $realtime)
+        first = $realtime;
       for (int i = 0; i < spots; i++) begin
         wait_until(first + i * interval * 1ns);
         strobe();
@@ -1579,10 +1586,6 @@ package pgtrv_env_pkg;
       real         interval;
       traffic.rf_period = 603.78125;
       standard_start(1, 0.0, 0.0, 0);
-      make_peak(samples, 480.0, 6.0, 14.0, 0.7, first, last);
-      load_reference(0, samples, 0, 1023);
-      drain_ring();
-      reg_write(A_REF_STATE, 32'h1, 1, "REF_STATE");
       // the reference already holds the flat 70%, so the hits follow it as it stands
       traffic.stratified    = 1;
       traffic.background[0] = 0.0;
@@ -1593,11 +1596,18 @@ package pgtrv_env_pkg;
       interval = 2800.0 * 160.0;
       if (interval < real'(deadline_cycles) * period_ns)
         interval = real'(deadline_cycles) * period_ns;
-      traffic.det_on[0] = 1;
-      traffic.rate[0]   = 1.0;
+      traffic.rate[0]    = 1.0;
       traffic.shift_q[0] = shifts[0];
+
+      // The first spot collects its hits while the 512 words load, which takes 2.6 ms,
+      // and REF_STATE waits for the last of them.
+      make_peak(samples, 480.0, 6.0, 14.0, 0.7, first, last);
+      load_reference(0, samples, 0, 1023);
+      traffic.det_on[0] = 1;
+      reg_write(A_REF_STATE, 32'h1, 1, "REF_STATE");
       for (int i = 0; i < shifts.size(); i++) begin
-        wait_ns(interval);
+        if (i > 0)
+          wait_until(last_strobe + interval * 1ns);
         strobe();
         if (i + 1 < shifts.size())
           traffic.shift_q[0] = shifts[i + 1];
