@@ -34,7 +34,13 @@ module pgtrv_tb;
   assign ring_in = pins.use_neighbours ? before_tx : host_tx;
   assign host_rx = pins.use_neighbours ? after_tx : ring_out;
 
+  // A build for another lane count defines FIT_LANES. The sign-off bench keeps
+  // the chip's default, since a netlist has no parameter to set.
+`ifdef FIT_LANES
+  pgtrv_chip #(.FIT_LANES(`FIT_LANES)) dut (
+`else
   pgtrv_chip dut (
+`endif
     .lnk_d     (chip_lnk_d),
     .lnk_clk   (lnk_clk),
     .lnk_frame (chip_lnk_frame),
