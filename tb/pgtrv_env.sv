@@ -932,11 +932,13 @@ package pgtrv_env_pkg;
 
     task check_result_registers(spot_result r, string what);
       logic [63:0] byte_mask;
+      reg_expect_t rows [$];
       for (int d = 0; d < 8; d++)
         byte_mask[8 * d +: 8] = r.ignore[d] ? 8'h00 : 8'hFF;
-      reg_check(A_RESULT_LO, r.word[31:0], byte_mask[31:0], {what, " RESULT_LO"});
-      reg_check(A_RESULT_HI, r.word[63:32], byte_mask[63:32], {what, " RESULT_HI"});
-      reg_check(A_RESULT_FLAGS, {16'h0, r.flags}, {16'h0, ~r.ignore, ~r.ignore}, {what, " RESULT_FLAGS"});
+      rows.push_back('{A_RESULT_LO, r.word[31:0], byte_mask[31:0], {what, " RESULT_LO"}});
+      rows.push_back('{A_RESULT_HI, r.word[63:32], byte_mask[63:32], {what, " RESULT_HI"}});
+      rows.push_back('{A_RESULT_FLAGS, {16'h0, r.flags}, {16'h0, ~r.ignore, ~r.ignore}, {what, " RESULT_FLAGS"}});
+      reg_check_list(rows);
     endtask
 
     // RF_PERIOD and RF_RECIP against the model when the period is constant
@@ -954,7 +956,7 @@ package pgtrv_env_pkg;
       real         interval;
       int          spots;
       logic [31:0] v;
-      spots             = 4;
+      spots             = 3;
       traffic.rf_jitter = 2;
       standard_start(1, 0.0, 0.0, 1);
       $display("FIGURE fit_lanes %0d", fit_lanes);
@@ -978,7 +980,8 @@ package pgtrv_env_pkg;
         take_spot(last_strobe, 1, $sformatf("spot %0d", i));
         status_check(32'h0000_000C, 32'h0000_001E, $sformatf("spot %0d fit", i));
         set_shifts(5.0);
-        if (i == 2)
+        // one crossing word with a count of 63 in the last spot
+        if (i == spots - 2)
           traffic.rf_bad_count = 1;
         check_interlock($sformatf("spot %0d", i));
         reg_read(A_FLAGS, v, 1, "FLAGS");
@@ -1746,21 +1749,25 @@ package pgtrv_env_pkg;
       spot_result  r;
       logic [31:0] v;
       traffic.rf_period = 603.78125;
-      standard_start(1, 3.0, 5.0, 0);
+      standard_start(1, 0.0, 0.0, 0);
       traffic.stratified = 1;
       config_write(A_ILK_CFG, 32'h0000_0340, "ILK_CFG NMIN 3 TOL 64");
       config_write(A_MIN_COUNT, 32'h0000_0200, "MIN_COUNT 512");
       flags_clear_all();
       arm(0, "arm with REF_VALID low");
+      datapath_on(32'h1);
+      set_shifts(2.0);
+
+      // the first spot's hits arrive while the references load
+      load_peaks(3.0, 5.0, 0);
+      hits_on(1.0);
+      t0 = $realtime;
       reg_write(A_REF_STATE, 32'h1, 1, "REF_STATE");
       reg_write(A_ARM, 32'h0000_0001, 0, "ARM without key");
       flags_check((32'h1 << F_REFUSED) | (32'h1 << F_KEY_ERR), 32'h0, "arming refused");
       arm(1, "arm");
       status_check(32'h0000_0600, 32'h0000_0E00, "armed");
-      datapath_on(32'h1);
-      set_shifts(2.0);
-      hits_on(1.0);
-      wait_ns(150000.0);
+      wait_until(t0 + 150us);
 
       // spot 1 small shifts, spot 2 all falloffs 20 quarter-bins late
       strobe();
@@ -1866,14 +1873,17 @@ package pgtrv_env_pkg;
       ring_txn     early;
       logic [31:0] v;
       realtime     release_time;
+      realtime     hits_from;
       traffic.rf_period = 603.78125;
       traffic.skew[2]   = -20000;
-      standard_start(1, 3.0, 5.0, 0);
+      standard_start(1, 0.0, 0.0, 0);
+      datapath_on(32'h1);
+      load_peaks(3.0, 5.0, 0);
+      hits_on(1.0);
+      hits_from = $realtime;
       reg_write(A_REF_STATE, 32'h1, 1, "REF_STATE");
       arm(1, "arm");
-      datapath_on(32'h1);
-      hits_on(1.0);
-      wait_ns(60000.0);
+      wait_until(hits_from + 60us);
       strobe();
       take_spot(last_strobe, 0, "before the resets");
       check_counters(1, "before the resets");
@@ -2075,6 +2085,7 @@ package pgtrv_env_pkg;
       ring_txn     t;
       logic [31:0] v;
       realtime     edge_time;
+      realtime     hits_from;
       int          drops;
       traffic.rf_period = 603.78125;
       power_up();
@@ -2163,11 +2174,12 @@ package pgtrv_env_pkg;
       // the whole chip still works
       run_bist(0, "BIST after the sweep");
       configure(0);
-      load_peaks(3.0, 5.0);
-      reg_write(A_REF_STATE, 32'h1, 1, "REF_STATE");
       datapath_on(32'h1);
+      load_peaks(3.0, 5.0, 0);
       hits_on(1.0);
-      wait_ns(60000.0);
+      hits_from = $realtime;
+      reg_write(A_REF_STATE, 32'h1, 1, "REF_STATE");
+      wait_until(hits_from + 60us);
       strobe();
       take_spot(last_strobe, 0, "spot after the sweep");
       check_counters(1, "after the sweep");
