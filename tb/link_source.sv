@@ -32,6 +32,12 @@ module link_source #(
   end
 
   // FRAMES
+  // A link that already drives zeros is left alone rather than driven again
+  // 2.5 ns after every edge, since each such drive costs the simulator a time step.
+  function automatic bit idle_pins();
+    return lnk_d == 16'h0 && !lnk_rf && !lnk_frame;
+  endfunction
+
   initial begin : frames
     logic [31:0] words[17];
     int          cut_bits;
@@ -40,15 +46,17 @@ module link_source #(
     forever begin
       @(posedge lnk_clk);
       if (traffic == null || !traffic.running) begin
-        #(DRIVE_DELAY);
-        if (traffic != null && traffic.garbage) begin
-          lnk_d     = 16'($urandom);
-          lnk_rf    = 1'($urandom);
-          lnk_frame = (($urandom % 29) == 0);
-        end else begin
-          lnk_d     = 16'h0;
-          lnk_rf    = 1'b0;
-          lnk_frame = 1'b0;
+        if ((traffic != null && traffic.garbage) || !idle_pins()) begin
+          #(DRIVE_DELAY);
+          if (traffic != null && traffic.garbage) begin
+            lnk_d     = 16'($urandom);
+            lnk_rf    = 1'($urandom);
+            lnk_frame = (($urandom % 29) == 0);
+          end else begin
+            lnk_d     = 16'h0;
+            lnk_rf    = 1'b0;
+            lnk_frame = 1'b0;
+          end
         end
       end else begin
         send   = traffic.next_frame(words, cut_bits);
@@ -57,16 +65,18 @@ module link_source #(
         for (int k = 0; k < length; k++) begin
           if (k > 0)
             @(posedge lnk_clk);
-          #(DRIVE_DELAY);
-          if (send) begin
-            lnk_frame = (k == 0);
-            for (int i = 0; i < 16; i++)
-              lnk_d[i] = words[i][31 - k];
-            lnk_rf = words[16][31 - k];
-          end else begin
-            lnk_frame = 1'b0;
-            lnk_d     = 16'h0;
-            lnk_rf    = 1'b0;
+          if (send || !idle_pins()) begin
+            #(DRIVE_DELAY);
+            if (send) begin
+              lnk_frame = (k == 0);
+              for (int i = 0; i < 16; i++)
+                lnk_d[i] = words[i][31 - k];
+              lnk_rf = words[16][31 - k];
+            end else begin
+              lnk_frame = 1'b0;
+              lnk_d     = 16'h0;
+              lnk_rf    = 1'b0;
+            end
           end
         end
       end

@@ -30,8 +30,11 @@ module ring_host (
         ring_tx = 1'($urandom);
         idle    = 0;
       end else if (port.send_queue.size() == 0 || idle < port.gap_cycles) begin
-        #(DRIVE_DELAY);
-        ring_tx = 1'b0;
+        // an idle line is driven only when it must fall
+        if (ring_tx !== 1'b0) begin
+          #(DRIVE_DELAY);
+          ring_tx = 1'b0;
+        end
         idle++;
       end else begin
         t      = port.send_queue.pop_front();

@@ -104,12 +104,14 @@ module ring_node (
         tx_bits = {1'b1, f, ^f, 1'b0};
         tx_left = 51;
       end
-      #(DRIVE_DELAY);
+      // an idle line is driven only when it must fall
       if (tx_left != 0) begin
+        #(DRIVE_DELAY);
         ring_tx = tx_bits[50];
         tx_bits = {tx_bits[49:0], 1'b0};
         tx_left--;
-      end else begin
+      end else if (ring_tx !== 1'b0) begin
+        #(DRIVE_DELAY);
         ring_tx = 1'b0;
       end
     end
