@@ -27,7 +27,7 @@ DETAIL_FROM ?= $(FLOW_DIR)/3_scan_stitch.odb
 
 OPENROAD ?= openroad
 
-.PHONY: all synth floorplan pdn place clean
+.PHONY: all synth floorplan pdn place picture clean
 
 all: place
 
@@ -106,6 +106,11 @@ $(FLOW_DIR)/7_route.odb: flow/route_detail.tcl $(STAGE_COMMON) $(FLOW_DIR)/6_grt
 $(FLOW_DIR)/routed.png: flow/image.tcl $(FLOW_DIR)/7_route.odb
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(FLOW_DIR)/7_route.def IMAGE=$@ \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/routed_image.log
+
+# The README's picture, drawn small from the final DEF.
+picture: flow/image.tcl $(FLOW_DIR)/pgtrv_chip.def
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(FLOW_DIR)/pgtrv_chip.def IMAGE=doc/images/pgtrv_layout.png IMAGE_WIDTH=480 \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/picture.log
 
 eco: $(FLOW_DIR)/8_eco.odb
 

@@ -9,7 +9,11 @@ foreach lef $macro_lefs {
 read_def $::env(DEF_IN)
 
 # The top metals carry only the supply grid and would hide the cells.
-save_image -width 2400 \
+set width 2400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width \
   -display_option {Layers/TopMetal1 false} \
   -display_option {Layers/TopMetal2 false} \
   -display_option {Layers/TopVia1 false} \
