@@ -500,18 +500,8 @@ package pgtrv_model_pkg;
       spot_result r;
       longint     sad;
       longint     expected;
-      longint     a;
-      longint     b;
-      longint     c;
-      longint     n;
-      longint     dd;
-      longint     delta8;
-      longint     shift;
       int         m;
       int         k;
-      bit         valid;
-      bit         exceed;
-      logic [7:0] byte_out;
 
       r = new();
       r.word         = 64'h0;
@@ -542,32 +532,52 @@ package pgtrv_model_pkg;
             m = s;
         r.min_shift[det] = m;
 
-        shift = 0;
-        if (m >= 1 && m <= 30) begin
-          a  = r.sad[det][m - 1];
-          b  = r.sad[det][m];
-          c  = r.sad[det][m + 1];
-          n  = 4 * (a - c);
-          dd = a - 2 * b + c;
-          if (n >= 0)
-            delta8 = (2 * n + dd) / (2 * dd);
-          else
-            delta8 = -((-2 * n + dd) / (2 * dd));
-          shift = 8 * (16 - m) - delta8;
-        end
-
-        valid  = (total[det] >= min_count) && (m >= 1) && (m <= 30);
-        exceed = (total[det] >= min_count) &&
-                 ((m == 0) || (m == 31) || (shift > longint'(tol)) || (-shift > longint'(tol)));
-        byte_out = valid ? shift[7:0] : 8'h80;
-        r.word[8 * det +: 8] = byte_out;
-        r.flags[det]         = valid;
-        r.flags[8 + det]     = exceed;
-        if (exceed)
-          r.exceed_count++;
+        judge(r, det, min_count, tol);
       end
-      r.trip = (r.exceed_count >= int'(nmin));
+      count_trip(r, nmin);
       return r;
+    endfunction
+
+    // result byte and flags of one detector from its SAD values
+    static function void judge(spot_result r, int det, int unsigned least, int unsigned tolerance);
+      longint a;
+      longint b;
+      longint c;
+      longint n;
+      longint dd;
+      longint delta8;
+      longint shift;
+      int     m;
+      bit     valid;
+      bit     exceed;
+      m     = r.min_shift[det];
+      shift = 0;
+      if (m >= 1 && m <= 30) begin
+        a  = r.sad[det][m - 1];
+        b  = r.sad[det][m];
+        c  = r.sad[det][m + 1];
+        n  = 4 * (a - c);
+        dd = a - 2 * b + c;
+        if (n >= 0)
+          delta8 = (2 * n + dd) / (2 * dd);
+        else
+          delta8 = -((-2 * n + dd) / (2 * dd));
+        shift = 8 * (16 - m) - delta8;
+      end
+      valid  = (r.total[det] >= least) && (m >= 1) && (m <= 30);
+      exceed = (r.total[det] >= least) &&
+               ((m == 0) || (m == 31) || (shift > longint'(tolerance)) || (-shift > longint'(tolerance)));
+      r.word[8 * det +: 8] = valid ? shift[7:0] : 8'h80;
+      r.flags[det]         = valid;
+      r.flags[8 + det]     = exceed;
+    endfunction
+
+    static function void count_trip(spot_result r, int unsigned least);
+      r.exceed_count = 0;
+      for (int det = 0; det < 8; det++)
+        if (r.flags[8 + det])
+          r.exceed_count++;
+      r.trip = (r.exceed_count >= int'(least));
     endfunction
 
     // histogram word as the window returns it
