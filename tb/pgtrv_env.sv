@@ -98,6 +98,7 @@ package pgtrv_env_pkg;
       interlock_rose      = 0;
       interlock_fell      = 0;
       last_first_beat     = 0;
+      last_last_beat      = 0;
       last_result         = null;
       last_result_read    = 0;
       armed_expect        = 0;
@@ -135,6 +136,8 @@ package pgtrv_env_pkg;
 
       if (results_checked != results_expected)
         fail($sformatf("%0d results expected, %0d checked", results_expected, results_checked));
+      if (seen_word.size() != 0)
+        fail($sformatf("%0d result frames that no spot accounts for", seen_word.size()));
       if (vif.releases_timed == 0)
         fail("no release of rst_n was timed against res_clk");
       errors += port.mismatches + port.unexpected + port.rx_bad;
@@ -363,6 +366,7 @@ package pgtrv_env_pkg;
     realtime     interlock_fell;
     bit          pin_check_off;
     realtime     last_first_beat;
+    realtime     last_last_beat;
 
     function void result_arrived(logic [63:0] word, realtime first, realtime last, logic pin);
       seen_word.push_back(word);
@@ -407,6 +411,9 @@ package pgtrv_env_pkg;
                      r.min_shift[d], r.sad[d][(r.min_shift[d] > 0) ? r.min_shift[d] - 1 : 0],
                      r.sad[d][r.min_shift[d]], r.sad[d][(r.min_shift[d] < 31) ? r.min_shift[d] + 1 : 31]);
         end
+        if (seen_first[0] < go)
+          fail($sformatf("%s: first beat at %0t, before the swap could take place at %0t", expect_label[0],
+                         seen_first[0], go));
         if (cycles_between(go, seen_last[0]) > deadline_cycles)
           fail($sformatf("%s: last beat %0d cycles after the swap could go, deadline %0d", expect_label[0],
                          cycles_between(go, seen_last[0]), deadline_cycles));
@@ -415,10 +422,14 @@ package pgtrv_env_pkg;
           if (cycles > worst_result_cycles)
             worst_result_cycles = cycles;
           note($sformatf("%s: result %s after %0d cycles", expect_label[0], bytes_text(seen_word[0]), cycles));
+        end else if (go > ts) begin
+          note($sformatf("%s: result %s, last beat %0d cycles after the swap could take place", expect_label[0],
+                         bytes_text(seen_word[0]), cycles_between(go, seen_last[0])));
         end else begin
           note($sformatf("%s: result %s", expect_label[0], bytes_text(seen_word[0])));
         end
         last_first_beat   = seen_first[0];
+        last_last_beat    = seen_last[0];
         last_result       = r;
         last_result_label = expect_label[0];
         last_result_read  = 0;
@@ -948,14 +959,50 @@ package pgtrv_env_pkg;
       reg_check(A_RF_RECIP, model.tracker.recip_active, 32'h00FF_FFFF, {what, " RF_RECIP"});
     endtask
 
+    // WRITES DURING A FIT
+    task timed_config_write(logic [9:0] a, logic [31:0] d, string what, output realtime acts);
+      ring_txn t;
+      t = post_write(a, d, 1, what);
+      wait_txn(t);
+      shadow[a]       = d;
+      shadow_valid[a] = 1;
+      model_apply(a, d);
+      acts = t.t_first_bit - 30ns + 5100ns;
+    endtask
+
+    // A write acts about five microseconds after it is posted. Detectors 0, 1, 4 and 5
+    // are formed in the first half of the fit with either lane count, and 2, 3, 6
+    // and 7 in the last quarter.
+    task min_count_in_fit(spot_result r, realtime swap, logic [31:0] value, string label);
+      int      fit_cycles;
+      int      cycle;
+      realtime acts;
+      fit_cycles = 65536 / fit_lanes;
+      wait_until(swap + (fit_cycles * 5 / 8) * period_ns * 1ns - 5200ns);
+      timed_config_write(A_MIN_COUNT, value, $sformatf("MIN_COUNT %0d in the fit", value), acts);
+      cycle = cycles_between(swap, acts);
+      if (cycle < fit_cycles / 2 + 200 || cycle > fit_cycles * 3 / 4 - 200)
+        fail($sformatf("%s: MIN_COUNT written %0d cycles into the fit, outside the pairs 1/5 and 2/6", label, cycle));
+      for (int d = 0; d < 8; d++)
+        if (d % 4 >= 2)
+          model.judge(r, d, value, model.tol);
+      model.count_trip(r, model.nmin);
+      note($sformatf("%s: MIN_COUNT %0d from %0d cycles into the fit", label, value, cycle));
+    endtask
+
     // WORKLOAD
-    // All lanes at full rate with strobes at the shortest interval that the result
-    // deadline allows (65,536 / FIT_LANES + 600 cycles).
+    // All lanes at full rate. Spot 1 is strobed during the fit of spot 0 and waits,
+    // and spot 2 comes as early after that wait as the result deadline
+    // (65,536 / FIT_LANES + 600 cycles from the swap) allows. MIN_COUNT changes in
+    // the middle of the first two fits, between the detector pairs 1/5 and 2/6.
     task run_workload();
       realtime     first;
+      realtime     go;
+      realtime     swap;
       real         interval;
       int          spots;
       logic [31:0] v;
+      spot_result  r;
       spots             = 3;
       traffic.rf_jitter = 2;
       standard_start(1, 0.0, 0.0, 1);
@@ -974,20 +1021,50 @@ package pgtrv_env_pkg;
       arm(1, "arm");
       if (first < $realtime)
         first = $realtime;
-      for (int i = 0; i < spots; i++) begin
-        wait_until(first + i * interval * 1ns);
-        strobe();
-        take_spot(last_strobe, 1, $sformatf("spot %0d", i));
-        status_check(32'h0000_000C, 32'h0000_001E, $sformatf("spot %0d fit", i));
-        set_shifts(5.0);
-        // one crossing word with a count of 63 in the last spot
-        if (i == spots - 2)
-          traffic.rf_bad_count = 1;
-        check_interlock($sformatf("spot %0d", i));
-        reg_read(A_FLAGS, v, 1, "FLAGS");
-        if (v[F_LATE_SWAP] || v[F_OVERRUN] || v[F_LINK_OVF] || v[F_OUT_OF_STEP])
-          fail($sformatf("FLAGS %08h during the workload", v));
-      end
+
+      // spot 0, with a MIN_COUNT above every spot total for its detectors 2, 3, 6 and 7
+      wait_until(first);
+      strobe();
+      take_spot(last_strobe, 1, "spot 0");
+      r = expect_result[expect_result.size() - 1];
+      status_check(32'h0000_000C, 32'h0000_001E, "spot 0 fit");
+      set_shifts(5.0);
+      check_interlock("spot 0");
+      reg_read(A_FLAGS, v, 1, "FLAGS");
+      if (v[F_LATE_SWAP] || v[F_OVERRUN] || v[F_LINK_OVF] || v[F_OUT_OF_STEP])
+        fail($sformatf("FLAGS %08h during the workload", v));
+      min_count_in_fit(r, last_strobe, 32'd65536, "spot 0");
+
+      // spot 1 during the fit, so its swap waits for the result and the clear
+      wait_until(last_strobe + (65536 / fit_lanes * 7 / 8) * period_ns * 1ns);
+      strobe();
+      status_check(32'h0000_000E, 32'h0000_001E, "spot 1 waits in the fit");
+      // one crossing word with a count of 63 in the last spot
+      traffic.rf_bad_count = 1;
+      check_interlock("spot 1");
+      flags_check(32'h1 << F_LATE_SWAP, (32'h1 << F_OVERRUN) | (32'h1 << F_LINK_OVF) | (32'h1 << F_OUT_OF_STEP),
+                  "strobe during the fit");
+      reg_write(A_FLAGS, 32'h1 << F_LATE_SWAP, 1, "clear LATE_SWAP");
+      wait_results();
+      // The last beat leaves two cycles before the receiver takes it, and the clear
+      // of 256 cycles follows, so the swap comes no earlier than this.
+      go = last_last_beat + 254 * period_ns * 1ns;
+      wait_until(go + 3us);
+      take_spot(last_strobe, 0, "spot 1, strobed during the fit of spot 0", 1, 8'h00, go);
+      r = expect_result[expect_result.size() - 1];
+      set_shifts(5.0);
+      min_count_in_fit(r, go, 32'h100, "spot 1");
+
+      // spot 2 just after the deadline counted from the swap of spot 1
+      swap = go + 24 * period_ns * 1ns;
+      wait_until(swap + deadline_cycles * period_ns * 1ns);
+      strobe();
+      take_spot(last_strobe, 1, "spot 2, a deadline after the delayed swap");
+      status_check(32'h0000_000C, 32'h0000_001E, "spot 2 fit");
+      check_interlock("spot 2");
+      reg_read(A_FLAGS, v, 1, "FLAGS");
+      if (v[F_LATE_SWAP] || v[F_OVERRUN] || v[F_LINK_OVF] || v[F_OUT_OF_STEP])
+        fail($sformatf("FLAGS %08h after a strobe a deadline after the swap", v));
       check_accounting("workload");
       check_counters(1, "workload");
       reg_check(A_SPOT_COUNT, spots, 32'h0000_FFFF, "SPOT_COUNT");
@@ -1140,9 +1217,13 @@ package pgtrv_env_pkg;
       status_check(32'h0000_0020, 32'h0000_003F, "held");
       check_frozen_words("held", 1);
 
-      // strobes while held wait and merge
+      // Strobes while held wait and merge, even a deadline or more after the swap of
+      // the held spot, which swapped within 20 cycles of its strobe.
       flags_clear_all();
       strobe();
+      if (cycles_between(t1 + 20 * period_ns * 1ns, last_strobe) < deadline_cycles)
+        fail($sformatf("strobe under HOLD only %0d cycles after the held swap", cycles_between(t1, last_strobe)));
+      note($sformatf("strobe under HOLD %0d cycles after the held swap", cycles_between(t1, last_strobe)));
       t1 = last_strobe;
       wait_ns(3000.0);
       strobe();
