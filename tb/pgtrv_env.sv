@@ -99,6 +99,8 @@ package pgtrv_env_pkg;
       interlock_fell      = 0;
       last_first_beat     = 0;
       last_last_beat      = 0;
+      frame_rose          = 0;
+      frame_fell          = 0;
       last_result         = null;
       last_result_read    = 0;
       armed_expect        = 0;
@@ -367,6 +369,9 @@ package pgtrv_env_pkg;
     bit          pin_check_off;
     realtime     last_first_beat;
     realtime     last_last_beat;
+
+    realtime     frame_rose;           // last edges of the res_frame pin
+    realtime     frame_fell;
 
     function void result_arrived(logic [63:0] word, realtime first, realtime last, logic pin);
       seen_word.push_back(word);
@@ -1781,40 +1786,147 @@ package pgtrv_env_pkg;
       config_write(A_CTRL, 32'h1, "release HOLD");
     endtask
 
-    // INTERLOCK
-    // offset in quarters of a core cycle
-    task trip_meets_arm(realtime trip_rise, realtime arm_fall, int offset, output real late_cycles);
-      realtime     edge_ref;
-      realtime     send_edge;
-      realtime     ts;
-      ring_txn     t;
-      logic [31:0] v;
+    // CLOCK GRID
+    // Hits stay off around the strobes below, so that a swap never waits for a drain
+    // and every step from the strobe to the trip is a fixed number of clk cycles. The
+    // strobes sit in the middle of a clk cycle of one res_clk phase, and the ring
+    // writes act on clk edges that the grid predicts.
+    realtime beat_grid;       // a rising edge of res_clk, which rises with clk
+    realtime clk_step;        // clk period as simulated, after rounding to the time precision
+    int      write_edges;     // clk edges from the sampling of a stop bit to the write taking effect
+    realtime strobe_to_beat;  // strobe to the first beat leaving, for a strobe on the grid
+    int      beat_to_trip;    // first beat to the interlock rising, in clk cycles
+    realtime beat_to_sample;  // first beat leaving to the receiver sampling it
+
+    task measure_clock();
+      realtime first;
+      @(posedge vif.res_clk);
+      first = $realtime;
+      repeat (100) @(posedge vif.res_clk);
+      beat_grid = $realtime;
+      clk_step  = (beat_grid - first) / 200.0;
+    endtask
+
+    function realtime clk_edge(longint n);
+      return beat_grid + n * clk_step;
+    endfunction
+
+    // first rising clk edge strictly after t
+    function longint edge_after(realtime t);
+      return longint'($floor((t - beat_grid) / clk_step + 1.0e-6)) + 1;
+    endfunction
+
+    function longint edge_at(realtime t);
+      return longint'($floor((t - beat_grid) / clk_step + 0.5));
+    endfunction
+
+    function bit same_time(realtime a, realtime b);
+      return (a - b < 0.002ns) && (b - a < 0.002ns);
+    endfunction
+
+    // the ring samples the stop bit 50 edges after the start bit
+    function realtime write_acts(realtime first_bit);
+      return clk_edge(edge_after(first_bit - 30ns + 100ns + 5000ns) + write_edges);
+    endfunction
+
+    // The earliest ring edge from 'from' whose write acts 'lead' clk cycles after a
+    // rising edge of res_clk, where the first beat of a result can leave.
+    task plan_write(realtime from, int lead, output realtime send_edge, output realtime beat);
       @(posedge vif.ring_clk);
-      edge_ref  = $realtime;
-      send_edge = edge_ref + 100ns * $ceil((trip_rise + 20us) / 100ns);
-      ts        = send_edge + 5100ns + arm_fall - trip_rise + offset * period_ns * 0.25ns;
+      send_edge = $realtime + 100ns * $ceil((from - $realtime) / 100ns);
+      forever begin
+        beat = write_acts(send_edge + 30ns) - lead * clk_step;
+        if (edge_at(beat) % 2 == 0)
+          break;
+        send_edge += 100ns;
+      end
+    endtask
+
+    task strobe_quiet(realtime ts, string label, bit hits_after);
+      wait_until(ts - 5us);
+      hits_off();
       wait_until(ts);
       strobe();
-      pin_check_off = 1;
-      take_spot(last_strobe, 0, $sformatf("trip against ARM, offset %0d", offset));
+      wait_ns(2000.0);
+      if (hits_after)
+        hits_on(1.0);
+      take_spot(ts, 0, label);
+    endtask
+
+    task send_planned(realtime send_edge, logic [9:0] a, logic [31:0] d, string what, output ring_txn t);
       wait_until(send_edge - 50ns);
-      t = post_write(A_ARM, KEY | 32'h1, 1, "ARM near the trip");
+      t = post_write(a, d, 1, what);
+      wait_until(send_edge + 31ns);
+      if (!same_time(t.t_first_bit, send_edge + 30ns))
+        fail($sformatf("%s: start bit at %0t, planned for %0t", what, t.t_first_bit, send_edge + 30ns));
+    endtask
+
+    // INTERLOCK
+    // An ARM write that acts 'late' cycles after the trip; the trip must always
+    // raise the interlock, and only an ARM write in a later cycle may lower it again.
+    task trip_meets_arm(int late);
+      realtime     send_edge;
+      realtime     beat;
+      realtime     trip;
+      realtime     acts;
+      ring_txn     t;
+      logic [31:0] v;
+      plan_write($realtime + strobe_to_beat + 20us, beat_to_trip + late, send_edge, beat);
+      trip = beat + beat_to_trip * clk_step;
+      acts = trip + late * clk_step;
+      pin_check_off = 1;
+      strobe_quiet(beat - strobe_to_beat, $sformatf("ARM write %0d cycles after the trip", late), 1);
+      send_planned(send_edge, A_ARM, KEY | 32'h1, "ARM near the trip", t);
       wait_txn(t);
       wait_results();
       pin_check_off = 0;
-      if (interlock_rose < last_first_beat - 40ns || interlock_rose > last_first_beat + 80ns)
-        fail($sformatf("offset %0d: the trip did not raise the interlock (last rise %0t, first beat %0t)", offset,
-                       interlock_rose, last_first_beat));
+      if (!same_time(frame_rose, beat) || !same_time(interlock_rose, trip))
+        fail($sformatf("ARM %0d cycles after the trip: first beat at %0t and trip at %0t, planned for %0t and %0t",
+                       late, frame_rose, interlock_rose, beat, trip));
       reg_read(A_STATUS, v, 1, "STATUS");
       armed_expect = v[S_ARMED];
-      if (v[S_ARMED] && interlock_fell < interlock_rose)
-        fail($sformatf("offset %0d: armed after the trip without the interlock falling again", offset));
-      late_cycles = (t.t_first_bit - 30ns + 5100ns + arm_fall - last_first_beat) / (period_ns * 1ns);
-      note($sformatf("offset %0d/4: ARM write due %0.1f cycles after the trip, %s", offset, late_cycles,
-                     v[S_ARMED] ? "armed after it" : "disarmed"));
+      if (late > 0 && (!v[S_ARMED] || !same_time(interlock_fell, acts)))
+        fail($sformatf("ARM %0d cycles after the trip: ARMED %b, interlock fell at %0t, expected armed at %0t",
+                       late, v[S_ARMED], interlock_fell, acts));
+      if (late <= 0 && (v[S_ARMED] || interlock_fell > trip))
+        fail($sformatf("ARM %0d cycles after the trip: ARMED %b, interlock fell at %0t, trip at %0t", late,
+                       v[S_ARMED], interlock_fell, trip));
+      if (v[S_ARMED])
+        note($sformatf("ARM write acts %0d cycles after the trip, armed after it", late));
+      else
+        note($sformatf("ARM write acts %0d cycles after the trip, disarmed", late));
       check_interlock("trip against ARM");
       if (!armed_expect)
         arm(1, "re-arm");
+    endtask
+
+    // The first trip of the sweep places the ARM write well after a trip estimated
+    // from the previous spot, and then fixes the strobe-to-beat and beat-to-trip times.
+    task calibrate_trip(realtime rough_trip);
+      realtime     send_edge;
+      realtime     ts;
+      realtime     acts;
+      ring_txn     t;
+      logic [31:0] v;
+      plan_write($realtime + rough_trip + 20us, 0, send_edge, acts);
+      ts = clk_edge(2 * ((edge_at(acts - rough_trip) - 8) / 2)) + 0.5 * clk_step;
+      pin_check_off = 1;
+      strobe_quiet(ts, "ARM write well after the trip", 1);
+      send_planned(send_edge, A_ARM, KEY | 32'h1, "ARM after the trip", t);
+      wait_txn(t);
+      wait_results();
+      pin_check_off = 0;
+      strobe_to_beat = frame_rose - ts;
+      beat_to_trip   = int'((interlock_rose - frame_rose) / clk_step + 0.5);
+      beat_to_sample = last_first_beat - frame_rose;
+      reg_read(A_STATUS, v, 1, "STATUS");
+      armed_expect = v[S_ARMED];
+      if (!v[S_ARMED] || !same_time(interlock_fell, acts) || interlock_rose > acts ||
+          !same_time(interlock_rose, frame_rose + beat_to_trip * clk_step))
+        fail($sformatf("ARM after the trip: ARMED %b, first beat %0t, trip %0t, interlock fell at %0t, write due at %0t",
+                       v[S_ARMED], frame_rose, interlock_rose, interlock_fell, acts));
+      note($sformatf("strobe to first beat %0t, first beat to trip %0d cycles", strobe_to_beat, beat_to_trip));
+      check_interlock("ARM after the trip");
     endtask
 
     task run_interlock();
@@ -1826,7 +1938,6 @@ package pgtrv_env_pkg;
       realtime     t0;
       realtime     trip_rise;
       realtime     arm_fall;
-      real         late;
       spot_result  r;
       logic [31:0] v;
       traffic.rf_period = 603.78125;
@@ -1885,15 +1996,14 @@ package pgtrv_env_pkg;
       arm_fall = interlock_fell - (t.t_first_bit - 30ns + 100ns + 5000ns);
       note($sformatf("trip %0t after the strobe, an ARM write acts %0t after its stop bit", trip_rise, arm_fall));
 
-      // ARM writes around the cycle of a trip: the trip must always raise the interlock,
-      // and only an ARM write in a later cycle may lower it again
-      // NMIN 0 trips without hits, and without hits the swap never waits for a drain; a
-      // first spot measures the trip time so that the sweep centres on the same cycle
+      // ARM writes in the cycles around a trip
+      measure_clock();
+      write_edges = int'((interlock_fell - clk_edge(edge_after(t.t_first_bit - 30ns + 100ns + 5000ns))) / clk_step + 0.5);
       hits_off();
-      trip_meets_arm(trip_rise, arm_fall, 0, late);
-      trip_rise = trip_rise - late * period_ns * 1ns;
-      for (int quarter = -10; quarter <= 0; quarter += 2)
-        trip_meets_arm(trip_rise, arm_fall, quarter, late);
+      calibrate_trip(trip_rise);
+      trip_meets_arm(-1);
+      trip_meets_arm(0);
+      trip_meets_arm(1);
       hits_on(1.0);
       arm(1, "re-arm");
       reg_write(A_ARM, KEY, 1, "disarm");
@@ -1941,7 +2051,6 @@ package pgtrv_env_pkg;
       model.dp_en = 0;
       check_counters(1, "vif.interlock");
       wait_results();
-      r = expect_result[$];
       check_interlock("last spot");
       wait_ns(5000.0);
       run_bist(0, "BIST after the last spot");

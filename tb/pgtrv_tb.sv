@@ -214,6 +214,14 @@ module pgtrv_tb;
         env.fail($sformatf("res_clk first rose on clk edge %0d after rst_n rose, not on edge 5", release_edges));
     end
 
+  always @(posedge pins.res_frame)
+    if (env != null)
+      env.frame_rose = $realtime;
+
+  always @(negedge pins.res_frame)
+    if (env != null)
+      env.frame_fell = $realtime;
+
   always @(posedge pins.interlock)
     if (env != null)
       env.interlock_rose = $realtime;
