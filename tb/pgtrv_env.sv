@@ -101,6 +101,8 @@ package pgtrv_env_pkg;
       last_last_beat      = 0;
       frame_rose          = 0;
       frame_fell          = 0;
+      cut_allowed         = 0;
+      cut_beats           = -1;
       last_result         = null;
       last_result_read    = 0;
       armed_expect        = 0;
@@ -372,6 +374,9 @@ package pgtrv_env_pkg;
 
     realtime     frame_rose;           // last edges of the res_frame pin
     realtime     frame_fell;
+    bit          cut_allowed;          // a result frame may end early
+    int          cut_beats;
+    logic [63:0] cut_nibbles;
 
     function void result_arrived(logic [63:0] word, realtime first, realtime last, logic pin);
       seen_word.push_back(word);
@@ -379,6 +384,11 @@ package pgtrv_env_pkg;
       seen_last.push_back(last);
       seen_pin_after.push_back(pin);
       match_results();
+    endfunction
+
+    function void result_cut(logic [63:0] nibbles, int beats);
+      cut_beats   = beats;
+      cut_nibbles = nibbles;
     endfunction
 
     function string bytes_text(logic [63:0] w);
@@ -465,6 +475,16 @@ package pgtrv_env_pkg;
       expect_label.push_back(label);
       results_expected++;
       match_results();
+    endfunction
+
+    // a result cut short is expected no longer
+    function void drop_last_expect();
+      void'(expect_result.pop_back());
+      void'(expect_strobe.pop_back());
+      void'(expect_go.pop_back());
+      void'(expect_measure.pop_back());
+      void'(expect_label.pop_back());
+      results_expected--;
     endfunction
 
     // The result registers hold the last result once every expected one has left.
@@ -1846,6 +1866,7 @@ package pgtrv_env_pkg;
       wait_until(ts - 5us);
       hits_off();
       wait_until(ts);
+      results_forbidden = 0;
       strobe();
       wait_ns(2000.0);
       if (hits_after)
@@ -1929,6 +1950,80 @@ package pgtrv_env_pkg;
       check_interlock("ARM after the trip");
     endtask
 
+    // A datapath reset that acts 'offset' clk cycles after the first beat would leave:
+    // the frame must end at once and nothing of the word may follow.
+    task cut_result(int offset, string label);
+      realtime     send_edge;
+      realtime     beat;
+      realtime     acts;
+      ring_txn     t;
+      spot_result  r;
+      logic        frame_before;
+      logic [3:0]  nibble_before;
+      logic        frame_after;
+      logic [3:0]  nibble_after;
+      int          beats;
+      int          nibble_index;
+      plan_write($realtime + strobe_to_beat + 20us, offset, send_edge, beat);
+      acts = beat + offset * clk_step;
+      pin_check_off = 1;
+      cut_allowed   = 1;
+      cut_beats     = 0;
+      strobe_quiet(beat - strobe_to_beat, label, 0);
+      r = expect_result[expect_result.size() - 1];
+      send_planned(send_edge, A_SOFT_RESET, KEY | 32'h2, "datapath reset", t);
+      wait_until(acts - 1ns);
+      frame_before  = vif.res_frame;
+      nibble_before = vif.res_d;
+      wait_until(acts + 1ns);
+      frame_after   = vif.res_frame;
+      nibble_after  = vif.res_d;
+      results_forbidden = 1;
+      wait_txn(t);
+      model.process_until(stamp_now());
+      model.dp_reset();
+      armed_expect = 0;
+      wait_ns(2000.0);
+      cut_allowed   = 0;
+      pin_check_off = 0;
+
+      // the cut word only
+      if (expect_result.size() != 1 || seen_word.size() != 0)
+        fail($sformatf("%s: %0d results expected and %0d frames waiting at the cut", label, expect_result.size(),
+                       seen_word.size()));
+      drop_last_expect();
+
+      // pins just before and after the reset
+      nibble_index = (offset > 0) ? offset / 2 : 0;
+      if (frame_before !== (offset > 0) || (offset > 0 && nibble_before !== r.word[63 - 4 * nibble_index -: 4]))
+        fail($sformatf("%s: res_frame %b res_d %h before the reset, expected %b and %h", label, frame_before,
+                       nibble_before, offset > 0, r.word[63 - 4 * nibble_index -: 4]));
+      if (frame_after !== 1'b0 || nibble_after !== 4'h0)
+        fail($sformatf("%s: res_frame %b res_d %h after the reset", label, frame_after, nibble_after));
+      if (offset > 0 && (!same_time(frame_rose, beat) || !same_time(frame_fell, acts)))
+        fail($sformatf("%s: res_frame high from %0t to %0t, expected from %0t to %0t", label, frame_rose, frame_fell,
+                       beat, acts));
+      if (offset <= 0 && frame_rose > beat - strobe_to_beat)
+        fail($sformatf("%s: res_frame rose at %0t", label, frame_rose));
+      if (!same_time(interlock_rose, (offset < beat_to_trip) ? acts : beat + beat_to_trip * clk_step))
+        fail($sformatf("%s: interlock rose at %0t, the reset acted at %0t", label, interlock_rose, acts));
+
+      // beats the receiver took before the reset, which must match the word
+      beats = 0;
+      while (beat + beat_to_sample + 2 * beats * clk_step < acts)
+        beats++;
+      if (cut_beats != beats)
+        fail($sformatf("%s: the receiver took %0d beats, expected %0d", label, cut_beats, beats));
+      for (int k = 0; k < beats && k < cut_beats; k++)
+        if (cut_nibbles[4 * (cut_beats - 1 - k) +: 4] !== r.word[63 - 4 * k -: 4])
+          fail($sformatf("%s: beat %0d is %h, expected %h", label, k + 1, cut_nibbles[4 * (cut_beats - 1 - k) +: 4],
+                         r.word[63 - 4 * k -: 4]));
+      note($sformatf("%s: reset %0d cycles after the first beat was due, %0d beats taken", label, offset, cut_beats));
+      reg_check(A_RESULT_HI, 32'h0, 32'hFFFF_FFFF, {label, " RESULT_HI"});
+      arm(1, "re-arm after the cut");
+      hits_on(1.0);
+    endtask
+
     task run_interlock();
       ring_txn     t;
       ring_txn     b;
@@ -1996,13 +2091,17 @@ package pgtrv_env_pkg;
       arm_fall = interlock_fell - (t.t_first_bit - 30ns + 100ns + 5000ns);
       note($sformatf("trip %0t after the strobe, an ARM write acts %0t after its stop bit", trip_rise, arm_fall));
 
-      // ARM writes in the cycles around a trip
+      // ARM writes in the cycles around a trip, and datapath resets around the first
+      // beat and in the seventh, each cut followed by a full result
       measure_clock();
       write_edges = int'((interlock_fell - clk_edge(edge_after(t.t_first_bit - 30ns + 100ns + 5000ns))) / clk_step + 0.5);
       hits_off();
       calibrate_trip(trip_rise);
+      cut_result(-1, "result loaded, cut by a datapath reset before its first beat");
       trip_meets_arm(-1);
+      cut_result(1, "result cut by a datapath reset in its first beat");
       trip_meets_arm(0);
+      cut_result(13, "result cut by a datapath reset in its seventh beat");
       trip_meets_arm(1);
       hits_on(1.0);
       arm(1, "re-arm");

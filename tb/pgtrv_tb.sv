@@ -155,10 +155,12 @@ module pgtrv_tb;
       end else begin
         if (res_active) begin
           res_active = 0;
-          if (res_beats != 16)
-            env.fail($sformatf("res_frame high for %0d beats", res_beats));
-          else
+          if (res_beats == 16)
             env.result_arrived(res_shift, res_first_time, res_last_time, pins.interlock);
+          else if (env.cut_allowed)
+            env.result_cut(res_shift, res_beats);
+          else
+            env.fail($sformatf("res_frame high for %0d beats", res_beats));
         end
         if (pins.res_d !== 4'h0)
           env.fail($sformatf("res_d %h between results", pins.res_d));
