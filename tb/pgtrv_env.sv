@@ -2160,6 +2160,8 @@ package pgtrv_env_pkg;
     task run_resets();
       ring_txn     t;
       ring_txn     early;
+      logic [63:0] cut_word;
+      realtime     reset_fell;
       logic [31:0] v;
       realtime     release_time;
       realtime     hits_from;
@@ -2274,11 +2276,35 @@ package pgtrv_env_pkg;
       check_interlock("ring resynchronization keeps the arm");
       wait_results();
 
-      // chip reset in mid-traffic, with a ring frame and a link frame in the first cycle after it
+      // chip reset in mid-traffic, in the seventh beat of a result, with a ring frame and
+      // a link frame in the first cycle after it
+      strobe();
+      take_spot(last_strobe, 0, "result cut by rst_n");
+      cut_word = expect_result[expect_result.size() - 1].word;
+      wait_until(last_strobe + (deadline_cycles - 2000) * period_ns * 1ns);
       quiet_begin(1);
+      cut_allowed = 1;
+      cut_beats   = 0;
+      fork
+        @(posedge vif.res_frame);
+        wait_until(last_strobe + (deadline_cycles + 4) * period_ns * 1ns);
+      join_any
+      disable fork;
+      if (vif.res_frame !== 1'b1)
+        fail("result cut by rst_n: no result frame began");
+      repeat (6) @(posedge vif.res_clk);
+      @(posedge vif.clk);
+      wait_ns(2.0);
       vif.rst_n = 1'b0;
+      reset_fell = $realtime;
       port.allow_loss = 1;
-      wait_ns(1000.0);
+      wait_ns(1.0);
+      if (vif.res_frame !== 1'b0 || vif.res_d !== 4'h0 || !same_time(frame_fell, reset_fell))
+        fail($sformatf("result cut by rst_n: res_frame %b res_d %h after rst_n fell, res_frame fell at %0t", vif.res_frame,
+                       vif.res_d, frame_fell));
+      results_forbidden = 1;
+      drop_last_expect();
+      wait_ns(999.0);
       port.forget();
       // release 302 ns into a frame slot, so that the next lnk_frame is sampled on the
       // third link clock edge after the release
@@ -2312,7 +2338,16 @@ package pgtrv_env_pkg;
       datapath_on(32'h1);
       quiet_end(1600.0);
 
+      // nothing of the cut word follows the release
       wait_ns(140000.0);
+      if (cut_beats != 6)
+        fail($sformatf("result cut by rst_n: the receiver took %0d beats, expected 6", cut_beats));
+      for (int k = 0; k < 6 && k < cut_beats; k++)
+        if (cut_nibbles[4 * (cut_beats - 1 - k) +: 4] !== cut_word[63 - 4 * k -: 4])
+          fail($sformatf("result cut by rst_n: beat %0d is %h, expected %h", k + 1,
+                         cut_nibbles[4 * (cut_beats - 1 - k) +: 4], cut_word[63 - 4 * k -: 4]));
+      cut_allowed       = 0;
+      results_forbidden = 0;
       strobe();
       take_spot(last_strobe, 0, "first spot after rst_n");
       check_counters(1, "after rst_n");
