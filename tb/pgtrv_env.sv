@@ -1862,7 +1862,7 @@ package pgtrv_env_pkg;
       end
     endtask
 
-    task strobe_quiet(realtime ts, string label, bit hits_after);
+    task strobe_quiet(realtime ts, string label, bit hits_after, bit measure = 0);
       wait_until(ts - 5us);
       hits_off();
       wait_until(ts);
@@ -1871,7 +1871,7 @@ package pgtrv_env_pkg;
       wait_ns(2000.0);
       if (hits_after)
         hits_on(1.0);
-      take_spot(ts, 0, label);
+      take_spot(ts, measure, label);
     endtask
 
     task send_planned(realtime send_edge, logic [9:0] a, logic [31:0] d, string what, output ring_txn t);
@@ -1919,35 +1919,6 @@ package pgtrv_env_pkg;
       check_interlock("trip against ARM");
       if (!armed_expect)
         arm(1, "re-arm");
-    endtask
-
-    // The first trip of the sweep places the ARM write well after a trip estimated
-    // from the previous spot, and then fixes the strobe-to-beat and beat-to-trip times.
-    task calibrate_trip(realtime rough_trip);
-      realtime     send_edge;
-      realtime     ts;
-      realtime     acts;
-      ring_txn     t;
-      logic [31:0] v;
-      plan_write($realtime + rough_trip + 20us, 0, send_edge, acts);
-      ts = clk_edge(2 * ((edge_at(acts - rough_trip) - 8) / 2)) + 0.5 * clk_step;
-      pin_check_off = 1;
-      strobe_quiet(ts, "ARM write well after the trip", 1);
-      send_planned(send_edge, A_ARM, KEY | 32'h1, "ARM after the trip", t);
-      wait_txn(t);
-      wait_results();
-      pin_check_off = 0;
-      strobe_to_beat = frame_rose - ts;
-      beat_to_trip   = int'((interlock_rose - frame_rose) / clk_step + 0.5);
-      beat_to_sample = last_first_beat - frame_rose;
-      reg_read(A_STATUS, v, 1, "STATUS");
-      armed_expect = v[S_ARMED];
-      if (!v[S_ARMED] || !same_time(interlock_fell, acts) || interlock_rose > acts ||
-          !same_time(interlock_rose, frame_rose + beat_to_trip * clk_step))
-        fail($sformatf("ARM after the trip: ARMED %b, first beat %0t, trip %0t, interlock fell at %0t, write due at %0t",
-                       v[S_ARMED], frame_rose, interlock_rose, interlock_fell, acts));
-      note($sformatf("strobe to first beat %0t, first beat to trip %0d cycles", strobe_to_beat, beat_to_trip));
-      check_interlock("ARM after the trip");
     endtask
 
     // A datapath reset that acts 'offset' clk cycles after the first beat would leave:
@@ -2031,7 +2002,6 @@ package pgtrv_env_pkg;
       int          raw;
       int          tol;
       realtime     t0;
-      realtime     trip_rise;
       realtime     arm_fall;
       spot_result  r;
       logic [31:0] v;
@@ -2074,29 +2044,33 @@ package pgtrv_env_pkg;
       wait_results();
       status_check(32'h0000_0800, 32'h0000_0C00, "after the trip");
 
-      // NMIN 0 trips at every result; ARM bit 0 low disarms
+      // NMIN 0 trips at every result; ARM bit 0 low disarms. This strobe lies on the
+      // clk grid with hits off around it, so that the spot times the first beat and
+      // the trip for the sweep below, and the re-arm times a ring write.
       arm(1, "re-arm");
       config_write(A_ILK_CFG, 32'h0000_0040, "ILK_CFG NMIN 0");
+      measure_clock();
       wait_until(t0 + 140us);
-      strobe();
-      t0 = last_strobe;
-      take_spot(last_strobe, 1, "NMIN 0");
+      t0 = clk_edge(2 * (edge_at($realtime + 6us) / 2)) + 0.5 * clk_step;
+      strobe_quiet(t0, "NMIN 0", 1, 1);
       wait_results();
-      trip_rise = interlock_rose - t0;
+      strobe_to_beat = frame_rose - t0;
+      beat_to_trip   = int'((interlock_rose - frame_rose) / clk_step + 0.5);
+      beat_to_sample = last_first_beat - frame_rose;
+      if (!same_time(interlock_rose, frame_rose + beat_to_trip * clk_step) || beat_to_trip < 1)
+        fail($sformatf("NMIN 0: first beat at %0t, interlock rose at %0t", frame_rose, interlock_rose));
       t = post_write(A_ARM, KEY | 32'h1, 1, "re-arm, timed");
       wait_txn(t);
       armed_expect = 1;
       wait_ns(200.0);
       check_interlock("re-arm");
-      arm_fall = interlock_fell - (t.t_first_bit - 30ns + 100ns + 5000ns);
-      note($sformatf("trip %0t after the strobe, an ARM write acts %0t after its stop bit", trip_rise, arm_fall));
+      arm_fall    = interlock_fell - (t.t_first_bit - 30ns + 100ns + 5000ns);
+      write_edges = int'((interlock_fell - clk_edge(edge_after(t.t_first_bit - 30ns + 100ns + 5000ns))) / clk_step + 0.5);
+      note($sformatf("strobe to first beat %0t, first beat to trip %0d cycles, an ARM write acts %0t after its stop bit",
+                     strobe_to_beat, beat_to_trip, arm_fall));
 
       // ARM writes in the cycles around a trip, and datapath resets around the first
       // beat and in the seventh, each cut followed by a full result
-      measure_clock();
-      write_edges = int'((interlock_fell - clk_edge(edge_after(t.t_first_bit - 30ns + 100ns + 5000ns))) / clk_step + 0.5);
-      hits_off();
-      calibrate_trip(trip_rise);
       cut_result(-1, "result loaded, cut by a datapath reset before its first beat");
       trip_meets_arm(-1);
       cut_result(1, "result cut by a datapath reset in its first beat");
