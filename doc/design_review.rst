@@ -143,3 +143,58 @@ The first full layout (four lanes, whole sign-off run 007) was read against the 
      - moderate
      - The growth allowance is taken from the measured growth, and the two-lane core is sized for a final utilization of 50 to 52% (plan, section Floorplan).
      - outline run record; floorplan check on the final layout
+
+Third review: two fit lanes
+---------------------------
+
+The two-lane schedule and its effects were reviewed against the requirements and the changed plan. The reviewer worked the latency at the deadline, back-to-back and waiting strobes, the two-lane read schedule (every detector's 256 bins and 32 shifts covered once, no macro port wanted twice in a cycle, the reported detector matching its data), BIST and resets during a fit, and ring accesses during the longer fit, and found these without fault. The latency came to about 32,858 cycles against 33,368 and the clear ends about 259 cycles before the earliest strobe that must not wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The result deadline and "a strobe a deadline after the previous one never waits" were stated without condition. A strobe during a fit waits until about cycle 33,123 and its result leaves about 48,979 cycles after it; a strobe a deadline after a strobe that had waited still waits; with HOLD set every strobe waits.
+     - moderate
+     - The deadline counts from the swap for a strobe that waits; "never waits" holds with HOLD clear and counts from the previous swap (interface note, sections Result port and Control and spot sequence).
+     - bench run `test=workload` (spot 1 strobed during the fit of spot 0; spot 2 a deadline after the delayed swap); run `test=histogram` (late spot under HOLD)
+   * - T2
+     - Two lanes double the shortest spot that gets its own result from 148 us to 291 us, and the interlock decision comes about 285 us after the strobe. Strobes every 148 us make every swap wait and every result mix two spots.
+     - moderate
+     - Stated in the plan (section Fit schedule) and the integration notes; the beam's shortest spot must be confirmed against 291 us at integration. Two lanes are the requirements' sizing choice (finding F1), and the four-lane build stays simulated.
+     - the deadline checks of every bench run at two lanes; `make bench-four-lanes`
+   * - T3
+     - A datapath reset during the 16 beats of a result had no stated outcome: the frame could end short or be completed after the chip was disarmed.
+     - moderate
+     - A datapath reset or rst_n ends the frame at once and a loaded word that has not started is discarded; receivers drop frames of fewer than 16 beats (interface note, section Result port).
+     - bench run `test=interlock` (datapath reset before the first beat, in it and in the seventh beat); run `test=resets` (result cut by rst_n)
+   * - T4
+     - With two lanes detectors 0 and 4 are formed about 8,200 cycles after the swap, so a MIN_COUNT or TOL write in mid-fit could apply to some detectors and not others, with no stated outcome; HOLD set during a clear likewise.
+     - minor
+     - MIN_COUNT and TOL are read as each detector's byte is formed and NMIN at the first beat; HOLD is read when the last beat leaves and a started clear completes.
+     - bench run `test=workload` (MIN_COUNT changed in mid-fit; detectors 2, 3, 6 and 7 take the new value)
+   * - T5
+     - A REF_DATA access in the swap cycle and a strobe in the last cycle of a clear had no stated outcome.
+     - minor
+     - Two order-free rows in the interface note (section Where requests meet).
+     - not tested: both outcomes are allowed and neither changes a result
+   * - T6
+     - RESULT_LO and RESULT_HI are read in separate ring frames, so a host can read halves of two results.
+     - minor
+     - The registers change together at the load; the host reads RESULT_HI, RESULT_LO and RESULT_HI again and repeats on a change (interface note, section Control and spot sequence).
+     - not tested: a host rule, with no logic behind it
+   * - T7
+     - The plan's floorplan arithmetic did not reproduce (1,181,011 um2 against 1,192,091 from its own figures) and did not say which lane count the outline was for.
+     - minor
+     - The floorplan section gives the formula with the two-lane figures, and the final outline names its run.
+     - outline run record; floorplan check on the final layout
+   * - T8
+     - The interface specified four-lane behaviour that is neither laid out nor signed off.
+     - minor
+     - The plan states that the four-lane build is simulated only; the chip is the two-lane build.
+     - `make bench-four-lanes` in CI
