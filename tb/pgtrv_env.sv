@@ -861,6 +861,11 @@ package pgtrv_env_pkg;
       return model.fit(hist, total);
     endfunction
 
+    // delta8 of a valid detector from its result byte and raw minimum
+    function int vertex_offset(spot_result r, int det);
+      return 8 * (16 - r.min_shift[det]) - int'($signed(r.word[8 * det +: 8]));
+    endfunction
+
     // lets the model catch up with everything the chip has issued by now
     task settle_model();
       wait_ns(3000.0);
@@ -2001,6 +2006,8 @@ package pgtrv_env_pkg;
       int          refined;
       int          raw;
       int          tol;
+      int          delta8;
+      int          nmin;
       realtime     t0;
       realtime     arm_fall;
       spot_result  r;
@@ -2076,6 +2083,8 @@ package pgtrv_env_pkg;
       cut_result(1, "result cut by a datapath reset in its first beat");
       trip_meets_arm(0);
       cut_result(13, "result cut by a datapath reset in its seventh beat");
+      // detector 7 keeps one shift through the whole spot after the next trip
+      traffic.shift_q[7] = 2.5;
       trip_meets_arm(1);
       hits_on(1.0);
       arm(1, "re-arm");
@@ -2088,27 +2097,47 @@ package pgtrv_env_pkg;
 
       // TOL between the shift of detector 7's raw minimum and its refined shift, so that
       // the exceed flag must follow the parabola vertex. The hits stop well before the
-      // strobe, so the model knows the spot beforehand.
-      traffic.shift_q[7] = 2.5;
+      // strobe, so the model knows the spot beforehand. Detector 7 is the last divide of
+      // the fit, and an odd delta8 makes its last quotient bit move the shift across
+      // TOL. NMIN counts detector 7 in, so that the trip turns on it too.
       wait_ns(100000.0);
       hits_off();
       settle_model();
-      r       = preview_fit();
+      r = preview_fit();
+
+      // The rounding of the vertex depends on the random start, so while delta8 is even
+      // detector 7 takes more hits a quarter-bin later, in steps small against one eighth.
+      traffic.shift_q[7] = 3.5;
+      for (int k = 0; k < 12 && r.flags[7] && vertex_offset(r, 7) % 2 == 0; k++) begin
+        hits_on(1.0);
+        wait_ns(20000.0);
+        hits_off();
+        settle_model();
+        r = preview_fit();
+      end
+      delta8 = vertex_offset(r, 7);
+      if (!r.flags[7] || delta8 % 2 == 0)
+        fail($sformatf("model: detector 7 gives valid %b and delta8 %0d, so TOL cannot test its vertex",
+                       r.flags[7], delta8));
+      note($sformatf("detector 7: minimum at %0d, delta8 %0d", r.min_shift[7], delta8));
       refined = int'($signed(r.word[63:56]));
       raw     = 8 * (16 - r.min_shift[7]);
       refined = (refined < 0) ? -refined : refined;
       raw     = (raw < 0) ? -raw : raw;
-      tol     = (refined > raw && refined > 0) ? refined - 1 : refined;
-      if (!r.flags[7])
-        tol = 64;
-      config_write(A_ILK_CFG, 32'h0000_0800 | 32'(tol), "ILK_CFG NMIN 8");
+      tol     = (refined > raw) ? refined - 1 : refined;
+      for (int d = 0; d < 7; d++)
+        model.judge(r, d, model.min_count, tol);
+      nmin    = 1 + $countones(r.flags[14:8]);
+      config_write(A_ILK_CFG, 32'((nmin << 8) | tol), $sformatf("ILK_CFG NMIN %0d", nmin));
       strobe();
-      take_spot(last_strobe, 0, $sformatf("TOL %0d at the refined shift of detector 7", tol));
+      take_spot(last_strobe, 0, $sformatf("TOL %0d at the refined shift of detector 7, NMIN %0d", tol, nmin));
       traffic.shift_q[7] = 0.0;
       hits_on(1.0);
       t0 = $realtime;
       wait_results();
       config_write(A_ILK_CFG, 32'h0000_0340, "ILK_CFG NMIN 3 TOL 64");
+      if (!armed_expect)
+        arm(1, "re-arm after the TOL spot");
 
       // last spot at cycle 0, datapath off at cycle 2,000, BIST start a frame later
       wait_until(t0 + 140us);
