@@ -23,6 +23,13 @@ Run    Commit   Stage reached          WNS              TNS   Hold             O
 008    fee8cef  DRC, LVS; bench,       as run 007       0     as run 007       0           0           1,042,003 um2, 47.4%
        00b1a89  mutants, gatesim       (layout
                                        unchanged)
+009    f68efe6  two-lane synthesis     +0.11 (synth     n/a   not timed        not routed  not run     745,305 um2 from
+                                       estimate)                                                       synthesis
+010    b146a17  detailed route, ECO,   +1.014 (sign-    0     +0.083 (sign-    0           0 router    946,607 um2, 50.8%
+       2125163  sign-off without       off)                   off)
+                bench, DRC and LVS
+011    c3ca05c  release sign-off,      +1.014 (sign-    0     +0.083 (sign-    0           0           946,607 um2, 50.8%
+                SIGNOFF PASS           off)                   off)
 =====  =======  =====================  ===============  ====  ===============  ==========  ==========  ======================
 
-Records: 001 first synthesis and placement, 002 route congestion in the histogram-row gaps, 003 clock tree for the macro read paths, 004 first whole sign-off run, 005 sign-off checks after the port and supply pin fixes, 006 fill to the kit's filler rules, 007 whole sign-off with bond pads, 008 DRC and LVS on the fixed fill and the bench checks on the new bench.
+Records: 001 first synthesis and placement, 002 route congestion in the histogram-row gaps, 003 clock tree for the macro read paths, 004 first whole sign-off run, 005 sign-off checks after the port and supply pin fixes, 006 fill to the kit's filler rules, 007 whole sign-off with bond pads, 008 DRC and LVS on the fixed fill and the bench checks on the new bench, 009 two-lane synthesis, 010 two-lane layout at the smaller outline with the clock slew ECO, 011 the release sign-off of release 1.0.
