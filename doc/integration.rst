@@ -3,14 +3,14 @@ pgtrv integration
 
 pgtrv is a flat IHP SG13G2 chip (pgtrv_chip) in a 50-pad ring. It takes time-stamped hits from eight scintillator digitizers and one RF lane over a 100 MHz forwarded link, histograms each detector's hits by RF phase during a beam spot, and fits the histograms against reference shapes at each spot strobe. It sends one 64-bit result per spot on a 4-bit port with a forwarded clock and drives a beam interlock. Configuration, reference loading, histogram reads and memory BIST go over a 10 MHz register ring that is daisy-chained through the chips on the range-monitor board. These notes are for the team that puts the chip into the previous part's 56-lead QFN and onto that board.
 
-The chip is built with two fit lanes (FIT_LANES = 2, the default), and ID bits [7:0] read the lane count. The fit takes 32,768 core cycles, and a result is due within 65,536 / 2 + 600 = 33,368 core cycles of the spot strobe, about 290 us at 8.695 ns. The latest layout and sign-off figures below come from the four-lane layout of run 007, since no two-lane layout has been run yet. The sign-off limits now hold the die area to 7.91 mm2, below the 8.428 mm2 of run 007, so the die size and every bond pad centre will change with the next layout and must be taken from its views.
+The chip is built with two fit lanes (FIT_LANES = 2, the default), and ID bits [7:0] read the lane count. The fit takes 32,768 core cycles, and a result is due within 65,536 / 2 + 600 = 33,368 core cycles of the spot strobe, about 290 us at 8.695 ns. The layout and sign-off figures below come from the release run of the two-lane layout (run 011). Two lanes make the shortest spot that gets its own result about 291 us, and the interlock decision comes about 285 us after the strobe (plan, section Fit schedule), so the beam's shortest spot must be confirmed against these figures.
 
 Package and bonding
 -------------------
 
 The pad list in bond order, with each pad's cell, is the pad table of the pads note (pgtrv pads). Pads are numbered counter-clockwise from the west end of the south edge: 1 to 21 on the south edge, 22 to 32 on the east, 33 to 41 on the north and 42 to 50 on the west. The south edge keeps the previous part's order, from west to east: lnk_d[0] to lnk_d[7], lnk_rf, IOVDD, lnk_clk, IOVSS, lnk_frame, lnk_d[8] to lnk_d[15]. The layout reads the same order from flow/pads.tcl, and the pad-order check compares the placed ring with the table.
 
-``make views`` writes the bond pad centres to build/flow/views/bondpads.csv, a copy of build/flow/gds/bondpads.csv from the bond pad step. Each row gives a pad instance and its centre (pad, x_um, y_um) in um, in die coordinates with the origin at the lower left corner of the die. Rows are sorted by y and then x, not in bond order. A signal pad's instance is u_pad\_ and its port, with an index after an underscore (u_pad_lnk_d_0 for lnk_d[0], u_pad_res_clk). Since the file names every pad by its instance, we list the supply pad instances here, in bond order:
+``make views`` writes the pad list in bond order to build/flow/views/padlist.csv, one row per pad with its number, edge, port or supply name, instance, cell and bond pad centre (x_um, y_um) in um, in die coordinates with the origin at the lower left corner of the die. ``make check-views`` holds its order to the pads note's table and its centres to bondpads.csv, the bond pad step's own list by instance. A signal pad's instance is u_pad\_ and its port, with an index after an underscore (u_pad_lnk_d_0 for lnk_d[0], u_pad_res_clk). The supply pad instances are, in bond order:
 
 =======  ==================  ===========================================================
 Net      Pads                Instances
@@ -23,15 +23,15 @@ IOVDD    10, 31, 39          u_pad_iovdd_s0, u_pad_iovdd_e0, u_pad_iovdd_n0
 IOVSS    12, 24, 35          u_pad_iovss_s0, u_pad_iovss_e0, u_pad_iovss_n0
 =======  ==================  ===========================================================
 
-Every bond pad is the kit's 70 um octagon, 7 um off the outer edge of its pad cell on the cell's centre line, so its centre lies 42 um outside the pad cell. Bond pads on one edge stand on the 106 um pad pitch (pads note, section Bond pads). ``make check-views`` fails when a centre in the file is not at that place against the final DEF.
+Every bond pad is the kit's 70 um octagon, 7 um off the outer edge of its pad cell on the cell's centre line, so its centre lies 42 um outside the pad cell. Bond pads stand on the pad pitch of their edge, 101 um on the south edge, 185 um on the east and 222 um on the north and west (pads note, section Bond pads). ``make check-views`` fails when a centre in the file is not at that place against the final DEF.
 
 ===========================  ==============================================  =====================
 Layout figure                Value                                           Source
 ===========================  ==============================================  =====================
-die                          2,903.04 x 2,903.04 um (8.428 mm2)              run 007, four lanes
-pad cells                    140 um in from the die edge                     run 007, four lanes
-bond pad centres             98 um in from the die edge (140 - 42 um)        run 007, four lanes
-placed standard cells        59,351 (1,042,003 um2, 47.4% of the core)       run 007, four lanes
+die                          2,782.08 x 2,782.08 um (7.740 mm2)              run 011
+pad cells                    140 um in from the die edge                     run 011
+bond pad centres             98 um in from the die edge (140 - 42 um)        run 011
+placed standard cells        52,804 (946,607 um2, 50.8% of the core)         run 011
 ===========================  ==============================================  =====================
 
 The repository holds no package drawing, so these must be confirmed against it:
@@ -39,7 +39,7 @@ The repository holds no package drawing, so these must be confirmed against it:
 - the bond order, which the pads note takes from the previous part and leaves to be confirmed;
 - the lead of each of the 50 pads, and what the six other leads and any exposed paddle connect to;
 - the die size against the cavity, and wire lengths and angles from the bond pad centres of the next layout;
-- the 70 um octagonal bond pads on a 106 um pitch against the assembly's bonding rules.
+- the 70 um octagonal bond pads on a 101 um pitch on the south edge against the assembly's bonding rules.
 
 Supplies
 --------
@@ -54,7 +54,7 @@ IOVSS                            rails through every pad cell, so the west edge 
 
 The core pads feed a ring on TopMetal1 and TopMetal2 and straps across the core. Each supply pad's TopMetal2 pin strip at its outer edge is a pin of its net, and the drop analysis feeds the nets there.
 
-The static drop analysis covered VDD and VSS from those pins through the core ring, straps and rails, on the workload. It gave 0.41% (4.9 mV) on VDD (run 007) and 0.33% (4.01 mV) on VSS (run 005, on the same DEF), against the 3% limit. It left out the pads themselves, with their own current, and everything outside them (bond wires, package and board). IOVDD and IOVSS feed no logic cell or macro and were not analysed, so their drop is that of the pad ring. The power check gave 72.2 mW on the workload at the typical corner, 14.4 mW of it in the macros (run 007). It comes from a zero-delay simulation that leaves glitch power out, so it is an estimate, and no run records an IOVDD current.
+The static drop analysis covered VDD and VSS from those pins through the core ring, straps and rails, on the workload. It gave 0.38% (4.6 mV) on VDD and 0.29% (3.5 mV) on VSS (run 011), against the 3% limit. It left out the pads themselves, with their own current, and everything outside them (bond wires, package and board). IOVDD and IOVSS feed no logic cell or macro and were not analysed, so their drop is that of the pad ring. The power check gave 69.1 mW on the workload at the typical corner, 13.1 mW of it in the macros (run 011). It comes from a zero-delay simulation that leaves glitch power out, so it is an estimate, and no run records an IOVDD current.
 
 Clocks and ports at the pins
 ----------------------------
@@ -161,13 +161,13 @@ test_mode and scan_en must be held low in normal operation. For scan shift, test
 =====  =========  ========  ===========
 Chain  Scan in    Scan out  Flip-flops
 =====  =========  ========  ===========
-0      lnk_d[0]   res_d[0]  2341
-1      lnk_d[4]   res_d[1]  2340
-2      lnk_d[8]   res_d[2]  2340
-3      lnk_d[12]  res_d[3]  2340
+0      lnk_d[0]   res_d[0]  2185
+1      lnk_d[4]   res_d[1]  2184
+2      lnk_d[8]   res_d[2]  2185
+3      lnk_d[12]  res_d[3]  2184
 =====  =========  ========  ===========
 
-The chain lengths are those of the scan description (pgtrv scan chains, section Chains), generated from the four-lane layout of run 007. The two-lane layout will have other lengths, and the description is generated again from it. A chain of N flip-flops shows its last flip-flop at res_d first, and the longest chain takes 2341 clocks. Each scan output reaches its res_d pad through a mux that scan_en switches.
+The chain lengths are those of the scan description (pgtrv scan chains, section Chains), generated from the two-lane layout of run 011. A chain of N flip-flops shows its last flip-flop at res_d first, and the longest chain takes 2185 clocks. Each scan output reaches its res_d pad through a mux that scan_en switches.
 
 Memory BIST runs over the ring, so a tester or the host needs nothing else (pgtrv memory BIST, section Protocol over the ring). In short:
 
@@ -176,7 +176,7 @@ Memory BIST runs over the ring, so a tester or the host needs nothing else (pgtr
 3. Poll BIST_RESULT until bit 8 (done) is set, then read its bits [7:0] (one fail bit per macro), BIST_FAIL[m] of any failed macro and BIST_CYCLES.
 4. Load the references again, set REF_VALID and arm the chip.
 
-While BIST runs, interlock is high, res_frame stays low and spot is ignored. The bench measured 14,166 core cycles from the first bit of the start frame to the end of the response that reads done, 10,242 of them the test itself, against the 25,000 allowed (run 007, as in run 004).
+While BIST runs, interlock is high, res_frame stays low and spot is ignored. The bench measured 14,166 core cycles from the first bit of the start frame to the end of the response that reads done, 10,242 of them the test itself, against the 25,000 allowed (run 011).
 
 Timing views
 ------------
@@ -200,7 +200,7 @@ bist   constraints/pgtrv_chip.bist.sdc     the functional constraints, timing th
 shift  constraints/pgtrv_chip.shift.sdc    test clocking, scan shift and capture at 40 ns, tester budgets
 =====  ==================================  ==============================================================
 
-``make views`` puts the hand-off views in build/flow/views/, and ``make check-views`` holds them to the final DEF.
+``make views`` puts the hand-off views in build/flow/views/, and ``make check-views`` holds them to the final DEF and the pad list to the pads note.
 
 ==========================================  ====================================================================
 View                                        Use
@@ -210,11 +210,15 @@ pgtrv_chip.lef                              abstract of the die with its pins
 pgtrv_chip_slow.lib, _typ.lib, _fast.lib    timing models of the pins at each corner, in func mode, for the
                                             board budgets
 pgtrv_chip.func.sdc                         the func constraints as applied to the final layout
+constraints/                                the constraints of func, shift and bist as sign-off reads
+                                            them
 pgtrv_chip.final.v, 8_eco.spef              final netlist and its parasitics
-bondpads.csv                                bond pad centres
+padlist.csv                                 pad number, edge, port, instance, cell and bond pad
+                                            centre, in bond order
+bondpads.csv                                bond pad centres by instance
 ==========================================  ====================================================================
 
-The latest sign-off figures we have are of the four-lane layout. Setup slack at the slow corner was +1.092 ns in func and bist and +3.594 ns in shift, and hold slack at the fast corner +0.075 ns in every mode (run 007). The result's last beat left 16,483 core cycles after the strobe against 16,984 (run 008, four lanes). No run has yet measured the two-lane build, for which the plan estimates about 32,860 cycles against 33,368 (plan, section Result latency).
+The release sign-off (run 011) gave a setup slack at the slow corner of +1.014 ns in func and bist and +1.990 ns in shift, and a hold slack at the fast corner of +0.125 ns in func and bist and +0.083 ns in shift. The result's last beat left 32,842 core cycles after the strobe, against 33,368.
 
 These figures rest on estimates or simplified models:
 

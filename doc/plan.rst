@@ -183,16 +183,16 @@ The predicted utilization is 51.2% against the limit of 52%. The macro stack nee
 Final outline
 ~~~~~~~~~~~~~
 
-The outline is fixed at RTL freeze. The final layout (flow of commit 9fcfdfd, unchanged since) gives:
+The outline is fixed at RTL freeze. The final layout of the two-lane chip (release sign-off, run 011, commit c3ca05c) gives:
 
 ==========================  ==============================================
 Item                        Value
 ==========================  ==============================================
-die                         2,903.04 x 2,903.04 um (8.428 mm2), square
-core                        2,177.28 x 2,177.28 um, 362.88 um in from each die edge
-standard-cell area          1,042,003 um2 (59,351 cells with the clock tree, repair and scan)
+die                         2,782.08 x 2,782.08 um (7.740 mm2), square
+core                        2,056.32 x 2,056.32 um, 362.88 um in from each die edge
+standard-cell area          946,607 um2 (52,804 cells with the clock tree, repair and scan)
 macro area                  1,203,010 um2
-utilization                 47.4% of the core, against the limit of 52%
+utilization                 50.8% of the core, against the limit of 52%
 pads                        50 pad cells 140 um in from the die edge, bond pads outside them
 ==========================  ==============================================
 
