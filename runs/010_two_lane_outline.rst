@@ -38,4 +38,4 @@ The sign-off run before the ECO failed the clock check on six clock pins at 155.
 
   fail slew/func/typ_1p20V_25C: 155.3 ps (at most 150), u_core/u_hist_bank/data_upper[1]$_DFF_P_/CLK; 6 of 8738 pins over
 
-The ECO stage now takes every clock buffer whose sinks pass 0.185 ns at the slow corner (about 142 ps at typical) one size up. It upsized ten buffers and routed 585 nets again without a violation. The other sign-off checks run here passed (size, structure, placement, grid, equivalence, antennas, crossings, macros, parasitics, electrical, slack 60 of 60, corners, constrained, SDC, exceptions, RTL comparison, routing). The IR-drop check did not run, since it takes its activity from the bench's workload run, which was not yet updated for two lanes. DRC, LVS, the bench checks and power were not run on this layout here; the whole sign-off run covers them.
+The ECO stage now takes every clock buffer whose sinks pass 0.185 ns at the slow corner (about 142 ps at typical) one size up. It upsized ten buffers and routed 585 nets again without a violation. The other sign-off checks run here passed (size, structure, placement, grid, equivalence, antennas, crossings, macros, parasitics, electrical, slack 60 of 60, corners, constrained, SDC, exceptions, RTL comparison, routing). The IR-drop check did not run, since it takes its activity from the bench's workload run, which was not yet updated for two lanes. Two more partial runs judged this layout before the release run. DRC and LVS on the GDS from before the ECO passed (``--only drc,lvs``: DRC 3 of 3 with the extra rules in 7,088 s, LVS 23 of 23), which cleared the bond pads, seal ring and fill at the new die. The bench-based checks on the layout after the ECO (``--only lock,design,bench,coverage,mutants,gatesim,power,ir,faults,goals``) passed bench, coverage, gatesim 20 of 20, mutants, power (69.1 mW), IR (VDD 0.38%, VSS 0.29%) and faults; goals stopped on a missing die_area_um2 figure, which only the size check of a whole run measures. The release run (run 011) repeats all of them on one commit.
