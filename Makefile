@@ -472,3 +472,5 @@ bench-four-lanes: $(BENCH4_DIR)/obj/bench
 	! grep -q "CHECK FAILED" $(BENCH4_DIR)/workload.log
 	grep -q "^FIGURE fit_lanes 4$$" $(BENCH4_DIR)/workload.log
 	grep -q "^BENCH PASS$$" $(BENCH4_DIR)/workload.log
+
+include eco/eco1.mk

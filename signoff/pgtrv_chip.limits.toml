@@ -101,9 +101,10 @@ figure = "result_deadline_slack_cycles"
 value = "65536 / bench_fit_lanes + 600 - bench_max_result_cycles"
 min = 0
 
-# Outline at 52% utilization: 1,042,003 um2 of placed cells and 1,203,010 um2
-# of macros give a core of 2,077.8 um, 2,086.56 um on the 30.24 um grid, and a
-# die of 2,812.32 um with 362.88 um of pad ring on each side.
+# Outline at RTL freeze: the two-lane layout, 946,607 um2 of placed cells and
+# 1,203,010 um2 of macros, needs a core of 2,033.2 um at 52% utilization,
+# 2,056.32 um on the 30.24 um grid, and a die of 2,782.08 um with 362.88 um of
+# pad ring on each side (7,739,969 um2).
 [[goal]]
 figure = "die_area_um2"
-max = 7.91e6
+max = 7.74e6
