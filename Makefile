@@ -108,8 +108,8 @@ $(FLOW_DIR)/routed.png: flow/image.tcl $(FLOW_DIR)/7_route.odb
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/routed_image.log
 
 # The README's picture, drawn small from the final DEF.
-picture: flow/image.tcl $(FLOW_DIR)/pgtrv_chip.def
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(FLOW_DIR)/pgtrv_chip.def IMAGE=doc/images/pgtrv_layout.png IMAGE_WIDTH=480 \
+picture: flow/image.tcl $(FINAL_DIR)/pgtrv_chip.def
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(FINAL_DIR)/pgtrv_chip.def IMAGE=doc/images/pgtrv_layout.png IMAGE_WIDTH=480 \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/picture.log
 
 eco: $(FLOW_DIR)/8_eco.odb
@@ -178,25 +178,36 @@ gds-density: $(GDS)
 
 layout: gds $(FLOW_DIR)/congestion.png $(FLOW_DIR)/routed.png
 
+# FINAL LAYOUT
+# The hand-off views and the checks on the final layout read FINAL_DIR, with
+# its parasitics FINAL_SPEF and chains FINAL_CHAINS: the release 1.0 flow by
+# default. Release 1.1 names the ECO's folder (eco/eco1.mk).
+FINAL_DIR ?= $(FLOW_DIR)
+FINAL_SPEF ?= $(FLOW_DIR)/8_eco.spef
+FINAL_CHAINS ?= $(SCAN_CHAINS)
+FINAL_GDS := $(FINAL_DIR)/pgtrv_chip.gds
+
 # HAND-OFF VIEWS
 # Liberty for each corner in a session of its own, LEF and SDC beside them.
-VIEW_DIR := $(FLOW_DIR)/views
+VIEW_DIR := $(FINAL_DIR)/views
 VIEW_CORNERS := slow typ fast
 
 .PHONY: views
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pgtrv_chip_$(corner).lib) $(GDS)
-	cp $(FLOW_DIR)/pgtrv_chip.final.v $(FLOW_DIR)/8_eco.spef $(GDS_DIR)/bondpads.csv $(VIEW_DIR)/
-	$(PYTHON_EXE) flow/padlist.py --def $(FLOW_DIR)/pgtrv_chip.def --bondpads $(GDS_DIR)/bondpads.csv \
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pgtrv_chip_$(corner).lib) $(FINAL_GDS)
+	cp $(FINAL_DIR)/pgtrv_chip.final.v $(FINAL_DIR)/gds/bondpads.csv $(VIEW_DIR)/
+	cp $(FINAL_SPEF) $(VIEW_DIR)/pgtrv_chip.spef
+	$(PYTHON_EXE) flow/padlist.py --def $(FINAL_DIR)/pgtrv_chip.def --bondpads $(FINAL_DIR)/gds/bondpads.csv \
 	  --output $(VIEW_DIR)/padlist.csv
 	mkdir -p $(VIEW_DIR)/constraints
 	cp constraints/pgtrv_chip.sdc constraints/pgtrv_chip.func.sdc constraints/pgtrv_chip.shift.sdc \
 	  constraints/pgtrv_chip.bist.sdc $(VIEW_DIR)/constraints/
 	ln -sf ../pgtrv_chip.gds $(VIEW_DIR)/pgtrv_chip.gds
 
-$(VIEW_DIR)/pgtrv_chip_%.lib: flow/views.tcl flow/settings.tcl $(FLOW_DIR)/pgtrv_chip.def
+$(VIEW_DIR)/pgtrv_chip_%.lib: flow/views.tcl flow/settings.tcl $(FINAL_DIR)/pgtrv_chip.def
 	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=$* $(PNR_RUN) -log $(FLOW_DIR)/logs/views_$*.log flow/views.tcl
+	FLOW_DIR=$(FINAL_DIR) VIEW_SPEF=$(FINAL_SPEF) VIEW_CORNER=$* \
+	  $(PNR_RUN) -log $(FINAL_DIR)/logs/views_$*.log flow/views.tcl
 
 # SCAN
 SCAN_DIR := build/scan
@@ -212,16 +223,18 @@ $(FLOW_DIR)/1_scan_swap.odb: flow/scan_swap.tcl flow/settings.tcl $(FLOW_DIR)/1_
 $(FLOW_DIR)/3_scan_stitch.odb $(SCAN_CHAINS) &: flow/scan_stitch.tcl flow/settings.tcl $(FLOW_DIR)/3_place_global.odb
 	FROM_DB=$(FLOW_DIR)/3_place_global.odb $(PNR_RUN) -log $(FLOW_DIR)/logs/3_scan_stitch.log flow/scan_stitch.tcl
 
-scan-doc: doc/scan.rst
+# The scan description of the final layout's chains. Release 1.1 adds the
+# ECO's registers to one chain of the release 1.0 stitch.
+SCAN_DOC ?= doc/scan.rst
 
-doc/scan.rst: flow/scan_summary.py $(SCAN_CHAINS) $(FLOW_DIR)/3_scan_stitch.odb
-	python3 flow/scan_summary.py $(SCAN_CHAINS) $(FLOW_DIR)/3_scan_stitch.figures > $@
+scan-doc: flow/scan_summary.py $(FINAL_CHAINS) $(FLOW_DIR)/3_scan_stitch.odb
+	python3 flow/scan_summary.py $(FINAL_CHAINS) $(FLOW_DIR)/3_scan_stitch.figures > $(SCAN_DOC)
 
 # The committed description must be the one the current layout gives.
-check-scan-doc: flow/scan_summary.py $(SCAN_CHAINS) $(FLOW_DIR)/3_scan_stitch.odb
+check-scan-doc: flow/scan_summary.py $(FINAL_CHAINS) $(FLOW_DIR)/3_scan_stitch.odb
 	mkdir -p $(SCAN_DIR)
-	python3 flow/scan_summary.py $(SCAN_CHAINS) $(FLOW_DIR)/3_scan_stitch.figures > $(SCAN_DIR)/scan.rst
-	diff doc/scan.rst $(SCAN_DIR)/scan.rst
+	python3 flow/scan_summary.py $(FINAL_CHAINS) $(FLOW_DIR)/3_scan_stitch.figures > $(SCAN_DIR)/scan.rst
+	diff $(SCAN_DOC) $(SCAN_DIR)/scan.rst
 
 # Scan shift simulation of the netlist of a later database. SCAN_SIM_CHAINS,
 # SCAN_NETLIST and SCAN_SIM_DIR point it at another chain description or
@@ -260,11 +273,12 @@ scan-sim: $(SCAN_SIM_DIR)/obj/Vtb_scan_shift $(SCAN_SIM_DIR)/patterns.mem
 
 # Floorplan and scan targets on the placed design and the flow's settings.
 CHECK_DEF ?= $(FLOW_DIR)/4_place_detail.def
+CHECK_CHAINS ?= $(SCAN_CHAINS)
 CHECK_PADS ?= doc/pads.rst
 
-check-floorplan: $(FLOW_DIR)/4_place_detail.odb $(SCAN_CHAINS)
+check-floorplan: $(FLOW_DIR)/4_place_detail.odb $(CHECK_CHAINS)
 	mkdir -p $(SCAN_DIR)
-	python3 tests/checks/floorplan_check.py --def $(CHECK_DEF) --chains $(SCAN_CHAINS) --pads $(CHECK_PADS) \
+	python3 tests/checks/floorplan_check.py --def $(CHECK_DEF) --chains $(CHECK_CHAINS) --pads $(CHECK_PADS) \
 	  --plan doc/plan.rst --settings flow/settings.tcl 2>&1 | tee $(SCAN_DIR)/floorplan_check.log
 
 # CI
@@ -340,10 +354,10 @@ ci:
 # Targets that the sign-off command does not measure, on the final layout.
 # TM2_GDS, SLACK_DB, SLACK_SPEF and RESET_NETLIST point them at other inputs.
 CHECKS_DIR ?= build/checks
-TM2_GDS ?= $(GDS)
-SLACK_DB ?= $(FLOW_DIR)/pgtrv_chip.odb
-SLACK_SPEF ?= $(FLOW_DIR)/8_eco.spef
-RESET_NETLIST ?= $(FLOW_DIR)/pgtrv_chip.final.v
+TM2_GDS ?= $(FINAL_GDS)
+SLACK_DB ?= $(FINAL_DIR)/pgtrv_chip.odb
+SLACK_SPEF ?= $(FINAL_SPEF)
+RESET_NETLIST ?= $(FINAL_DIR)/pgtrv_chip.final.v
 KIT_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
 RESET_SIM_SOURCES := tests/reset_sim/tb_reset.sv $(RESET_NETLIST) $(KIT_CELL_MODELS) \
   tests/scan_shift/pad_cells.v $(SRAM_MODELS)
@@ -365,7 +379,7 @@ check-macro-slack: tests/checks/macro_slack.tcl $(SLACK_DB) $(SLACK_SPEF)
 # one LEF pin renamed and one bond pad moved by 1 um must both be found.
 check-views: tests/checks/views_check.py views
 	mkdir -p $(CHECKS_DIR)
-	$(PYTHON_EXE) tests/checks/views_check.py --views $(VIEW_DIR) --def $(FLOW_DIR)/pgtrv_chip.def \
+	$(PYTHON_EXE) tests/checks/views_check.py --views $(VIEW_DIR) --def $(FINAL_DIR)/pgtrv_chip.def \
 	  --pads-doc doc/pads.rst --constraints constraints --report $(CHECKS_DIR)/views.rpt
 
 BAD_VIEWS := $(CHECKS_DIR)/bad_views
@@ -377,7 +391,7 @@ check-views-cases: tests/checks/views_check.py views
 	sed 's/PIN res_d\[0\]/PIN res_d[9]/; s/END res_d\[0\]/END res_d[9]/' $(VIEW_DIR)/pgtrv_chip.lef > $(BAD_VIEWS)/pgtrv_chip.lef
 	awk -F, -v OFS=, '$$1 == "u_pad_clk" {$$3 = $$3 + 1} {print}' $(VIEW_DIR)/bondpads.csv > $(BAD_VIEWS)/bondpads.csv
 	sed 's/,res_d\[0\],/,res_d[X],/; s/,res_d\[1\],/,res_d[0],/; s/,res_d\[X\],/,res_d[1],/' $(VIEW_DIR)/padlist.csv > $(BAD_VIEWS)/padlist.csv
-	! $(PYTHON_EXE) tests/checks/views_check.py --views $(BAD_VIEWS) --def $(FLOW_DIR)/pgtrv_chip.def \
+	! $(PYTHON_EXE) tests/checks/views_check.py --views $(BAD_VIEWS) --def $(FINAL_DIR)/pgtrv_chip.def \
 	  --pads-doc doc/pads.rst --constraints constraints --report $(BAD_VIEWS)/views.rpt > $(BAD_VIEWS)/views.log
 	grep "FAIL  lef pins: missing \['res_d\[0\]'\], extra \['res_d\[9\]'\]" $(BAD_VIEWS)/views.rpt
 	grep "FAIL  bond pad places: 1 not centred .*u_pad_clk" $(BAD_VIEWS)/views.rpt
@@ -400,14 +414,17 @@ SIGNOFF_CHECKS := scan-sim-final check-floorplan-final check-scan-doc check-tm2 
 .PHONY: scan-sim-final check-floorplan-final
 
 scan-sim-final:
-	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FLOW_DIR)/pgtrv_chip.odb SCAN_SIM_DIR=$(SCAN_DIR)/sim_final
+	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL_DIR)/pgtrv_chip.odb SCAN_SIM_CHAINS=$(FINAL_CHAINS) \
+	  SCAN_NETLIST=$(SCAN_DIR)/final_$(notdir $(FINAL_DIR)).v SCAN_SIM_DIR=$(SCAN_DIR)/sim_final_$(notdir $(FINAL_DIR))
 
 check-floorplan-final:
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW_DIR)/pgtrv_chip.def
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DIR)/pgtrv_chip.def CHECK_CHAINS=$(FINAL_CHAINS)
 
-signoff:
+# $(1): the layout targets, $(2): the sign-off configuration, $(3): the
+# variables that point the own checks at the final layout.
+define signoff_run
 	@start=$$(date +%s); \
-	if ! $(MAKE) --no-print-directory layout; then \
+	if ! $(MAKE) --no-print-directory $(1); then \
 	  echo "signoff: layout FAILED in $$(($$(date +%s) - start)) s, nothing checked"; exit 1; \
 	fi; \
 	echo "signoff step layout: passed in $$(($$(date +%s) - start)) s"; \
@@ -416,10 +433,10 @@ signoff:
 	  start=$$(date +%s); \
 	  if [ $$step = signoff-run ]; then \
 	    mkdir -p $(CHECKS_DIR); \
-	    signoff run signoff/pgtrv_chip.toml -j $(THREADS) --record 2>&1 | tee $(CHECKS_DIR)/signoff_run.log \
+	    signoff run $(2) -j $(THREADS) --record 2>&1 | tee $(CHECKS_DIR)/signoff_run.log \
 	      && tail -1 $(CHECKS_DIR)/signoff_run.log | grep -q "^SIGNOFF PASS"; \
 	  else \
-	    $(MAKE) --no-print-directory $$step; \
+	    $(MAKE) --no-print-directory $$step $(3); \
 	  fi; \
 	  if [ $$? -eq 0 ]; then \
 	    verdict=passed; passed=$$((passed + 1)); \
@@ -430,6 +447,18 @@ signoff:
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+.PHONY: signoff-1.0
+
+# Release 1.1: the release 1.0 database, checked against its recorded DEF,
+# then ECO 1 on it, and the sign-off of the ECO's layout.
+signoff:
+	$(call signoff_run,final check-release-def eco1,signoff/pgtrv_chip_eco1.toml,$(ECO1_FINAL_VARS))
+
+# Release 1.0 as it was signed off, with its scan description.
+signoff-1.0:
+	$(call signoff_run,layout,signoff/pgtrv_chip.toml,SCAN_DOC=runs/011_scan.rst)
 
 # PROTOCOL MODELS
 # Run outside CI: the model checker is a Debian package (rumur).

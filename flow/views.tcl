@@ -13,7 +13,7 @@ foreach lib $corner_libs {
 read_db $flow_dir/pgtrv_chip.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef $flow_dir/8_eco.spef
+read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name pgtrv_chip_$corner $views/pgtrv_chip_$corner.lib
 if {$corner eq "slow"} {

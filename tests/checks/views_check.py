@@ -327,7 +327,7 @@ def main():
               f"{len(netlist['instances'])} instances, {len(unplaced)} not in the DEF with that cell: {unplaced[:5]}")
 
     # SPEF
-    spef_path = views / "8_eco.spef"
+    spef_path = views / "pgtrv_chip.spef"
     if needed(spef_path):
         spef = read_spef(spef_path)
         check("spef design", spef["design"] == "pgtrv_chip", f"design {spef['design']}")
