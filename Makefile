@@ -288,7 +288,8 @@ CI_DIR := build/ci
 CHECK_FLOW_DB ?= $(FLOW_DIR)/3_scan_stitch.odb
 FLOW_CASES := $(CI_DIR)/cases
 EARLY_INPUT ?= $(EQUIV_NETLIST)
-CI_STEPS := ci-signoff ci-place check-flow check-flow-cases check-floorplan equiv signoff-early bench-four-lanes
+CI_STEPS := ci-signoff ci-place check-flow check-flow-cases check-floorplan equiv signoff-early bench-four-lanes \
+  ci-eco1-bench
 
 .PHONY: ci ci-signoff ci-place check-flow check-flow-cases signoff-early
 

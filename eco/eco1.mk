@@ -56,8 +56,8 @@ ECO1_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-$(ECO1_PATCH): eco/eco1_cones.py eco/eco1_registers.txt $(NETLIST) $(ECO1_NETLIST)
-	python3 eco/eco1_cones.py --old $(NETLIST) --new $(ECO1_NETLIST) $(foreach lib,$(ECO1_LIBS),--lib $(lib)) \
+$(ECO1_PATCH): eco/eco1_cones.py eco/eco1_registers.txt $(FLOW_DIR)/pgtrv_chip.final.v $(ECO1_NETLIST)
+	python3 eco/eco1_cones.py --old $(FLOW_DIR)/pgtrv_chip.final.v --new $(ECO1_NETLIST) $(foreach lib,$(ECO1_LIBS),--lib $(lib)) \
 	  --registers eco/eco1_registers.txt --tcl $@ --report $(ECO1_DIR)/eco1_cones.rpt
 
 # LAYOUT
@@ -129,3 +129,14 @@ ECO1_FINAL_VARS := FINAL_DIR=$(ECO1_FLOW) FINAL_SPEF=$(ECO1_FLOW)/9_eco1.spef \
 .PHONY: check-release-def
 check-release-def: $(FLOW_DIR)/pgtrv_chip.def
 	sha256sum -c eco/release_1_0_def.sha256
+
+# The frozen check's exceptions in the ECO's sign-off configuration, from
+# the stage's list of swept cells; run after a change of the ECO.
+.PHONY: eco1-except
+eco1-except: $(ECO1_FLOW)/9_eco1.odb
+	python3 eco/eco1_except.py $(ECO1_FLOW)/9_eco1.removed $(ECO1_DIR)/eco1_cones.rpt signoff/pgtrv_chip_eco1.toml
+
+# CI: the patched bench on the patched RTL.
+.PHONY: ci-eco1-bench
+ci-eco1-bench: $(ECO1_DESIGN)
+	signoff run signoff/pgtrv_chip_eco1.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/signoff_eco1

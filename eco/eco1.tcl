@@ -201,25 +201,14 @@ proc resolve {ref pin_name} {
       }
       return $net
     }
-    driver {
-      lassign $ref kind name pin loads
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        # Repair took the driver out: a load of the signal still has it.
-        foreach load $loads {
-          lassign $load load_name load_pin
-          set load_inst [$block findInst $load_name]
-          if {$load_inst ne "NULL" && [$load_inst findITerm $load_pin] ne "NULL"
-              && [[$load_inst findITerm $load_pin] getNet] ne "NULL"} {
-            note "$pin_name: driver $name is gone, signal taken at $load_name/$load_pin"
-            return [[$load_inst findITerm $load_pin] getNet]
-          }
-        }
-        error "driver $name of $pin_name and its loads are not in the database"
-      }
-      set net [[$inst findITerm $pin] getNet]
+    existing {
+      set name [lindex $ref 1]
+      set net [$block findNet $name]
       if {$net eq "NULL"} {
-        error "driver $name/$pin of $pin_name drives no net"
+        set net [$block findNet [string map {/ \\/ [ \\[ ] \\]} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "net $name of $pin_name is not in the database"
       }
       return $net
     }
@@ -415,6 +404,11 @@ for {set round 0} {$round < 6} {incr round} {
       set driver [driver_of $net]
       if {$driver ne "NULL" && $driver ne $inst && [lsearch -exact $created $driver] < 0} {
         lappend peers $driver
+        # A new register sits by the clock buffer of its leaf, which keeps
+        # the leaf's wire and clock slew short.
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend peers $driver $driver $driver
+        }
       } else {
         foreach other [$net getITerms] {
           set peer [$other getInst]
@@ -481,9 +475,11 @@ proc open_limits {} {
 }
 
 # Cells of the release keep their sizes, so that none grows into a
-# neighbour and has to move; repair buffers and sizes the new logic only.
+# neighbour and has to move, and nets that the ECO did not touch keep their
+# buffering. Repair buffers and sizes the new logic and the touched nets
+# only, with a margin on slew and capacitance for the sign-off extraction.
 proc repair_new {} {
-  global setup_margin block before
+  global setup_margin block before touched
   set held {}
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
@@ -491,13 +487,24 @@ proc repair_new {} {
       lappend held $inst
     }
   }
-  repair_design
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched [$net getName]] && ![$net isDoNotTouch]
+        && ![string match eco1_* [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
   if {[scenes_fail min]} {
     repair_timing -hold -hold_margin 0.0 -skip_pin_swap -skip_gate_cloning
   }
   foreach inst $held {
     $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
   }
   legalize_new
 }

@@ -3,9 +3,12 @@
 Usage: eco1_cones.py --old OLD.v --new NEW.v --lib LIB [--lib LIB ...]
                      --registers LIST --tcl PATCH.tcl --report REPORT.txt
 
-OLD is the netlist that the routed database was built from and NEW the
-synthesized netlist of the patched RTL; both come from the same synthesis
-script, so registers, macros, pads and clock gates carry the same names.
+OLD is the netlist written from the routed database itself and NEW the
+synthesized netlist of the patched RTL. Registers, macros, pads and clock
+gates carry the same names in both. Layout repair buffers nets and strings
+inverters through them, and may leave a net's name on the other polarity,
+so only what the database computes is compared, never the name of a gate
+or net of synthesis.
 Those cells bound the logic. LIST names the registers whose next state the
 patch changes, new ones included; their data pins, and every input of a new
 register, are the endpoints to build. Synthesis builds the whole netlist
@@ -14,16 +17,14 @@ netlists, and the equivalence check of the finished layout against NEW
 proves it. Every register that only NEW has must be listed.
 
 Every net has a signature built from the cells that drive it back to a
-bounding cell, a port or a constant, without instance names, drive strengths
-or buffers.
+bounding cell, a port or a constant, without instance names, drive strengths,
+buffers, delay cells or inverter pairs.
 
 For each changed endpoint the NEW cone is walked back. A net whose
 signature OLD also has already exists in the database and is taken from
-there, at the output of its OLD driver; only the rest is added. Clock and
+there by its name; only the rest is added. Clock and
 reset pins of new registers name the OLD sinks of their net instead, so
-that the layout can tap the nearest branch of the built tree. A reused net
-names some of its OLD loads too, for a driver that layout repair removed;
-the flow's repair swaps no pins, so a load's pin keeps its signal.
+that the layout can tap the nearest branch of the built tree.
 
 PATCH.tcl sets eco_cells, eco_registers and eco_pins for the ECO stage.
 The script fails on anything it cannot place in these terms.
@@ -36,12 +37,18 @@ import sys
 BOUND_PREFIXES = ("sg13g2_IOPad", "RM_IHPSG13_")
 TIE_CELLS = {"sg13g2_tiehi": "1", "sg13g2_tielo": "0"}
 SINK_PINS = {"CLK", "RESET_B"}
-BUFFERS = {"sg13g2_buf"}
+BUFFERS = {"sg13g2_buf", "sg13g2_dlygate4sd1", "sg13g2_dlygate4sd2", "sg13g2_dlygate4sd3"}
+INVERTERS = {"sg13g2_inv"}
 
 
 def family(cell):
     """The cell's function without its drive strength."""
     return re.sub(r"_\d+$", "", cell)
+
+
+def plain_register(cell):
+    """A register kind without its drive strength and scan input."""
+    return family(cell).replace("sg13g2_sdf", "sg13g2_df")
 
 
 def read_liberty(paths):
@@ -132,6 +139,8 @@ def read_netlist(path, liberty):
         cell, name, pins_text = match.groups()
         name = net_name(name)
         if cell not in liberty:
+            if not pins_text.strip():
+                continue
             raise SystemExit(f"{path}: cell {cell} of {name} is in no Liberty file")
         pins = {}
         for pin, conn in re.findall(r"\.(\w+)\s*\(((?:\\\S+\s|[^()])*)\)", pins_text, flags=re.S):
@@ -182,6 +191,16 @@ class Netlist:
     def bound(self, cell):
         return cell.startswith(BOUND_PREFIXES) or self.liberty[cell]["state"]
 
+    def behind_buffers(self, net):
+        """The first net back from NET that a cell other than a buffer drives."""
+        while net in self.driver:
+            inst, _ = self.driver[net]
+            cell, pins = self.instances[inst]
+            if family(cell) not in BUFFERS:
+                break
+            net = pins["A"]
+        return net
+
     def sign(self, net):
         """The net's signature, with the cone walked iteratively."""
         stack = [net]
@@ -219,6 +238,18 @@ class Netlist:
                 self.signature[current] = self.signature[source]
                 stack.pop()
                 continue
+            behind = self.behind_buffers(inputs[0][1]) if family(cell) in INVERTERS else None
+            if behind in self.driver:
+                inner, _ = self.driver[behind]
+                inner_cell, inner_pins = self.instances[inner]
+                if family(inner_cell) in INVERTERS:
+                    source = inner_pins["A"]
+                    if source not in self.signature:
+                        stack.append(source)
+                        continue
+                    self.signature[current] = self.signature[source]
+                    stack.pop()
+                    continue
             missing = [n for _, n in inputs if n not in self.signature]
             if missing:
                 if len(stack) > 200000:
@@ -275,7 +306,7 @@ def main():
         if not new.bound(cell) or cell.startswith(BOUND_PREFIXES):
             raise SystemExit(f"listed {name} ({cell}) is not a register")
         known = name in old.instances
-        if known and family(old.instances[name][0]) != family(cell):
+        if known and plain_register(old.instances[name][0]) != plain_register(cell):
             raise SystemExit(f"{name} is {old.instances[name][0]} in the old netlist and {cell} in the new")
         if not known:
             registers.append((name, cell))
@@ -304,10 +335,7 @@ def main():
         elif signature.startswith("port"):
             raise SystemExit(f"a cone reaches port {net} directly; not handled")
         elif signature in old_by_signature:
-            old_net = old_by_signature[signature]
-            inst, pin = old.driver[old_net]
-            loads = " ".join("{" + tcl_word(i) + " " + p + "}" for i, p in old.loads.get(old_net, [])[:20])
-            ref = f"driver {tcl_word(inst)} {pin} {{{loads}}}"
+            ref = f"existing {tcl_word(old_by_signature[signature])}"
         elif signature.startswith("bound"):
             inst, pin = new.driver[net]
             ref = f"net {tcl_word('eco1_' + re.sub(r'[^A-Za-z0-9_]', '_', inst) + '_' + pin)}"
@@ -338,6 +366,7 @@ def main():
     for name, pin, net, known in endpoints:
         if not known and re.sub(r"\[\d+\]$", "", pin) in SINK_PINS:
             sinks = [(i, p) for i, p in new.loads.get(net, []) if i in old.instances and i not in register_names
+                     and plain_register(old.instances[i][0]).startswith("sg13g2_df")
                      and old.instances[i][1].get(p) is not None and old.sign(old.instances[i][1][p]) == new.sign(net)]
             if not sinks:
                 raise SystemExit(f"no old sink shares the net of {name}/{pin}")
