@@ -3,7 +3,7 @@ pgtrv integration
 
 pgtrv is a flat IHP SG13G2 chip (pgtrv_chip) in a 50-pad ring. It takes time-stamped hits from eight scintillator digitizers and one RF lane over a 100 MHz forwarded link, histograms each detector's hits by RF phase during a beam spot, and fits the histograms against reference shapes at each spot strobe. It sends one 64-bit result per spot on a 4-bit port with a forwarded clock and drives a beam interlock. Configuration, reference loading, histogram reads and memory BIST go over a 10 MHz register ring that is daisy-chained through the chips on the range-monitor board. These notes are for the team that puts the chip into the previous part's 56-lead QFN and onto that board.
 
-The chip is built with two fit lanes (FIT_LANES = 2, the default), and ID bits [7:0] read the lane count. The fit takes 32,768 core cycles, and a result is due within 65,536 / 2 + 600 = 33,368 core cycles of the spot strobe, about 290 us at 8.695 ns. The layout and sign-off figures below come from the release run of the two-lane layout (run 011). Two lanes make the shortest spot that gets its own result about 291 us, and the interlock decision comes about 285 us after the strobe (plan, section Fit schedule), so the beam's shortest spot must be confirmed against these figures.
+The chip is built with two fit lanes (FIT_LANES = 2, the default), and ID bits [7:0] read the lane count. ID bits [15:8] read the version, 0x02 for release 1.1 (ECO 1) and 0x01 for release 1.0. The fit takes 32,768 core cycles, and a result is due within 65,536 / 2 + 600 = 33,368 core cycles of the spot strobe, about 290 us at 8.695 ns. The layout and sign-off figures below come from the release run of the two-lane layout (run 011). Two lanes make the shortest spot that gets its own result about 291 us, and the interlock decision comes about 285 us after the strobe (plan, section Fit schedule), so the beam's shortest spot must be confirmed against these figures.
 
 Package and bonding
 -------------------
@@ -147,11 +147,28 @@ BIST running                                           high
 armed                                                  low
 after a trip, a datapath reset, a BIST start, an ARM   high
 write with bit 0 low, or rst_n
+after a late or merged strobe with its trip bit set    high
+(release 1.1)
 =====================================================  ==========
 
 An ARM write with the key 0x5AC3 in bits [31:16] and bit 0 set arms the chip, and it is refused while REF_VALID is low or BIST runs. A trip happens when a result is sent and at least ILK_CFG.NMIN detectors exceed the tolerance (interface note, section Interlock).
 
 The constraints hold the pin within 10 ns of the deciding registers, with the pad and the 10 pF load, in every mode. A trip clears the armed state on the second clk edge after the edge that launches the result's first beat, so the pin rises within about 27.4 ns (two core cycles and 10 ns) of that edge, before the result's last beat and so within the 33,368-cycle deadline. rst_n drives the pin high without a clock, through the asynchronous assertion of the clk domain's reset synchronizer.
+
+Spot trips (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two fit lanes give every spot of 291 us or longer its own result. A shorter spot makes its swap wait, so its histogram takes hits of the next spot, and a strobe during the wait is merged and has no result of its own. The result that then decides the interlock is that of a mixed spot, and it comes about 285 us after the strobe. Release 1.1 (ECO 1) can trip the interlock at the strobe instead (interface note, section Spot trips).
+
+For a beam whose spots may be shorter than 291 us we recommend setting both ILK_CFG.LATE_TRIP (bit 12) and MERGE_TRIP (bit 13), for example ILK_CFG = 0x3340 for NMIN 3 and TOL 64. The beam then stops at the first strobe whose spot cannot get its own result, rather than on a result that mixes two spots. After a trip the host:
+
+1. reads FLAGS to learn the cause (LATE_SWAP, OVERRUN) and clears them;
+2. polls STATUS until SWAP_PENDING is low, which happens when the waiting swap has gone ahead;
+3. arms the chip again with the key.
+
+An ARM write while SWAP_PENDING is high is refused (op 3, FLAGS.REFUSED) and is simply repeated later. With CTRL.HOLD clear the swap waits at most for one spot's fit, result and clear, about 288 us. The bound of 291 us counts from the previous swap, so after one short spot the next few spots of 291 us or more can still wait and trip until the delay is made up (interface note, section Control and spot sequence). A host that keeps a buffer with CTRL.HOLD for diagnostic reads while LATE_TRIP is set trips on the next strobe.
+
+ILK_CFG bits 31:14, like every reserved bit, must be written as zeros. Host software for release 1.0 that writes ones into bits 13:12 enables both trips on release 1.1 and must be changed before it drives a release 1.1 chip.
 
 Test
 ----

@@ -97,9 +97,23 @@ A datapath reset or rst_n during a result frame ends it at once. res_frame and r
 Interlock
 ~~~~~~~~~
 
-interlock is high whenever the chip is not armed, and while BIST runs. The armed state is cleared by rst_n, by a datapath reset, by a BIST start, by an ARM write with bit 0 low, and by a trip. It is set only by an ARM write with the key and bit 0 high, which is refused while REF_VALID is low or BIST runs.
+interlock is high whenever the chip is not armed, and while BIST runs. The armed state is cleared by rst_n, by a datapath reset, by a BIST start, by an ARM write with bit 0 low, and by a trip. It is set only by an ARM write with the key and bit 0 high, which is refused while REF_VALID is low or BIST runs, and in release 1.1 also while a spot trip is enabled and a swap waits (section Spot trips).
 
 A trip happens when a result is sent and at least ILK_CFG.NMIN detectors exceed the tolerance. A detector exceeds it when its spot total is at least MIN_COUNT and either its minimum lies at shift 0 or 31 (the error is beyond the search range) or the magnitude of its shift is more than ILK_CFG.TOL. An edge minimum is still reported as 0x80 in the result word. NMIN = 0 trips at every result. A trip and an ARM write in the same cycle leave the chip disarmed.
+
+Spot trips
+~~~~~~~~~~
+
+Release 1.1 (ECO 1) adds two trips on the spot sequence itself. A spot too short to get its own result makes its swap wait, so that hits of the next spot are counted in it, and a further strobe during the wait is merged with it (section Control and spot sequence). In release 1.0 both events only set a flag, and the interlock then follows the mixed result. The trips let the host stop the beam at the strobe instead.
+
+- With ILK_CFG.LATE_TRIP set, a taken strobe whose swap waits trips in the cycle that sets FLAGS.LATE_SWAP.
+- With ILK_CFG.MERGE_TRIP set, a strobe that is merged with a waiting swap trips in the cycle that sets FLAGS.OVERRUN.
+
+Only the strobe that makes the swap wait sets LATE_SWAP, and every later strobe before that swap is merged and sets OVERRUN. A spot trip clears the armed state exactly as a result trip does. It follows the event, not the flag, so a strobe trips even when its flag is still set from an earlier one. The flags are set whether a trip is enabled or not, and whether the chip is armed or not. A strobe that is ignored (step 1 of section Control and spot sequence) sets no flag and trips nothing. A buffer held by CTRL.HOLD makes the next strobe wait, so with LATE_TRIP set that strobe trips.
+
+While LATE_TRIP or MERGE_TRIP is set, an ARM write with bit 0 high is refused (FLAGS.REFUSED, op 3) as long as STATUS.SWAP_PENDING is set. Without this the host could re-arm while the old buffer still takes the next spot's hits, and the mixed result would then decide the interlock with no further trip. SWAP_PENDING is also set for up to 20 cycles after a strobe that does not wait, while the swap drains the pipeline, and the host simply repeats an ARM write refused then. An ARM write with bit 0 low is never refused for a pending swap.
+
+With LATE_TRIP and MERGE_TRIP both 0 the chip behaves as release 1.0 apart from the version in ID.
 
 Register ring
 -------------
@@ -147,6 +161,7 @@ A refused access changes nothing, answers with op 3 and sets FLAGS.REFUSED, plus
 - it writes a read-only or unmapped address, or reads an unmapped one;
 - it writes ARM, SOFT_RESET or BIST_CTRL without the key 0x5AC3 in data[31:16] (KEY_ERR);
 - it arms while REF_VALID is low or BIST runs;
+- it arms while ILK_CFG.LATE_TRIP or MERGE_TRIP is set and STATUS.SWAP_PENDING is set (release 1.1, ECO 1);
 - it starts BIST while CTRL.DP_EN is set, while BIST already runs, while a datapath reset is applied, while the frozen buffer is held, or while a swap, fit, result, frozen-buffer clear or reset clear is pending or running;
 - it sets CTRL.DP_EN while BIST runs;
 - it reads or writes REF_DATA or reads HIST_DATA while BIST runs, or reads HIST_DATA while a datapath reset is applied;
@@ -156,13 +171,14 @@ A refused access changes nothing, answers with op 3 and sets FLAGS.REFUSED, plus
 Register map
 ------------
 
-Addresses are word addresses. Reserved bits read as zero and are ignored on writes. RW1C bits are cleared by writing 1. Where hardware sets a flag in the cycle that a write clears it, the flag stays set.
+Addresses are word addresses. Reserved bits read as zero and are ignored on writes. The host must write them as zeros, because a later release may give them a function. For example a release 1.0 host that wrote ones into ILK_CFG bits 13:12 enables both spot trips on release 1.1. RW1C bits are cleared by writing 1. Where hardware sets a flag in the cycle that a write clears it, the flag stays set.
 
 =======  =============  ======  ===========  ===========================================
 Address  Name           Access  Reset        Fields
 =======  =============  ======  ===========  ===========================================
-0x000    ID             RO      see fields   [31:16] 0x5047, [15:8] version 0x01,
-                                             [7:0] FIT_LANES
+0x000    ID             RO      see fields   [31:16] 0x5047, [15:8] version 0x02
+                                             (0x01 in release 1.0), [7:0]
+                                             FIT_LANES
 0x001    CTRL           RW      0            [0] DP_EN datapath enable, [1] HOLD keep
                                              the frozen buffer after the fit
 0x002    CHAN_EN        RW      0x000000FF   [7:0] detector channel enables
@@ -186,7 +202,9 @@ Address  Name           Access  Reset        Fields
 0x008    BIST_CTRL      WO      -            [31:16] key, [0] start; reads return 0
 0x009    MIN_COUNT      RW      0x00000100   [23:0] least spot total for a valid
                                              detector
-0x00A    ILK_CFG        RW      0x00000110   [7:0] TOL in 1/8 quarter-bin, [11:8] NMIN
+0x00A    ILK_CFG        RW      0x00000110   [7:0] TOL in 1/8 quarter-bin, [11:8]
+                                             NMIN, [12] LATE_TRIP, [13] MERGE_TRIP
+                                             (bits 13:12 from release 1.1)
 0x010+c  DROP[c]        RO      0            [15:0] words dropped on channel c (0..7
                                              detectors, 8 RF), saturating
 0x019    GATE_DROP      RO      0            [15:0] hits outside the energy window
@@ -219,7 +237,7 @@ Address  Name           Access  Reset        Fields
                                              (0 A, 1 B), [10] valid
 =======  =============  ======  ===========  ===========================================
 
-In STATUS, SWAP_PENDING is set from a taken strobe until its swap, FIT_BUSY while the fit runs, RESULT_BUSY from the swap until the result's last beat has left, CLEARING while the frozen buffer is cleared, and HELD while a fitted buffer is kept by CTRL.HOLD. RESULT_FLAGS follows the rules of section Interlock for the last result.
+ID version 0x02 and ILK_CFG bits 13:12 are the register changes of release 1.1 (ECO 1). In STATUS, SWAP_PENDING is set from a taken strobe until its swap, FIT_BUSY while the fit runs, RESULT_BUSY from the swap until the result's last beat has left, CLEARING while the frozen buffer is cleared, and HELD while a fitted buffer is kept by CTRL.HOLD. RESULT_FLAGS follows the rules of section Interlock for the last result.
 
 Macro numbers m in BIST_RESULT and BIST_FAIL: 0 u_hist_0_a, 1 u_hist_0_b, 2 u_hist_1_a, 3 u_hist_1_b, 4 to 7 u_ref_0 to u_ref_3. Counters and flags other than those noted are cleared only by rst_n. SPOT_TOTAL, RESULT_LO, RESULT_HI, RESULT_FLAGS, RF_PERIOD and RF_RECIP show datapath state and are also cleared by a datapath reset. DROP, GATE_DROP, PHASE_DROP and INIT_DROP_CNT saturate at 65,535; GLITCH_CNT, HIT_COUNT and SPOT_COUNT wrap. The reference memories are not reset by any reset, and their contents are unknown after power-up until BIST or the host writes them.
 
@@ -236,12 +254,14 @@ Control and spot sequence
 The chip holds two histogram buffers. The active one takes increments while the other, the frozen one, is fitted, read out and cleared.
 
 1. A rising edge on spot is seen two or three core cycles later. spot must stay high and low for at least 30 ns each. It is taken when CTRL.DP_EN is set, BIST is idle and no reset or reset clear is running, and is ignored otherwise.
-2. If the previous fit, result or clear is still running, or the frozen buffer is held, the swap waits (SWAP_PENDING, and FLAGS.LATE_SWAP is set). A further strobe while a swap waits sets FLAGS.OVERRUN and is merged with it.
+2. If the previous fit, result or clear is still running, or the frozen buffer is held, the swap waits (SWAP_PENDING, and FLAGS.LATE_SWAP is set). A further strobe while a swap waits sets FLAGS.OVERRUN and is merged with it. From release 1.1 either strobe can trip the interlock (section Spot trips).
 3. For the swap, the merger output is held for the few cycles that the phase pipeline takes to drain, so that every hit issued before the swap counts in the old spot and every later one in the new. The buffers then swap, the spot totals are frozen into SPOT_TOTAL, and the fit starts on the frozen buffer.
 4. The result is sent on res_d and the interlock decision is applied when its first beat leaves.
 5. The frozen buffer is then cleared through both ports in 256 cycles, unless CTRL.HOLD is set. A held buffer stays readable until HOLD is cleared, after which it is cleared and a waiting swap goes ahead.
 
 Clearing CTRL.DP_EN stops new strobes and new hits, and lets a waiting or running swap, fit, result and clear finish. With CTRL.HOLD clear, a strobe that comes 65,536/FIT_LANES + 600 core cycles or more after the previous swap never waits, since the result and the clear are over by then. A strobe that did not wait swaps within 20 cycles of its edge, so spots of at least 33,400 cycles (291 us) apart never wait. Shorter spots make the swaps wait, and a strobe during a waiting swap is merged with it (OVERRUN), so the shortest spot the chip resolves is set by the lane count.
+
+The bound counts from the previous swap, not from the previous strobe. A swap that waited goes ahead when the clear before it ends, and its own fit, result and clear then take about 33,100 cycles (288 us). So after one late swap, spots of 291 us or longer can still wait, and with LATE_TRIP set trip, until the deficit is made up. For example, when one spot of 250 us is followed by spots of 300 us, the strobe that ends the short spot waits, and so do the next three. The fourth strobe after it is the first that does not wait (plan, section Release 1.1: ECO 1).
 
 HOLD is read when the result's last beat leaves: a clear that has started always completes, and HOLD set during it takes effect at the next result. RESULT_LO, RESULT_HI and RESULT_FLAGS change together when a result word is loaded, a few cycles before its first beat, and hold until the next one. They are read in separate ring frames, so a host that needs both halves of one word reads RESULT_HI, RESULT_LO and RESULT_HI again, and repeats if the two RESULT_HI reads differ.
 
@@ -259,19 +279,36 @@ HIST_DATA read in the cycle of a swap               order free: the data of eith
 REF_DATA access in the cycle of a swap              order free: refused (REF_CONFLICT), or performed
                                                     before the first reference read of the fit
 strobe in the last cycle of a clear                 order free: the swap goes ahead, with or without
-                                                    LATE_SWAP
+                                                    LATE_SWAP, and with LATE_TRIP set trips only with
+                                                    it (release 1.1)
 hits to one word in consecutive cycles, or 2 and 3  every increment counts, including the two halves of
 cycles apart                                        one word
 equal times on two channels                         lower channel first
-strobe during a fit, result, clear or hold          swap waits; LATE_SWAP
-strobe while a swap waits                           merged; OVERRUN
-strobe during reset, reset clear or BIST, or with   ignored, no flag
+strobe during a fit, result, clear or hold          swap waits; LATE_SWAP, and a trip with LATE_TRIP
+                                                    set (release 1.1)
+strobe while a swap waits                           merged; OVERRUN, and a trip with MERGE_TRIP set
+                                                    (release 1.1)
+strobe during reset, reset clear or BIST, or with   ignored, no flag, no trip
 the datapath disabled
 BIST start with the datapath enabled or busy        refused
 datapath enable, window access during BIST          refused
 hardware flag set and RW1C clear in one cycle       flag stays set
 counter read while it increments                    order free: the value before or after the increment
 ARM write and trip in one cycle                     disarmed
+ARM write and spot trip in one cycle (release 1.1)  disarmed, and the write is answered with op 2 or
+                                                    op 3 (order free)
+ARM write with bit 0 high while SWAP_PENDING is     refused (REFUSED), from the cycle after the taken
+set, LATE_TRIP or MERGE_TRIP set (release 1.1)      strobe until the swap
+ARM write with bit 0 high in the cycle that         order free: refused or performed, but a strobe
+SWAP_PENDING rises or falls, a trip bit set         that trips leaves the chip disarmed
+(release 1.1)
+ARM write with bit 0 low while SWAP_PENDING is set  performed, disarmed
+ILK_CFG write in the cycle of a late or merged      order free: the strobe trips by the bit before or
+strobe (release 1.1)                                after the write, and sets its flag either way
+RW1C clear of LATE_SWAP or OVERRUN in the cycle of  flag stays set, and the strobe trips if its bit is
+a late or merged strobe (release 1.1)               set
+late or merged strobe while disarmed, a trip bit    flag set, chip stays disarmed
+set (release 1.1)
 ==================================================  =====================================================
 
 Resets

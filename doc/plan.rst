@@ -221,3 +221,50 @@ north band           rest         ring_link beside the ring pads
 Each macro row is centred. The reference rows keep 40 um between their two macros, and the histogram rows 120 um with no cell rows in the gap, because the vertical wires between the middle band and the channels funnel through those gaps (second layout run record). This leaves side columns of about 200 to 300 um, through which the hit stream and configuration reach the north channel; both are registered and can take extra pipeline stages.
 
 The power grid has a core ring on TopMetal1 and TopMetal2 fed from the VDD and VSS pads, TopMetal2 and TopMetal1 straps, Metal5 straps across the macros' Metal4 supply pins, and Metal1 rails. Signals stay on Metal1 to Metal5, the chip's signal ports included, which sit on the Metal5 shape of their pad pins. Each supply net is fed at its pads, where every supply pad's pin strip on TopMetal2 at the pad's outer edge is a pin of the net. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.
+
+Release 1.1: ECO 1
+------------------
+
+Release 1.0 is signed off with two fit lanes. A spot then needs 33,400 cycles (291 us) to get its own result: the result and the clear of a swap end about 33,120 cycles after its strobe (section Result latency), and a strobe that does not wait swaps within 20 cycles of its edge. A shorter spot makes its swap wait, so hits of the next spot are counted in it (LATE_SWAP), and a further strobe during the wait is merged with it (OVERRUN). In release 1.0 both only set a flag, and the interlock follows the mixed result about 285 us later. ECO 1 lets the host have the interlock stop the beam at the strobe instead.
+
+Function
+~~~~~~~~
+
+We add two enables to ILK_CFG and raise the version in ID to 0x02 (interface note, sections Spot trips and Register map):
+
+===================  =============  ==========================================================
+Field                Access, reset  Effect
+===================  =============  ==========================================================
+ILK_CFG[12]          RW, 0          LATE_TRIP: a taken strobe whose swap waits trips the
+                                    interlock in the cycle that sets LATE_SWAP
+ILK_CFG[13]          RW, 0          MERGE_TRIP: a strobe merged with a waiting swap trips the
+                                    interlock in the cycle that sets OVERRUN
+ID[15:8]             RO             version 0x02
+===================  =============  ==========================================================
+
+A spot trip clears the armed state exactly as a result trip does, and the rules of the interface note's section Interlock hold otherwise, with one more refusal. While LATE_TRIP or MERGE_TRIP is set, an ARM write with bit 0 high is refused as long as STATUS.SWAP_PENDING is set (review finding E1). Without it a host that re-arms about 10 us after a late trip, while the swap still waits, arms onto a buffer that still takes the next spot's hits. The mixed result would then decide the interlock with no further trip, since a strobe makes its swap wait only once and later strobes are merged. During the 20-cycle drain of a swap that did not wait the host simply retries.
+
+A strobe that is ignored (datapath disabled, BIST, a reset or a reset clear) sets no flag and trips nothing. A held buffer (CTRL.HOLD) makes the next strobe wait, so a host that holds buffers while LATE_TRIP is set trips on the next strobe. With both bits 0 the chip behaves as release 1.0 apart from the version. Reserved bits must be written as zeros (review finding E3), because a 1.0 host that wrote ones into bits 13:12 would now enable both trips.
+
+Late swaps in a row
+~~~~~~~~~~~~~~~~~~~
+
+The bound for a strobe that never waits counts from the previous swap, not from the previous strobe (review finding E2). A swap that waited goes ahead when the clear before it ends, and its own fit, result and clear then take about 33,100 cycles (288 us) again. After one late swap, spots of 291 us or longer can therefore still wait, and trip, for a few spots until the deficit is made up. With one spot of 250 us (28,752 cycles) after a swap and then spots of 300 us (34,503 cycles), each 300 us spot makes up about 1,400 cycles:
+
+=======  ===========  ========================
+Strobe   Time (us)    Swap waits (cycles)
+=======  ===========  ========================
+0        0            none
+1        250          about 4,360
+2        550          about 2,960
+3        850          about 1,560
+4        1,150        about 150
+5        1,450        none
+=======  ===========  ========================
+
+The example rests on the busy time of about 33,100 cycles that the steps of section Result latency give. Strobe 4 waits only while a swap's fit, result and clear take more than about 33,060 cycles, and strobe 5 would wait only above about 33,350 cycles.
+
+Change
+~~~~~~
+
+The change lies in ring_regs and in the version constant of the package. ring_regs gets the two register bits with their read-back, the ARM refusal, and one term in the clear of the armed state, which takes the late and merged strobe events that already set LATE_SWAP and OVERRUN. No other unit changes, and the result trip, the flags and the spot sequence stay as in release 1.0.
