@@ -160,6 +160,8 @@ Spot trips (release 1.1)
 
 Two fit lanes give every spot of 291 us or longer its own result. A shorter spot makes its swap wait, so its histogram takes hits of the next spot, and a strobe during the wait is merged and has no result of its own. The result that then decides the interlock is that of a mixed spot, and it comes about 285 us after the strobe. Release 1.1 (ECO 1) can trip the interlock at the strobe instead (interface note, section Spot trips).
 
+A spot trip raises the interlock pin within four core cycles and 10 ns (about 45 ns) of the edge on the spot pin.
+
 For a beam whose spots may be shorter than 291 us we recommend setting both ILK_CFG.LATE_TRIP (bit 12) and MERGE_TRIP (bit 13), for example ILK_CFG = 0x3340 for NMIN 3 and TOL 64. The beam then stops at the first strobe whose spot cannot get its own result, rather than on a result that mixes two spots. After a trip the host:
 
 1. reads FLAGS to learn the cause (LATE_SWAP, OVERRUN) and clears them;

@@ -109,7 +109,7 @@ Release 1.1 (ECO 1) adds two trips on the spot sequence itself. A spot too short
 - With ILK_CFG.LATE_TRIP set, a taken strobe whose swap waits trips in the cycle that sets FLAGS.LATE_SWAP.
 - With ILK_CFG.MERGE_TRIP set, a strobe that is merged with a waiting swap trips in the cycle that sets FLAGS.OVERRUN.
 
-Only the strobe that makes the swap wait sets LATE_SWAP, and every later strobe before that swap is merged and sets OVERRUN. A spot trip clears the armed state exactly as a result trip does. It follows the event, not the flag, so a strobe trips even when its flag is still set from an earlier one. The flags are set whether a trip is enabled or not, and whether the chip is armed or not. A strobe that is ignored (step 1 of section Control and spot sequence) sets no flag and trips nothing. A buffer held by CTRL.HOLD makes the next strobe wait, so with LATE_TRIP set that strobe trips.
+Only the strobe that makes the swap wait sets LATE_SWAP, and every later strobe before that swap is merged and sets OVERRUN. A spot trip clears the armed state exactly as a result trip does, at the end of the cycle in which the strobe is seen, so interlock rises at most four core cycles after the spot edge. It follows the event, not the flag, so a strobe trips even when its flag is still set from an earlier one. The flags are set whether a trip is enabled or not, and whether the chip is armed or not. A strobe that is ignored (step 1 of section Control and spot sequence) sets no flag and trips nothing. A buffer held by CTRL.HOLD makes the next strobe wait, so with LATE_TRIP set that strobe trips.
 
 While LATE_TRIP or MERGE_TRIP is set, an ARM write with bit 0 high is refused (FLAGS.REFUSED, op 3) as long as STATUS.SWAP_PENDING is set. Without this the host could re-arm while the old buffer still takes the next spot's hits, and the mixed result would then decide the interlock with no further trip. SWAP_PENDING is also set for up to 20 cycles after a strobe that does not wait, while the swap drains the pipeline, and the host simply repeats an ARM write refused then. An ARM write with bit 0 low is never refused for a pending swap.
 
