@@ -404,7 +404,8 @@ def main():
             handle.write(f"register {name} {cell}\n")
         for name, cell, source in cells:
             handle.write(f"cell {name} {cell} from {source}\n")
-    print(open(args.report).read().split("endpoint")[0].strip())
+    with open(args.report) as handle:
+        print("".join(handle.readlines()[:5]).strip())
 
 
 if __name__ == "__main__":

@@ -253,9 +253,10 @@ except = [
 # END exceptions
 
 # GOALS OF THE ECO
-# No cell of release 1.0 moves. The patch adds 471 gates and 2 registers
-# (eco/eco1_cones.py on the patched netlist); repair adds buffers and tie
-# cells on top. The ceilings leave 25% over the first layout's figures.
+# No cell of release 1.0 moves. The patch adds 470 gates and 2 registers
+# (eco/eco1_cones.py on the patched netlist), and repair adds buffers; the
+# ECO layout added 510 cells and routed 1,021 nets again. The ceilings leave
+# about a third over those figures.
 [[goal]]
 figure = "cells_moved"
 max = 0
