@@ -416,7 +416,7 @@ SIGNOFF_CHECKS := scan-sim-final check-floorplan-final check-scan-doc check-tm2 
 
 scan-sim-final:
 	$(MAKE) --no-print-directory scan-sim SCAN_DB=$(FINAL_DIR)/pgtrv_chip.odb SCAN_SIM_CHAINS=$(FINAL_CHAINS) \
-	  SCAN_NETLIST=$(SCAN_DIR)/final_$(notdir $(FINAL_DIR)).v SCAN_SIM_DIR=$(SCAN_DIR)/sim_final_$(notdir $(FINAL_DIR))
+	  SCAN_NETLIST=$(SCAN_DIR)/final_$(subst /,_,$(FINAL_DIR)).v SCAN_SIM_DIR=$(SCAN_DIR)/sim_final_$(subst /,_,$(FINAL_DIR))
 
 check-floorplan-final:
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DIR)/pgtrv_chip.def CHECK_CHAINS=$(FINAL_CHAINS)

@@ -268,3 +268,14 @@ Change
 ~~~~~~
 
 The change lies in ring_regs and in the version constant of the package. ring_regs gets the two register bits with their read-back, the ARM refusal, and one term in the clear of the armed state, which takes the late and merged strobe events that already set LATE_SWAP and OVERRUN. No other unit changes, and the result trip, the flags and the spot sequence stay as in release 1.0.
+
+ECO method
+~~~~~~~~~~
+
+Release 1.0's layout is signed off, so ECO 1 goes in as an ECO on its routed database. The RTL, bench, constraints and the scripts that build the layout stay as in release 1.0, so make rebuilds the 1.0 database; make checks the rebuilt final DEF against its recorded checksum (eco/release_1_0_def.sha256) before the ECO starts. Only scripts that read a finished layout changed: the hand-off view script takes its parasitics file as a setting, and the scan description generator names the ECO.
+
+- The RTL and bench changes are patches in eco/ (eco1_rtl.patch, eco1_bench.patch), which make applies to a copy under build/eco1/src. The patched copy has its own design description.
+- The released synthesis script runs on the release RTL again, with its operators' choices written out, and must give the released netlist byte for byte. The patched RTL is then synthesized following those choices.
+- eco/eco1_registers.txt lists the registers whose next state the patch changes: the two new trip bits, armed, FLAGS.REFUSED, the reply status and four read data bits (ID version bits 9:8, ILK_CFG bits 13:12). eco/eco1_cones.py takes their fan-in cones from the patched netlist back to registers, macros, pads and constants. A net whose function the routed database already computes, compared by structure with buffers, delay cells and inverter pairs left out, is taken from the database; the rest is added. Synthesis maps the whole netlist afresh, so the read multiplexers of the four read data bits come out in other gates and are added whole: 470 gates and 2 registers, against 219 cells of the old cones that are swept.
+- eco/eco1.tcl edits the routed database: it adds the cells, connects the changed registers, sweeps the gates, buffers and antenna diodes that fed only the old cones, places the new cells by the pins they connect to and legalizes them with every release cell locked, and adds the new registers as scan flip-flops to the chain nearest them (within 5% of the shortest chain). Repair holds every release cell at its size and every net the ECO did not touch as it is. Only the touched nets are routed again, in two rounds with extraction between them.
+- The ECO writes its database, DEF, netlists and GDS under build/eco1/flow, so that ``pgtrv_chip`` still judges release 1.0. Its sign-off configuration, ``pgtrv_chip_eco1``, has the locked limits, a frozen table whose start is the release 1.0 final DEF (the sign-off reads layouts only as DEF), and goals on cells moved (none), cells added and nets rerouted.
