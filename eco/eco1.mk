@@ -6,19 +6,29 @@
 
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
-ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+ECO1_RTL_PATCH := eco/eco1_rtl.patch
+ECO1_BENCH_PATCH := eco/eco1_bench.patch
 ECO1_DESIGN := $(ECO1_DIR)/design.json
+ECO1_RTL_DONE := $(ECO1_SRC)/rtl.done
 
 .PHONY: eco1-src eco1-synth
 
 eco1-src: $(ECO1_DESIGN)
 
-# The copy is made afresh from the released sources and the patches, and its
-# design description names the copy's files.
-$(ECO1_DESIGN): design.json $(wildcard rtl/*.sv tb/*.sv tb/*.svh) $(ECO1_PATCHES) eco/eco1_design.py
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r rtl tb design.json $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; done
+# The copy is made afresh from the released sources and the patches: the RTL
+# alone first, so that a change of the bench leaves the ECO's netlist and
+# layout as they are, then the bench with the design description, which
+# names the copy's files.
+$(ECO1_RTL_DONE): $(wildcard rtl/*.sv) $(ECO1_RTL_PATCH)
+	rm -rf $(ECO1_SRC)/rtl && mkdir -p $(ECO1_SRC)
+	cp -r rtl $(ECO1_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_RTL_PATCH)
+	touch $@
+
+$(ECO1_DESIGN): design.json $(wildcard tb/*.sv tb/*.svh) $(ECO1_BENCH_PATCH) eco/eco1_design.py $(ECO1_RTL_DONE)
+	rm -rf $(ECO1_SRC)/tb $(ECO1_SRC)/design.json
+	cp -r tb design.json $(ECO1_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $(ECO1_BENCH_PATCH)
 	python3 eco/eco1_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $@
 
 # The choices of the released build: the released synthesis run again with
@@ -42,7 +52,7 @@ eco1-synth: $(ECO1_NETLIST)
 
 # The patched RTL goes through the released synthesis script, which follows
 # the released build's choices where the logic is the same.
-$(ECO1_NETLIST): tools/synth.tcl tools/synth_eco.tcl $(ECO1_DESIGN) $(SDC) $(ECO1_CHOICES)
+$(ECO1_NETLIST): tools/synth.tcl tools/synth_eco.tcl $(ECO1_RTL_DONE) $(SDC) $(ECO1_CHOICES)
 	mkdir -p $(ECO1_DIR)/synth
 	core="$$(ls $(ECO1_SRC)/rtl/*_pkg.sv) $$(ls $(ECO1_SRC)/rtl/*.sv | grep -v -e '_pkg.sv$$' -e '/pgtrv_chip.sv$$')"; \
 	SYNTH_RTL="$(ECO1_CHIP_RTL) $$core" SYNTH_SDC=$(SDC) SYNTH_REPORTS=$(ECO1_DIR)/synth/reports \
