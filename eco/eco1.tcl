@@ -474,17 +474,30 @@ proc open_limits {} {
   return $count
 }
 
-# Cells of the release keep their sizes, so that none grows into a
-# neighbour and has to move, and nets that the ECO did not touch keep their
-# buffering. Repair buffers and sizes the new logic and the touched nets
+# Cells of the release keep their sizes and places, locked through repair
+# as well, since repair legalizes the cells it adds, and nets that the ECO
+# did not touch keep their buffering. Repair buffers and sizes the new logic and the touched nets
 # only, with a margin on slew and capacitance for the sign-off extraction.
+# The setup margin is wider than the flow's: the sign-off reads the slow
+# corner with maximum RC, and the first ECO layout's read-data paths came out
+# 0.37 ns worse there than by the stage's extraction.
+set eco_setup_margin 0.5
+
 proc repair_new {} {
-  global setup_margin block before touched
+  global eco_setup_margin block before touched
   set held {}
+  set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {![dict exists $before [$inst getName]]} {
+      continue
+    }
+    if {![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend held $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   set held_nets {}
@@ -496,7 +509,7 @@ proc repair_new {} {
     }
   }
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
   if {[scenes_fail min]} {
     repair_timing -hold -hold_margin 0.0 -skip_pin_swap -skip_gate_cloning
   }
@@ -507,6 +520,9 @@ proc repair_new {} {
     $net setDoNotTouch 0
   }
   legalize_new
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 proc route_touched {round} {

@@ -254,22 +254,22 @@ except = [
 
 # GOALS OF THE ECO
 # No cell of release 1.0 moves. The patch adds 470 gates and 2 registers
-# (eco/eco1_cones.py on the patched netlist), and repair adds buffers: the
-# ECO layout added 510 cells. It routed 1,021 nets again by the stage's own
-# count (nets whose pins changed), and the frozen check counts 2,060, since
-# the router also reroutes neighbours of the touched nets. The ceilings
-# leave 25% over those figures.
+# (eco/eco1_cones.py on the patched netlist), and repair adds buffers and
+# sizes: the ECO layout added 584 cells. It routed 1,095 nets again by the
+# stage's own count (nets whose pins changed), and the frozen check counts
+# 2,165, since the router also reroutes neighbours of the touched nets. The
+# ceilings leave 25% over those figures.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 640
+max = 730
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2600
+max = 2700
 
 [[fault]]
 patch = "tests/faults/ref_data_bit_stuck.patch"
