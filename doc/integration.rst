@@ -3,7 +3,7 @@ pgtrv integration
 
 pgtrv is a flat IHP SG13G2 chip (pgtrv_chip) in a 50-pad ring. It takes time-stamped hits from eight scintillator digitizers and one RF lane over a 100 MHz forwarded link, histograms each detector's hits by RF phase during a beam spot, and fits the histograms against reference shapes at each spot strobe. It sends one 64-bit result per spot on a 4-bit port with a forwarded clock and drives a beam interlock. Configuration, reference loading, histogram reads and memory BIST go over a 10 MHz register ring that is daisy-chained through the chips on the range-monitor board. These notes are for the team that puts the chip into the previous part's 56-lead QFN and onto that board.
 
-The chip is built with two fit lanes (FIT_LANES = 2, the default), and ID bits [7:0] read the lane count. ID bits [15:8] read the version, 0x02 for release 1.1 (ECO 1) and 0x01 for release 1.0. The fit takes 32,768 core cycles, and a result is due within 65,536 / 2 + 600 = 33,368 core cycles of the spot strobe, about 290 us at 8.695 ns. The layout and sign-off figures below come from the release run of the two-lane layout (run 011). Two lanes make the shortest spot that gets its own result about 291 us, and the interlock decision comes about 285 us after the strobe (plan, section Fit schedule), so the beam's shortest spot must be confirmed against these figures.
+The chip is built with two fit lanes (FIT_LANES = 2, the default), and ID bits [7:0] read the lane count. ID bits [15:8] read the version, 0x02 for release 1.1 (ECO 1) and 0x01 for release 1.0. The fit takes 32,768 core cycles, and a result is due within 65,536 / 2 + 600 = 33,368 core cycles of the spot strobe, 290.1 us at 8.695 ns. The layout and sign-off figures below come from the release run of the two-lane layout (run 011). Two lanes make the shortest spot that is sure of its own result 290.3 us, and the interlock decision comes about 285 us after the strobe (plan, section Fit schedule), so the beam's shortest spot must be confirmed against these figures.
 
 Package and bonding
 -------------------
@@ -119,7 +119,7 @@ After rst_n rises, each port first accepts a transfer as follows:
 
 - ring_in: a start bit, once the ring domain is out of reset and ring_in has been low for 64 consecutive ring_clk cycles;
 - the link: words, once the link domain is out of reset, but hits reach the histograms only after CTRL.DP_EN is set and the 256-cycle clear of both buffers has ended;
-- spot: a strobe, only while CTRL.DP_EN is set, BIST is idle and no reset or reset clear runs;
+- spot: a strobe, only while CTRL.DP_EN is set, BIST is idle and neither rst_n, a datapath reset nor the clear after either runs (a link reset does not block strobes);
 - res_clk: its first rise on the fifth rising edge of clk after rst_n rises (test_mode low), and a result only after a taken strobe;
 - interlock: high until an ARM write, which is refused until the host has loaded the references and set REF_VALID.
 
@@ -158,17 +158,29 @@ The constraints hold the pin within 10 ns of the deciding registers, with the pa
 Spot trips (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two fit lanes give every spot of 291 us or longer its own result. A shorter spot makes its swap wait, so its histogram takes hits of the next spot, and a strobe during the wait is merged and has no result of its own. The result that then decides the interlock is that of a mixed spot, and it comes about 285 us after the strobe. Release 1.1 (ECO 1) can trip the interlock at the strobe instead (interface note, section Spot trips).
+Two fit lanes give every spot of 290.3 us or longer its own result. A shorter spot can make its swap wait, so its histogram takes hits of the next spot, and a strobe during the wait is merged and has no result of its own. The result that then decides the interlock is that of a mixed spot, and it comes about 285 us after the strobe. Release 1.1 (ECO 1) can trip the interlock at the strobe instead (interface note, section Spot trips).
 
 A spot trip raises the interlock pin within four core cycles and 10 ns (about 45 ns) of the edge on the spot pin.
 
-For a beam whose spots may be shorter than 291 us we recommend setting both ILK_CFG.LATE_TRIP (bit 12) and MERGE_TRIP (bit 13), for example ILK_CFG = 0x3340 for NMIN 3 and TOL 64. The beam then stops at the first strobe whose spot cannot get its own result, rather than on a result that mixes two spots. After a trip the host:
+For a beam whose spots may be shorter than 290.3 us we recommend setting both ILK_CFG.LATE_TRIP (bit 12) and MERGE_TRIP (bit 13), for example ILK_CFG = 0x3340 for NMIN 3 and TOL 64. The beam then stops at the first strobe whose spot cannot get its own result, rather than on a result that mixes two spots. After a trip the host:
 
-1. reads FLAGS to learn the cause (LATE_SWAP, OVERRUN) and clears them;
-2. polls STATUS until SWAP_PENDING is low, which happens when the waiting swap has gone ahead;
-3. arms the chip again with the key.
+1. reads FLAGS and RESULT_FLAGS to learn the cause, and clears LATE_SWAP and OVERRUN;
+2. polls STATUS until SWAP_PENDING (bit 1) is low, which happens when the waiting swap has gone ahead, and then until RESULT_BUSY (bit 3) is low, which happens when the result of that swap has been sent;
+3. arms the chip again with the key;
+4. reads FLAGS once more. LATE_SWAP or OVERRUN set again means that a strobe came during steps 2 and 3, and the host then disarms the chip (ARM bit 0 low) and starts again at step 1.
 
-An ARM write while SWAP_PENDING is high is refused (op 3, FLAGS.REFUSED) and is simply repeated later. With CTRL.HOLD clear the swap waits at most for one spot's fit, result and clear, about 288 us. The bound of 291 us counts from the previous swap, so after one short spot the next few spots of 291 us or more can still wait and trip until the delay is made up (interface note, section Control and spot sequence). A host that keeps a buffer with CTRL.HOLD for diagnostic reads while LATE_TRIP is set trips on the next strobe.
+The result of a swap that waited counts the hits that came after its strobe, and it is applied if the chip is armed when its first beat leaves. A host that arms again as soon as SWAP_PENDING falls, without the wait for RESULT_BUSY, therefore lets that result decide the interlock (interface note, section Spot trips). An ARM write while SWAP_PENDING is high is refused (op 3, FLAGS.REFUSED) and is simply repeated later. With CTRL.HOLD clear the swap waits at most for one spot's fit, result and clear, 33,091 cycles (287.7 us). The bound of 290.3 us counts from the previous swap, so after one short spot the next few spots of 290.3 us or more can still wait and trip until the delay is made up (interface note, section Control and spot sequence). A host that keeps a buffer with CTRL.HOLD for diagnostic reads while LATE_TRIP is set trips on the next strobe.
+
+LATE_SWAP and OVERRUN are set whether a trip bit is set or not and whether the chip is armed or not, and a result trip sets no flag, so the flags alone do not tell a trip. The host tells the two kinds apart as follows, and both can hold after one trip:
+
+===========  ================================================================
+Trip         What shows it
+===========  ================================================================
+spot trip    LATE_SWAP with LATE_TRIP set, or OVERRUN with MERGE_TRIP set, on
+             a chip that was armed at the strobe
+result trip  at least NMIN of the bits RESULT_FLAGS[15:8] set, for a result
+             sent while the chip was armed
+===========  ================================================================
 
 ILK_CFG bits 31:14, like every reserved bit, must be written as zeros. Host software for release 1.0 that writes ones into bits 13:12 enables both trips on release 1.1 and must be changed before it drives a release 1.1 chip.
 

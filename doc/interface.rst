@@ -90,28 +90,32 @@ Bits       Result word
            at 106 MHz); 0x80 when the detector is not valid
 =========  =====================================================================
 
-MIN_COUNT and ILK_CFG.TOL are read for each detector when its result byte is formed, which with two lanes happens for two detectors every 8,192 cycles of the fit, and NMIN when the first beat leaves. A write to them while a fit runs applies to the detectors formed after it, so the host changes them only while no fit runs. A detector is valid when its spot total is at least MIN_COUNT and its SAD minimum lies at a shift from 1 to 30. A positive shift means that the measured distribution lies later in phase than the reference. For a strobe that does not wait (Control and spot sequence), the result's last beat leaves within 65,536/FIT_LANES + 600 core cycles of the spot edge at the pin: 33,368 cycles (290 us) with the two lanes of the chip, 16,984 with four. For a strobe that waits, the same bound counts from its swap.
+MIN_COUNT and ILK_CFG.TOL are read for each detector when its result byte is formed, which with two lanes happens for two detectors every 8,192 cycles of the fit, and NMIN when the first beat leaves. A write that changes them while a fit runs applies to the detectors formed after it, so the host changes MIN_COUNT, TOL and NMIN only while no fit runs. An ILK_CFG write that leaves TOL and NMIN as they are may come at any time, and its trip bits apply from the next strobe (section Spot trips). A detector is valid when its spot total is at least MIN_COUNT and its SAD minimum lies at a shift from 1 to 30. A positive shift means that the measured distribution lies later in phase than the reference. For a strobe that does not wait (Control and spot sequence), the result's last beat leaves within 65,536/FIT_LANES + 600 core cycles of the spot edge at the pin: 33,368 cycles (290.1 us) with the two lanes of the chip, 16,984 with four. For a strobe that waits, the same bound counts from its swap.
 
 A datapath reset or rst_n during a result frame ends it at once. res_frame and res_d fall, the rest of the word is not sent, and a word that was loaded but had not started is discarded, so a receiver must drop any frame of fewer than 16 beats.
 
 Interlock
 ~~~~~~~~~
 
-interlock is high whenever the chip is not armed, and while BIST runs. The armed state is cleared by rst_n, by a datapath reset, by a BIST start, by an ARM write with bit 0 low, and by a trip. It is set only by an ARM write with the key and bit 0 high, which is refused while REF_VALID is low or BIST runs, and in release 1.1 also while a spot trip is enabled and a swap waits (section Spot trips).
+interlock is high whenever the chip is not armed, and while BIST runs. The armed state is cleared by rst_n, by a datapath reset, by a BIST start, by an ARM write with bit 0 low, and by a trip. It is set only by an ARM write with the key and bit 0 high, which is refused while REF_VALID is low or BIST runs, and from release 1.1 also as long as STATUS.SWAP_PENDING is set while LATE_TRIP or MERGE_TRIP is set (section Spot trips).
 
 A trip happens when a result is sent and at least ILK_CFG.NMIN detectors exceed the tolerance. A detector exceeds it when its spot total is at least MIN_COUNT and either its minimum lies at shift 0 or 31 (the error is beyond the search range) or the magnitude of its shift is more than ILK_CFG.TOL. An edge minimum is still reported as 0x80 in the result word. NMIN = 0 trips at every result. A trip and an ARM write in the same cycle leave the chip disarmed.
 
 Spot trips
 ~~~~~~~~~~
 
-Release 1.1 (ECO 1) adds two trips on the spot sequence itself. A spot too short to get its own result makes its swap wait, so that hits of the next spot are counted in it, and a further strobe during the wait is merged with it (section Control and spot sequence). In release 1.0 both events only set a flag, and the interlock then follows the mixed result. The trips let the host stop the beam at the strobe instead.
+Release 1.1 (ECO 1) adds two trips on the spot sequence itself. A spot too short to get its own result makes its swap wait, so that hits of the next spot are counted in it, and a further strobe during the wait is merged with it (section Control and spot sequence). In release 1.0 both events only set a flag, and the interlock then follows the result of the swap that waited. The trips let the host stop the beam at the strobe instead.
 
 - With ILK_CFG.LATE_TRIP set, a taken strobe whose swap waits trips in the cycle that sets FLAGS.LATE_SWAP.
-- With ILK_CFG.MERGE_TRIP set, a strobe that is merged with a waiting swap trips in the cycle that sets FLAGS.OVERRUN.
+- With ILK_CFG.MERGE_TRIP set, a strobe that is merged with a pending swap trips in the cycle that sets FLAGS.OVERRUN.
 
-Only the strobe that makes the swap wait sets LATE_SWAP, and every later strobe before that swap is merged and sets OVERRUN. A spot trip clears the armed state exactly as a result trip does, at the end of the cycle in which the strobe is seen, so interlock rises at most four core cycles after the spot edge. It follows the event, not the flag, so a strobe trips even when its flag is still set from an earlier one. The flags are set whether a trip is enabled or not, and whether the chip is armed or not. A strobe that is ignored (step 1 of section Control and spot sequence) sets no flag and trips nothing. A buffer held by CTRL.HOLD makes the next strobe wait, so with LATE_TRIP set that strobe trips.
+Only the strobe that makes the swap wait sets LATE_SWAP, and every later strobe before that swap is merged and sets OVERRUN. The flag is set, and a spot trip clears the armed state exactly as a result trip does, at the end of the cycle after the one in which the strobe is taken, so interlock rises at most four core cycles after the spot edge. The trip follows the event, not the flag, so a strobe trips even when its flag is still set from an earlier one. The flags are set whether a trip is enabled or not and whether the chip is armed or not, and a result trip sets no flag. A strobe that is ignored (step 1 of section Control and spot sequence) sets no flag and trips nothing. A buffer held by CTRL.HOLD makes the next strobe wait, so with LATE_TRIP set that strobe trips. The trip bits apply to every strobe taken after the ILK_CFG write that changes them.
 
-While LATE_TRIP or MERGE_TRIP is set, an ARM write with bit 0 high is refused (FLAGS.REFUSED, op 3) as long as STATUS.SWAP_PENDING is set. Without this the host could re-arm while the old buffer still takes the next spot's hits, and the mixed result would then decide the interlock with no further trip. SWAP_PENDING is also set for up to 20 cycles after a strobe that does not wait, while the swap drains the pipeline, and the host simply repeats an ARM write refused then. An ARM write with bit 0 low is never refused for a pending swap.
+A strobe that does not wait also keeps SWAP_PENDING set until its swap, while the pipeline drains, which ends at most 20 cycles after its edge. A second rising edge in that time is merged with it: it sets OVERRUN and not LATE_SWAP, and it trips only with MERGE_TRIP set. Since spot stays high and low for 30 ns each, the second edge comes at least 60 ns (7 cycles) after the first, so it can meet the drain only while hits are in the pipeline.
+
+While LATE_TRIP or MERGE_TRIP is set, an ARM write with bit 0 high is refused (FLAGS.REFUSED, op 3) as long as STATUS.SWAP_PENDING is set, the drain of a strobe that does not wait included, and the host simply repeats an ARM write refused then. The refusal follows the trip bits as they stand when the write is executed, so with both bits cleared the chip can be armed while a swap waits. An ARM write with bit 0 low is never refused for a pending swap.
+
+The refusal keeps the chip from being armed while the old buffer still takes hits after a late strobe. It does not keep the result of that swap from deciding the interlock. The result counts every hit up to the swap, those that came after the strobe included, and it is applied like any other if the chip is armed when its first beat leaves. A host that arms again as soon as SWAP_PENDING falls is armed by then. For example, when a spot of 250 us is followed by one of 400 us, the late swap goes ahead about 288 us after the first strobe, the host arms again, the first beat of the mixed result leaves at about 573 us and decides the interlock, and the next strobe at 650 us does not wait. A host that wants no such result to decide also waits for STATUS.RESULT_BUSY to fall after the swap before it arms (integration notes, section Spot trips).
 
 With LATE_TRIP and MERGE_TRIP both 0 the chip behaves as release 1.0 apart from the version in ID.
 
@@ -237,7 +241,7 @@ Address  Name           Access  Reset        Fields
                                              (0 A, 1 B), [10] valid
 =======  =============  ======  ===========  ===========================================
 
-ID version 0x02 and ILK_CFG bits 13:12 are the register changes of release 1.1 (ECO 1). In STATUS, SWAP_PENDING is set from a taken strobe until its swap, FIT_BUSY while the fit runs, RESULT_BUSY from the swap until the result's last beat has left, CLEARING while the frozen buffer is cleared, and HELD while a fitted buffer is kept by CTRL.HOLD. RESULT_FLAGS follows the rules of section Interlock for the last result.
+ID version 0x02 and ILK_CFG bits 13:12 are the register changes of release 1.1 (ECO 1). In STATUS, SWAP_PENDING reads 1 from the cycle after the one in which a strobe is taken up to the cycle of its swap, FIT_BUSY while the fit runs, RESULT_BUSY from the swap until the result's last beat has left, CLEARING while the frozen buffer is cleared, and HELD while a fitted buffer is kept by CTRL.HOLD. RESULT_FLAGS follows the rules of section Interlock for the last result.
 
 Macro numbers m in BIST_RESULT and BIST_FAIL: 0 u_hist_0_a, 1 u_hist_0_b, 2 u_hist_1_a, 3 u_hist_1_b, 4 to 7 u_ref_0 to u_ref_3. Counters and flags other than those noted are cleared only by rst_n. SPOT_TOTAL, RESULT_LO, RESULT_HI, RESULT_FLAGS, RF_PERIOD and RF_RECIP show datapath state and are also cleared by a datapath reset. DROP, GATE_DROP, PHASE_DROP and INIT_DROP_CNT saturate at 65,535; GLITCH_CNT, HIT_COUNT and SPOT_COUNT wrap. The reference memories are not reset by any reset, and their contents are unknown after power-up until BIST or the host writes them.
 
@@ -253,15 +257,17 @@ Control and spot sequence
 
 The chip holds two histogram buffers. The active one takes increments while the other, the frozen one, is fitted, read out and cleared.
 
-1. A rising edge on spot is seen two or three core cycles later. spot must stay high and low for at least 30 ns each. It is taken when CTRL.DP_EN is set, BIST is idle and no reset or reset clear is running, and is ignored otherwise.
-2. If the previous fit, result or clear is still running, or the frozen buffer is held, the swap waits (SWAP_PENDING, and FLAGS.LATE_SWAP is set). A further strobe while a swap waits sets FLAGS.OVERRUN and is merged with it. From release 1.1 either strobe can trip the interlock (section Spot trips).
-3. For the swap, the merger output is held for the few cycles that the phase pipeline takes to drain, so that every hit issued before the swap counts in the old spot and every later one in the new. The buffers then swap, the spot totals are frozen into SPOT_TOTAL, and the fit starts on the frozen buffer.
+1. A rising edge on spot is taken in the core cycle that ends two or three cycles after it. spot must stay high and low for at least 30 ns each. The edge is taken when CTRL.DP_EN is set and BIST is idle, and neither rst_n, a datapath reset nor the clear of both buffers after either is running, and is ignored otherwise. A link reset does not block strobes.
+2. If the previous fit, result or clear is still running in that cycle, or the frozen buffer is held, the swap waits (SWAP_PENDING, and FLAGS.LATE_SWAP is set). A further strobe while SWAP_PENDING is set sets FLAGS.OVERRUN and is merged with the pending swap, except in the cycle of the swap itself, where it is a new strobe whose swap waits for the fit that starts. From release 1.1 either strobe can trip the interlock (section Spot trips).
+3. For the swap, the merger output is held for the few cycles that the phase pipeline takes to drain, so that every hit issued before the swap counts in the old spot and every later one in the new. With no hit in the pipeline the swap comes in the second cycle after the strobe is taken, and otherwise within 20 cycles of the spot edge. The buffers then swap, the spot totals are frozen into SPOT_TOTAL, and the fit starts on the frozen buffer.
 4. The result is sent on res_d and the interlock decision is applied when its first beat leaves.
 5. The frozen buffer is then cleared through both ports in 256 cycles, unless CTRL.HOLD is set. A held buffer stays readable until HOLD is cleared, after which it is cleared and a waiting swap goes ahead.
 
-Clearing CTRL.DP_EN stops new strobes and new hits, and lets a waiting or running swap, fit, result and clear finish. With CTRL.HOLD clear, a strobe that comes 65,536/FIT_LANES + 600 core cycles or more after the previous swap never waits, since the result and the clear are over by then. A strobe that did not wait swaps within 20 cycles of its edge, so spots of at least 33,400 cycles (291 us) apart never wait. Shorter spots make the swaps wait, and a strobe during a waiting swap is merged with it (OVERRUN), so the shortest spot the chip resolves is set by the lane count.
+Clearing CTRL.DP_EN stops new strobes and new hits, and lets a waiting or running swap, fit, result and clear finish. With CTRL.HOLD clear, a strobe that comes 65,536/FIT_LANES + 600 core cycles or more after the previous swap never waits, since the result and the clear are over by then. A strobe that did not wait swaps within 20 cycles of its edge, so spots of at least 33,388 cycles (290.3 us) never wait. Shorter spots can make the swaps wait, and a strobe during a waiting swap is merged with it (OVERRUN), so the shortest spot the chip resolves is set by the lane count.
 
-The bound counts from the previous swap, not from the previous strobe. A swap that waited goes ahead when the clear before it ends, and its own fit, result and clear then take about 33,100 cycles (288 us). So after one late swap, spots of 291 us or longer can still wait, and with LATE_TRIP set trip, until the deficit is made up. For example, when one spot of 250 us is followed by spots of 300 us, the strobe that ends the short spot waits, and so do the next three. The fourth strobe after it is the first that does not wait (plan, section Release 1.1: ECO 1).
+The exact busy time decides which strobes wait. With CTRL.HOLD clear and the two lanes of the chip, the last cycle of the clear comes 33,090 core cycles after the swap when the swap's cycle ends as res_clk rises, and 33,091 when it ends as res_clk falls, because the result's beats follow res_clk (16,726 and 16,727 with four lanes). A strobe taken before that last cycle waits, one taken in it may wait or not, and one taken later does not. A swap that waits goes ahead in the second cycle after the last cycle of the clear when no hit is in the pipeline. That cycle ends as res_clk rises, so swaps that wait one after another are exactly 33,092 cycles (287.7 us) apart.
+
+The bound counts from the previous swap, not from the previous strobe. A swap that waited goes ahead when the clear before it ends, and its own fit, result and clear then take those 33,090 cycles again. So after one late swap, spots of 290.3 us or longer can still wait, and with LATE_TRIP set trip, until the deficit is made up. For example, when one spot of 250 us is followed by spots of 300 us, the strobe that ends the short spot waits, and so do the next three. The fourth strobe after it is the first that does not wait (plan, section Release 1.1: ECO 1).
 
 HOLD is read when the result's last beat leaves: a clear that has started always completes, and HOLD set during it takes effect at the next result. RESULT_LO, RESULT_HI and RESULT_FLAGS change together when a result word is loaded, a few cycles before its first beat, and hold until the next one. They are read in separate ring frames, so a host that needs both halves of one word reads RESULT_HI, RESULT_LO and RESULT_HI again, and repeats if the two RESULT_HI reads differ.
 
@@ -286,10 +292,18 @@ cycles apart                                        one word
 equal times on two channels                         lower channel first
 strobe during a fit, result, clear or hold          swap waits; LATE_SWAP, and a trip with LATE_TRIP
                                                     set (release 1.1)
-strobe while a swap waits                           merged; OVERRUN, and a trip with MERGE_TRIP set
+strobe while SWAP_PENDING is set, also in the       merged; OVERRUN and no LATE_SWAP, and a trip only
+drain of a strobe that did not wait                 with MERGE_TRIP set (release 1.1)
+strobe in the cycle of a swap, where                a new strobe, not merged: LATE_SWAP, its swap
+SWAP_PENDING still reads 1                          waits for the fit, and a trip with LATE_TRIP set
                                                     (release 1.1)
-strobe during reset, reset clear or BIST, or with   ignored, no flag, no trip
-the datapath disabled
+strobe during rst_n, a datapath reset, the clear    ignored, no flag, no trip
+after either or BIST, or with the datapath
+disabled
+strobe during a link reset                          taken as at any other time, so it can wait and
+                                                    trip
+strobe in the cycle of the SOFT_RESET write that    order free: its flag is set or not; no swap
+starts a datapath reset                             follows, and the chip is disarmed either way
 BIST start with the datapath enabled or busy        refused
 datapath enable, window access during BIST          refused
 hardware flag set and RW1C clear in one cycle       flag stays set
@@ -297,11 +311,14 @@ counter read while it increments                    order free: the value before
 ARM write and trip in one cycle                     disarmed
 ARM write and spot trip in one cycle (release 1.1)  disarmed, and the write is answered with op 2 or
                                                     op 3 (order free)
-ARM write with bit 0 high while SWAP_PENDING is     refused (REFUSED), from the cycle after the taken
-set, LATE_TRIP or MERGE_TRIP set (release 1.1)      strobe until the swap
-ARM write with bit 0 high in the cycle that         order free: refused or performed, but a strobe
-SWAP_PENDING rises or falls, a trip bit set         that trips leaves the chip disarmed
-(release 1.1)
+ARM write with bit 0 high while SWAP_PENDING is     refused (REFUSED), the drain of a strobe that
+set, LATE_TRIP or MERGE_TRIP set (release 1.1)      did not wait included
+ARM write with bit 0 high in the cycle in which a   order free: refused, or performed; when it is
+strobe is taken, a trip bit set (release 1.1)       performed and the strobe trips, interlock is low
+                                                    for exactly one core cycle before it rises, and
+                                                    the chip is left disarmed
+ARM write with bit 0 high in the cycle of a swap,   order free: refused or performed
+a trip bit set (release 1.1)
 ARM write with bit 0 low while SWAP_PENDING is set  performed, disarmed
 ILK_CFG write in the cycle of a late or merged      order free: the strobe trips by the bit before or
 strobe (release 1.1)                                after the write, and sets its flag either way
@@ -314,7 +331,7 @@ set (release 1.1)
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset: link words are ignored, ring frames are neither executed nor forwarded, strobes are ignored, and HIST_DATA reads are refused.
+No port accepts a transfer while the logic behind it is in reset: link words are ignored, ring frames are neither executed nor forwarded, strobes are ignored during rst_n, a datapath reset and the clear after either (a link reset does not block them), and HIST_DATA reads are refused.
 
 ==============  ========================  =============================================================
 Reset           Minimum length            Effect

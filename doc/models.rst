@@ -97,7 +97,7 @@ We had to settle these points to write the models. The specification should carr
 - The forwarding compare takes the buffer as part of the address. Writes in flight finish to the buffer they were read from.
 - The fit reads no count of the frozen buffer before the last write to it has landed. If t is the last cycle whose hit goes to the old buffer, its write is on port B in t+3 and the first fit read must come in t+4 or later. A swap that waits for an empty pipeline, as in the chip, meets this without a delay.
 - HOLD is looked at when the fit and its result end. A held buffer is cleared only after HOLD is released, and a waiting swap takes it only when that clear is over. HOLD set later holds the next fitted buffer and does not stop a swap.
-- A strobe during a reset or a reset clear is ignored. A datapath reset keeps HOLD, since HOLD is a register.
+- A strobe during rst_n, a datapath reset or the clear after either is ignored, and a link reset does not block it. A datapath reset keeps HOLD, since HOLD is a register.
 
 Findings
 --------

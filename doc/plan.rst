@@ -104,7 +104,7 @@ Fit schedule
 
 FIT_LANES is 2, the value nearest the size estimate among those the requirements accept (two-lane synthesis run record). Lane L fits detectors 4 L + q for q = 0..3. Lane 0 reads the a macro of the frozen buffer and reference macros u_ref_0 and u_ref_1, lane 1 the b macro and u_ref_2 and u_ref_3, so each lane needs only the macros on its own side of the middle band. The sequencer loops q = 0..3, s = 0..31, b = 0..255, so the fit takes 4 x 32 x 256 = 32,768 cycles. In pass q, shift s of bin b reads row {q[1], (b + s[4:2] - 4) mod 256} of reference macro {L, q[0]} and sample s[1:0] of it, and count word {q[1], b} with half q[0]. Only the two reference macros of the pass (u_ref_0 and u_ref_2 for even q, u_ref_1 and u_ref_3 for odd q) are enabled.
 
-Two lanes double the fit against the four first planned, so the shortest spot that gets its own result is about 33,400 cycles (291 us) rather than 148 us, and the interlock decision comes about 285 us after the spot strobe. Shorter spots make the swaps wait and merge (interface note, section Control and spot sequence). The beam's shortest spot must be confirmed against this figure at integration.
+Two lanes double the fit against the four first planned, so the shortest spot that is sure of its own result is 33,388 cycles (290.3 us) rather than 148 us, and the interlock decision comes about 285 us after the spot strobe. Shorter spots make the swaps wait and merge (interface note, section Control and spot sequence). The beam's shortest spot must be confirmed against this figure at integration.
 
 The RTL also builds FIT_LANES = 4, the first plan: lane j works on detector 4 j[1] + 2q + j[0] and reads reference macro j, lanes 0 and 1 share the count word of the a macro and lanes 2 and 3 that of the b macro, and q runs 0..1 (16,384 cycles). The four-lane build is simulated (a workload run in CI) but neither laid out nor signed off. Three, five or six lanes would need lanes to share rows and count words in another schedule and are not built.
 
@@ -138,7 +138,7 @@ two remaining divisions and result word            about 30
 total with two lanes                               about 32,860
 =================================================  ==========
 
-The requirement is 65,536 / FIT_LANES + 600 = 33,368 cycles (290 us at 8.695 ns). The frozen buffer's clear (256 cycles) follows the result, so it ends near 33,120 cycles, before the earliest next swap at 33,368 cycles, and no hit is ever dropped for a clear (review finding R3). With four lanes the same steps give about 16,600 cycles against 16,984.
+The requirement is 65,536 / FIT_LANES + 600 = 33,368 cycles (290.1 us at 8.695 ns). The frozen buffer's clear (256 cycles) follows the result, and its last cycle comes 33,090 or 33,091 cycles after the swap (interface note, section Control and spot sequence), before the earliest next swap at 33,368 cycles, and no hit is ever dropped for a clear (review finding R3). With four lanes the same steps give about 16,600 cycles against 16,984.
 
 BIST
 ~~~~
@@ -225,7 +225,7 @@ The power grid has a core ring on TopMetal1 and TopMetal2 fed from the VDD and V
 Release 1.1: ECO 1
 ------------------
 
-Release 1.0 is signed off with two fit lanes. A spot then needs 33,400 cycles (291 us) to get its own result: the result and the clear of a swap end about 33,120 cycles after its strobe (section Result latency), and a strobe that does not wait swaps within 20 cycles of its edge. A shorter spot makes its swap wait, so hits of the next spot are counted in it (LATE_SWAP), and a further strobe during the wait is merged with it (OVERRUN). In release 1.0 both only set a flag, and the interlock follows the mixed result about 285 us later. ECO 1 lets the host have the interlock stop the beam at the strobe instead.
+Release 1.0 is signed off with two fit lanes. A spot of 33,388 cycles (290.3 us) or more is then sure to get its own result: the fit, result and clear of a swap end within the result deadline of 33,368 cycles after it (33,090 or 33,091 in the chip, section Result latency), and a strobe that does not wait swaps within 20 cycles of its edge. A shorter spot can make its swap wait, so hits of the next spot are counted in it (LATE_SWAP), and a further strobe during the wait is merged with it (OVERRUN). In release 1.0 both only set a flag, and the interlock follows the result of the swap that waited about 285 us later. ECO 1 lets the host have the interlock stop the beam at the strobe instead.
 
 Function
 ~~~~~~~~
@@ -237,32 +237,32 @@ Field                Access, reset  Effect
 ===================  =============  ==========================================================
 ILK_CFG[12]          RW, 0          LATE_TRIP: a taken strobe whose swap waits trips the
                                     interlock in the cycle that sets LATE_SWAP
-ILK_CFG[13]          RW, 0          MERGE_TRIP: a strobe merged with a waiting swap trips the
+ILK_CFG[13]          RW, 0          MERGE_TRIP: a strobe merged with a pending swap trips the
                                     interlock in the cycle that sets OVERRUN
 ID[15:8]             RO             version 0x02
 ===================  =============  ==========================================================
 
-A spot trip clears the armed state exactly as a result trip does, and the rules of the interface note's section Interlock hold otherwise, with one more refusal. While LATE_TRIP or MERGE_TRIP is set, an ARM write with bit 0 high is refused as long as STATUS.SWAP_PENDING is set (review finding E1). Without it a host that re-arms about 10 us after a late trip, while the swap still waits, arms onto a buffer that still takes the next spot's hits. The mixed result would then decide the interlock with no further trip, since a strobe makes its swap wait only once and later strobes are merged. During the 20-cycle drain of a swap that did not wait the host simply retries.
+A spot trip clears the armed state exactly as a result trip does, and the rules of the interface note's section Interlock hold otherwise, with one more refusal. While LATE_TRIP or MERGE_TRIP is set, an ARM write with bit 0 high is refused as long as STATUS.SWAP_PENDING is set (review finding E1), the drain of a swap that did not wait included (finding E9), and the host simply retries. Without it a host that re-arms about 10 us after a late trip, while the swap still waits, arms onto a buffer that still takes the next spot's hits, and the strobes after it are merged without a further LATE_SWAP. The refusal does not keep the result of the swap that waited from deciding the interlock (finding E5). That result counts every hit up to the swap and is applied if the chip is armed when its first beat leaves, so a host that re-arms as soon as SWAP_PENDING falls lets it decide. The integration notes have the host also wait for STATUS.RESULT_BUSY to fall after the swap.
 
-A strobe that is ignored (datapath disabled, BIST, a reset or a reset clear) sets no flag and trips nothing. A held buffer (CTRL.HOLD) makes the next strobe wait, so a host that holds buffers while LATE_TRIP is set trips on the next strobe. With both bits 0 the chip behaves as release 1.0 apart from the version. Reserved bits must be written as zeros (review finding E3), because a 1.0 host that wrote ones into bits 13:12 would now enable both trips.
+A strobe that is ignored (datapath disabled, BIST, rst_n, a datapath reset or the clear after either) sets no flag and trips nothing, and a link reset does not block strobes (finding E8). A held buffer (CTRL.HOLD) makes the next strobe wait, so a host that holds buffers while LATE_TRIP is set trips on the next strobe. With both bits 0 the chip behaves as release 1.0 apart from the version. Reserved bits must be written as zeros (review finding E3), because a 1.0 host that wrote ones into bits 13:12 would now enable both trips.
 
 Late swaps in a row
 ~~~~~~~~~~~~~~~~~~~
 
-The bound for a strobe that never waits counts from the previous swap, not from the previous strobe (review finding E2). A swap that waited goes ahead when the clear before it ends, and its own fit, result and clear then take about 33,100 cycles (288 us) again. After one late swap, spots of 291 us or longer can therefore still wait, and trip, for a few spots until the deficit is made up. With one spot of 250 us (28,752 cycles) after a swap and then spots of 300 us (34,503 cycles), each 300 us spot makes up about 1,400 cycles:
+The bound for a strobe that never waits counts from the previous swap, not from the previous strobe (review finding E2). A swap that waited goes ahead in the second cycle after the clear before it ends, and its own fit, result and clear then take 33,090 cycles again, so swaps that wait one after another are 33,092 cycles (287.7 us) apart (interface note, section Control and spot sequence, finding E11). After one late swap, spots of 290.3 us or longer can therefore still wait, and trip, for a few spots until the deficit is made up. With one spot of 250 us (28,752 cycles) after a swap and then spots of 300 us (34,503 cycles), each 300 us spot makes up 1,411 cycles:
 
 =======  ===========  ========================
 Strobe   Time (us)    Swap waits (cycles)
 =======  ===========  ========================
 0        0            none
-1        250          about 4,360
-2        550          about 2,960
-3        850          about 1,560
-4        1,150        about 150
+1        250          4,340
+2        550          2,929
+3        850          1,519
+4        1,150        108
 5        1,450        none
 =======  ===========  ========================
 
-The example rests on the busy time of about 33,100 cycles that the steps of section Result latency give. Strobe 4 waits only while a swap's fit, result and clear take more than about 33,060 cycles, and strobe 5 would wait only above about 33,350 cycles.
+The waits are counted from the cycle in which the strobe is taken to the last cycle of the clear before its swap. Each can be one cycle more or less, with the phase of the strobes against clk and res_clk. Strobe 4 is taken about 108 cycles before the last cycle of the clear and strobe 5 about 1,302 cycles after it, so the outcome of neither turns on a single cycle.
 
 Change
 ~~~~~~
