@@ -198,3 +198,88 @@ The two-lane schedule and its effects were reviewed against the requirements and
      - minor
      - The plan states that the four-lane build is simulated only; the chip is the two-lane build.
      - `make bench-four-lanes` in CI
+
+Fourth review: ECO 1 of release 1.1
+-----------------------------------
+
+The review of release 1.0 (run 011) found no sizing or sign-off fault. The plan of ECO 1 (plan, section Release 1.1: ECO 1) and the changed interface note were then given with the requirements to one reviewer who had no part in them. E1 to E4 came from that reading, before the RTL patch. E5 to E14 came from a second reading of the changed specification, made after the bench had been written. The cases named below are those of bench run `test=spot_trips` unless another run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With LATE_TRIP set, a 250 us spot trips at its strobe, and the host arms again about 10 us later while the swap still waits. The old buffer then takes the next spot's hits, the strobes after it are merged without a further LATE_SWAP, and the mixed result decides the interlock.
+     - serious
+     - An ARM write with bit 0 high is refused as long as STATUS.SWAP_PENDING is set while LATE_TRIP or MERGE_TRIP is set (interface note, section Spot trips).
+     - "ARM while the swap of strobe 1 of the chain waits", "ARM 1 cycles after the trip of strobe 2 of the chain", "ARM while the swap waits for HOLD, LATE_TRIP", "ARM while the swap waits, MERGE_TRIP"
+   * - E2
+     - After one spot of 250 us, spots of 300 us still wait, and with LATE_TRIP set trip, for several swaps, since the bound for a strobe that never waits counts from the previous swap and each waiting swap comes late. The plan did not say so.
+     - minor
+     - The bound counts from the previous swap, and the plan (section Release 1.1: ECO 1) and the interface note (section Control and spot sequence) work the 250 us and 300 us chain through.
+     - the chain of strobes 0 to 5
+   * - E3
+     - A release 1.0 host that writes ones into the reserved ILK_CFG bits 13:12 enables both trips on release 1.1.
+     - minor
+     - Reserved bits are written as zeros (plan and integration notes); ILK_CFG reads back 0x3FFF after a write of all ones.
+     - register width check of run `test=ring`
+   * - E4
+     - The plan left open what the frozen check compares the ECO with. The sign-off reads a layout only as DEF, so the routed database cannot serve, and an ECO that wrote its layout into build/flow would make pgtrv_chip judge the ECO instead of release 1.0.
+     - minor
+     - The start is the release 1.0 final DEF, which make rebuilds and checks against its recorded checksum, and the ECO builds in its own folder (build/eco1).
+     - the ECO's sign-off run, frozen check
+   * - E5
+     - A 250 us spot is followed by one of 400 us. The late swap goes ahead at about 288 us, the host arms again once SWAP_PENDING falls, and the first beat of the mixed result at about 573 us decides the interlock; the strobe at 650 us does not wait. The specification said that the refusal keeps a mixed result from deciding.
+     - serious
+     - The result of a swap that waited is applied if the chip is armed by its first beat (interface note, section Spot trips; plan). The host's procedure after a trip waits for RESULT_BUSY to fall after the swap before it arms, and checks FLAGS after arming (integration notes, section Spot trips).
+     - "spot B, with the hits after its strobe" (armed once SWAP_PENDING falls, its result trips at the first beat); "spot D, with the hits after its strobe" (the procedure, the result is sent while disarmed)
+   * - E6
+     - A strobe in the cycle in which a waiting swap goes ahead still reads SWAP_PENDING = 1, but the chip takes it as a new late strobe (LATE_SWAP, LATE_TRIP), not a merged one. No row gave the outcome.
+     - minor
+     - A row in the interface note (section Where requests meet) and step 2 of section Control and spot sequence.
+     - "strobe 7 in the cycle of the swap of strobe 6" and "strobe in the cycle before the swap of strobe 1". The exact cycle is reached because the strobes lie on the clk grid and the figures of E11 fix the swap cycle.
+   * - E7
+     - A second edge 60 ns to 20 cycles after a strobe that did not wait lands in the drain before its swap: merged, OVERRUN and no LATE_SWAP, a trip only with MERGE_TRIP. The specification did not say so.
+     - minor
+     - Stated in the interface note (section Spot trips) and as a row; the second edge can meet the drain only while hits are in the pipeline.
+     - "second edge in the drain of strobe C, MERGE_TRIP" (amid hits; the result's first beat shows the swap after the second edge and within 20 cycles of the first)
+   * - E8
+     - Strobes were said to be ignored during "a reset or reset clear", but a link reset does not block them: a strobe during a link reset is taken and can wait and trip. A strobe in the cycle of the datapath reset write may or may not set its flag.
+     - minor
+     - rst_n, the datapath reset and the clear after either block strobes, and a link reset does not (interface note, sections Control and spot sequence, Where requests meet and Resets; plan; integration notes). The write cycle is order free for the flag, with the chip disarmed either way.
+     - "strobe in a link reset after the held spot, LATE_TRIP"; "strobes in a datapath reset and its clear ignored" (in the write cycle, in the reset and in the clear, both trip bits set)
+   * - E9
+     - The section Interlock refused arming "while a spot trip is enabled and a swap waits", which leaves out the drain of a strobe that does not wait.
+     - minor
+     - The refusal holds as long as STATUS.SWAP_PENDING is set, the drain included.
+     - "ARM in the drain of strobe 5 of the chain" (answered with op 3)
+   * - E10
+     - The row for an ARM write in the cycle that SWAP_PENDING rises said only that the chip is left disarmed. When the write is performed, interlock is low for one core cycle before the trip, and the bench required op 2 and that pulse.
+     - minor
+     - The row states the cycle in which the strobe is taken, and the one-cycle low pulse when the write is performed; the bench takes either answer and checks the pin against it.
+     - "strobe 4 of the chain"
+   * - E11
+     - The late swap example (250 us, then 300 us spots: strobes 1 to 4 wait, 5 does not) rested on a busy time of about 33,100 cycles with a 40-cycle margin, so a bench could not derive the outcome from the text.
+     - minor
+     - Exact figures: the last cycle of the clear comes 33,090 or 33,091 cycles after the swap, with the res_clk phase of the swap cycle, a waiting swap goes ahead two cycles later, and a strobe that does not wait swaps two cycles after it is taken with no hit in the pipeline. The plan's table gives the waits to the cycle.
+     - the chain of strobes 0 to 5 (each outcome derived from the figures and held to the table), and the first beats of results 1 to 7 against the swaps that the figures give
+   * - E12
+     - Integration step 1 had the host read FLAGS to learn the cause of a trip, but LATE_SWAP and OVERRUN are set whether or not a trip is enabled or the chip is armed, and a result trip sets no flag.
+     - note
+     - The integration notes tell a spot trip (LATE_SWAP or OVERRUN with its enable bit, on a chip that was armed) from a result trip (at least NMIN bits of RESULT_FLAGS[15:8]), and say both can hold.
+     - "merged strobe, trips clear" and "merged strobe while disarmed" (flag without a trip); "spot B" (LATE_SWAP and the exceed bits of RESULT_FLAGS together)
+   * - E13
+     - The host was to change ILK_CFG only while no fit runs, but with back-to-back spots a fit runs about 98% of the time, and the trip bits share ILK_CFG with TOL and NMIN.
+     - note
+     - An ILK_CFG write that leaves TOL and NMIN as they are may come at any time; the trip bits apply from the next strobe, and the refusal follows them as they stand.
+     - "ILK_CFG MERGE_TRIP in the fit of spot B" (its result follows TOL and NMIN), "ILK_CFG LATE_TRIP while the swap waits", "ARM while the swap waits, trips clear"
+   * - E14
+     - "33,400 cycles (291 us)": 33,400 cycles are 290.4 us, and the bound is the deadline of 33,368 cycles and the 20 cycles of the swap, 33,388 cycles (290.3 us).
+     - note
+     - Exact figures in the plan, the interface note and the integration notes.
+     - not tested: wording; the cycle counts behind it are those of E11
