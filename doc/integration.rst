@@ -10,7 +10,7 @@ Package and bonding
 
 The pad list in bond order, with each pad's cell, is the pad table of the pads note (pgtrv pads). Pads are numbered counter-clockwise from the west end of the south edge: 1 to 21 on the south edge, 22 to 32 on the east, 33 to 41 on the north and 42 to 50 on the west. The south edge keeps the previous part's order, from west to east: lnk_d[0] to lnk_d[7], lnk_rf, IOVDD, lnk_clk, IOVSS, lnk_frame, lnk_d[8] to lnk_d[15]. The layout reads the same order from flow/pads.tcl, and the pad-order check compares the placed ring with the table.
 
-``make views`` writes the pad list in bond order to build/flow/views/padlist.csv, one row per pad with its number, edge, port or supply name, instance, cell and bond pad centre (x_um, y_um) in um, in die coordinates with the origin at the lower left corner of the die. ``make check-views`` holds its order to the pads note's table and its centres to bondpads.csv, the bond pad step's own list by instance. A signal pad's instance is u_pad\_ and its port, with an index after an underscore (u_pad_lnk_d_0 for lnk_d[0], u_pad_res_clk). The supply pad instances are, in bond order:
+``make eco1-views`` writes the pad list in bond order to build/eco1/flow/views/padlist.csv for release 1.1 (``make views`` to build/flow/views/ for release 1.0), one row per pad with its number, edge, port or supply name, instance, cell and bond pad centre (x_um, y_um) in um, in die coordinates with the origin at the lower left corner of the die. ``make check-views`` holds its order to the pads note's table and its centres to bondpads.csv, the bond pad step's own list by instance. A signal pad's instance is u_pad\_ and its port, with an index after an underscore (u_pad_lnk_d_0 for lnk_d[0], u_pad_res_clk). The supply pad instances are, in bond order:
 
 =======  ==================  ===========================================================
 Net      Pads                Instances
@@ -231,7 +231,7 @@ bist   constraints/pgtrv_chip.bist.sdc     the functional constraints, timing th
 shift  constraints/pgtrv_chip.shift.sdc    test clocking, scan shift and capture at 40 ns, tester budgets
 =====  ==================================  ==============================================================
 
-``make views`` puts the hand-off views in build/flow/views/, and ``make check-views`` holds them to the final DEF and the pad list to the pads note.
+``make eco1-views`` puts the hand-off views of release 1.1 in build/eco1/flow/views/, and ``make eco1-check-views`` holds them to the final DEF of ECO 1 and the pad list to the pads note. ``make views`` and ``make check-views`` do the same for release 1.0 in build/flow/views/.
 
 ==========================================  ====================================================================
 View                                        Use
@@ -243,7 +243,7 @@ pgtrv_chip_slow.lib, _typ.lib, _fast.lib    timing models of the pins at each co
 pgtrv_chip.func.sdc                         the func constraints as applied to the final layout
 constraints/                                the constraints of func, shift and bist as sign-off reads
                                             them
-pgtrv_chip.final.v, 8_eco.spef              final netlist and its parasitics
+pgtrv_chip.final.v, pgtrv_chip.spef         final netlist and its parasitics
 padlist.csv                                 pad number, edge, port, instance, cell and bond pad
                                             centre, in bond order
 bondpads.csv                                bond pad centres by instance

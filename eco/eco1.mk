@@ -150,3 +150,11 @@ eco1-except: $(ECO1_FLOW)/9_eco1.odb
 .PHONY: ci-eco1-bench
 ci-eco1-bench: $(ECO1_DESIGN)
 	signoff run signoff/pgtrv_chip_eco1.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/signoff_eco1
+
+# Release 1.1's hand-off views and their check, from the ECO's layout.
+.PHONY: eco1-views eco1-check-views
+eco1-views:
+	$(MAKE) --no-print-directory views $(ECO1_FINAL_VARS)
+
+eco1-check-views:
+	$(MAKE) --no-print-directory check-views $(ECO1_FINAL_VARS)

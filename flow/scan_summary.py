@@ -149,8 +149,8 @@ def main():
     out += [
         "",
         "The full order, with each flip-flop's position, location and clock domain, is written to "
-        "build/flow/scan_chains.txt by the stitch and read by the scan shift test and the floorplan check. "
-        "It follows the placement, so it is not kept here.",
+        f"{chains_path} by the stitch (and extended by an ECO stage) and read by the scan shift test and the "
+        "floorplan check. It follows the placement, so it is not kept here.",
     ]
     print("\n".join(out))
 
