@@ -111,7 +111,7 @@ Release 1.1 (ECO 1) adds two trips on the spot sequence itself. A spot too short
 
 Only the strobe that makes the swap wait sets LATE_SWAP, and every later strobe before that swap is merged and sets OVERRUN. The flag is set, and a spot trip clears the armed state exactly as a result trip does, at the end of the cycle after the one in which the strobe is taken, so interlock rises at most four core cycles after the spot edge. The trip follows the event, not the flag, so a strobe trips even when its flag is still set from an earlier one. The flags are set whether a trip is enabled or not and whether the chip is armed or not, and a result trip sets no flag. A strobe that is ignored (step 1 of section Control and spot sequence) sets no flag and trips nothing. A buffer held by CTRL.HOLD makes the next strobe wait, so with LATE_TRIP set that strobe trips. The trip bits apply to every strobe taken after the ILK_CFG write that changes them.
 
-A strobe that does not wait also keeps SWAP_PENDING set until its swap, while the pipeline drains, which ends at most 20 cycles after its edge. A second rising edge in that time is merged with it: it sets OVERRUN and not LATE_SWAP, and it trips only with MERGE_TRIP set. Since spot stays high and low for 30 ns each, the second edge comes at least 60 ns (7 cycles) after the first, so it can meet the drain only while hits are in the pipeline.
+A strobe that does not wait also keeps SWAP_PENDING set until its swap, while the pipeline drains, which ends at most 20 cycles after its edge. A second rising edge in that time is merged with it: it sets OVERRUN and not LATE_SWAP, and it trips only with MERGE_TRIP set. Since spot stays high and low for 30 ns each, the second edge comes at least 60 ns (about 7 cycles) after the first, so it can meet the drain only while hits are in the pipeline.
 
 While LATE_TRIP or MERGE_TRIP is set, an ARM write with bit 0 high is refused (FLAGS.REFUSED, op 3) as long as STATUS.SWAP_PENDING is set, the drain of a strobe that does not wait included, and the host simply repeats an ARM write refused then. The refusal follows the trip bits as they stand when the write is executed, so with both bits cleared the chip can be armed while a swap waits. An ARM write with bit 0 low is never refused for a pending swap.
 
