@@ -289,7 +289,7 @@ CHECK_FLOW_DB ?= $(FLOW_DIR)/3_scan_stitch.odb
 FLOW_CASES := $(CI_DIR)/cases
 EARLY_INPUT ?= $(EQUIV_NETLIST)
 CI_STEPS := ci-signoff ci-place check-flow check-flow-cases check-floorplan equiv signoff-early bench-four-lanes \
-  ci-eco1-bench
+  ci-eco1-bench eco1-bench-seeds
 
 .PHONY: ci ci-signoff ci-place check-flow check-flow-cases signoff-early
 
