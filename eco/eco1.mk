@@ -129,7 +129,8 @@ $(ECO1_GDS): flow/gds_join.py $(ECO1_GDS_DIR)/fill.done
 
 eco1-gds: $(ECO1_GDS)
 
-eco1: eco1-gds
+# The ECO's layout and GDS, and the patched copy that its sign-off reads.
+eco1: eco1-gds $(ECO1_DESIGN)
 
 # The checks on the final layout read the ECO's folder.
 ECO1_FINAL_VARS := FINAL_DIR=$(ECO1_FLOW) FINAL_SPEF=$(ECO1_FLOW)/9_eco1.spef \
