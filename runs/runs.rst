@@ -30,6 +30,9 @@ Run    Commit   Stage reached          WNS              TNS   Hold             O
                 bench, DRC and LVS
 011    c3ca05c  release sign-off,      +1.014 (sign-    0     +0.083 (sign-    0           0           946,607 um2, 50.8%
                 SIGNOFF PASS           off)                   off)
+012    39be0a1  ECO 1 on the routed    +0.690 (sign-    0     +0.085 (sign-    0           0 router    949,886 um2, 50.9%
+       to       layout, partial        off)                   off)
+       e4ce540  sign-off
 =====  =======  =====================  ===============  ====  ===============  ==========  ==========  ======================
 
-Records: 001 first synthesis and placement, 002 route congestion in the histogram-row gaps, 003 clock tree for the macro read paths, 004 first whole sign-off run, 005 sign-off checks after the port and supply pin fixes, 006 fill to the kit's filler rules, 007 whole sign-off with bond pads, 008 DRC and LVS on the fixed fill and the bench checks on the new bench, 009 two-lane synthesis, 010 two-lane layout at the smaller outline with the clock slew ECO, 011 the release sign-off of release 1.0.
+Records: 001 first synthesis and placement, 002 route congestion in the histogram-row gaps, 003 clock tree for the macro read paths, 004 first whole sign-off run, 005 sign-off checks after the port and supply pin fixes, 006 fill to the kit's filler rules, 007 whole sign-off with bond pads, 008 DRC and LVS on the fixed fill and the bench checks on the new bench, 009 two-lane synthesis, 010 two-lane layout at the smaller outline with the clock slew ECO, 011 the release sign-off of release 1.0, 012 ECO 1 on the routed release 1.0 layout.
