@@ -13,7 +13,7 @@ index a9c2bdc..f454a21 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/pgtrv_env.sv b/tb/pgtrv_env.sv
-index ea49aaa..56e65d2 100644
+index ea49aaa..7aea6fa 100644
 --- a/tb/pgtrv_env.sv
 +++ b/tb/pgtrv_env.sv
 @@ -44,7 +44,8 @@ package pgtrv_env_pkg;
@@ -84,7 +84,17 @@ index ea49aaa..56e65d2 100644
        flags_clear_all();
        start = post_write(A_BIST_CTRL, KEY | 32'h1, 1, "BIST start");
        t.push_back(post_write(A_CTRL, 32'h1, 0, "CTRL.DP_EN during BIST"));
-@@ -1444,7 +1449,7 @@ package pgtrv_env_pkg;
+@@ -1423,6 +1428,9 @@ package pgtrv_env_pkg;
+       wait_ns(2000.0);
+       check_tracker_registers("RF alone");
+       traffic.rf_quiet = 0;
++
++      // five swaps, which the datapath reset leaves counted
++      reg_check(A_SPOT_COUNT, model.spots, 32'h0000_FFFF, "SPOT_COUNT after five spots and a datapath reset");
+       check_accounting("channels");
+     endtask
+ 
+@@ -1444,7 +1452,7 @@ package pgtrv_env_pkg;
        table_rows.push_back('{A_SOFT_RESET, 32'h0, 32'hFFFF_FFFF});
        table_rows.push_back('{A_BIST_CTRL, 32'h0, 32'hFFFF_FFFF});
        table_rows.push_back('{A_MIN_COUNT, 32'h100, 32'hFF_FFFF});
@@ -93,7 +103,7 @@ index ea49aaa..56e65d2 100644
        for (int c = 0; c < 9; c++)
          table_rows.push_back('{A_DROP + 10'(c), 32'h0, 32'hFFFF});
        table_rows.push_back('{A_GATE_DROP, 32'h0, 32'hFFFF});
-@@ -1582,7 +1587,7 @@ package pgtrv_env_pkg;
+@@ -1582,7 +1590,7 @@ package pgtrv_env_pkg;
        config_write(A_MIN_COUNT, 32'hFFFF_FFFF, "MIN_COUNT all ones");
        reg_check(A_MIN_COUNT, 32'h00FF_FFFF, 32'h00FF_FFFF, "MIN_COUNT width");
        config_write(A_ILK_CFG, 32'hFFFF_FFFF, "ILK_CFG all ones");
@@ -102,7 +112,7 @@ index ea49aaa..56e65d2 100644
        config_write(A_OFFSET + 10'd7, 32'hFFFF_FFFF, "OFFSET all ones");
        reg_check(A_OFFSET + 10'd7, 32'h0000_FFFF, 32'h0000_FFFF, "OFFSET width");
        config_write(A_EWIN + 10'd7, 32'hFFFF_FFFF, "EWIN all ones");
-@@ -1613,7 +1618,7 @@ package pgtrv_env_pkg;
+@@ -1613,7 +1621,7 @@ package pgtrv_env_pkg;
        check_interlock("refusals");
  
        // forwarding delay of the device alone
@@ -111,7 +121,7 @@ index ea49aaa..56e65d2 100644
        sampled = t.t_first_bit - 30ns + 100ns;
        latency = int'((t.t_resp_start - sampled) / 100ns);
        if (latency != 55)
-@@ -1625,7 +1630,7 @@ package pgtrv_env_pkg;
+@@ -1625,7 +1633,7 @@ package pgtrv_env_pkg;
        vif.use_neighbours = 1;
        dut_hop        = 1;
        repeat (10) @(posedge vif.ring_clk);
@@ -120,7 +130,7 @@ index ea49aaa..56e65d2 100644
        sampled = t.t_first_bit - 30ns + 100ns;
        latency = int'((t.t_resp_start - sampled) / 100ns);
        if (latency != 3 * 55)
-@@ -2062,7 +2067,7 @@ package pgtrv_env_pkg;
+@@ -2062,7 +2070,7 @@ package pgtrv_env_pkg;
        strobe_quiet(t0, "NMIN 0", 1, 1);
        wait_results();
        strobe_to_beat = frame_rose - t0;
@@ -129,7 +139,7 @@ index ea49aaa..56e65d2 100644
        beat_to_sample = last_first_beat - frame_rose;
        if (!same_time(interlock_rose, frame_rose + beat_to_trip * clk_step) || beat_to_trip < 1)
          fail($sformatf("NMIN 0: first beat at %0t, interlock rose at %0t", frame_rose, interlock_rose));
-@@ -2072,7 +2077,7 @@ package pgtrv_env_pkg;
+@@ -2072,7 +2080,7 @@ package pgtrv_env_pkg;
        wait_ns(200.0);
        check_interlock("re-arm");
        arm_fall    = interlock_fell - (t.t_first_bit - 30ns + 100ns + 5000ns);
@@ -138,7 +148,7 @@ index ea49aaa..56e65d2 100644
        note($sformatf("strobe to first beat %0t, first beat to trip %0d cycles, an ARM write acts %0t after its stop bit",
                       strobe_to_beat, beat_to_trip, arm_fall));
  
-@@ -2159,6 +2164,557 @@ package pgtrv_env_pkg;
+@@ -2159,6 +2167,557 @@ package pgtrv_env_pkg;
        check_interlock("after BIST");
      endtask
  
