@@ -16,3 +16,20 @@ pgtrv_chip,setup_slack_ns,1.01429
 pgtrv_chip,synth_cells,43849
 pgtrv_chip,timed_endpoints,54586
 pgtrv_chip,wire_length_um,3.93445e+06
+pgtrv_chip_eco1,bench_bist_cycles,14166
+pgtrv_chip_eco1,bench_fit_lanes,2
+pgtrv_chip_eco1,bench_result_cycles,32842
+pgtrv_chip_eco1,cell_area_um2,949886
+pgtrv_chip_eco1,core_area_um2,4.22845e+06
+pgtrv_chip_eco1,die_area_um2,7.73997e+06
+pgtrv_chip_eco1,excepted_endpoints,7506
+pgtrv_chip_eco1,exceptions,26
+pgtrv_chip_eco1,hold_slack_ns,0.084639
+pgtrv_chip_eco1,max_delays_ns,18.695
+pgtrv_chip_eco1,period_ns,8.695
+pgtrv_chip_eco1,power_mw,69.1617
+pgtrv_chip_eco1,result_deadline_slack_cycles,526
+pgtrv_chip_eco1,setup_slack_ns,0.689654
+pgtrv_chip_eco1,synth_cells,43875
+pgtrv_chip_eco1,timed_endpoints,54602
+pgtrv_chip_eco1,wire_length_um,4.01596e+06
