@@ -37,6 +37,6 @@ The register fields are in the interface note, section Register map.
 Cycle count
 -----------
 
-The testbench's BIST run measures 14,166 core cycles from the first bit of the start frame to the end of the response that reads done (release sign-off, run 011), against the 25,000 allowed. Of these, 10,242 are the test itself; the rest is the ring: a frame takes 55 ring cycles (about 630 core cycles) per hop.
+The testbench's BIST run measures 14,166 core cycles from the first bit of the start frame to the end of the response that reads done (release sign-offs, runs 011 and 013), against the 25,000 allowed. Of these, 10,242 are the test itself; the rest is the ring: a frame takes 55 ring cycles (about 630 core cycles) per hop.
 
 The bench's planted-fault case (a stuck write-data bit in the reference wrapper, applied as a fault patch by the sign-off command) makes the BIST run report the four reference macros as failing, so the bench fails on it as it should.

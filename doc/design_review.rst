@@ -232,7 +232,7 @@ The review of release 1.0 (run 011) found no sizing or sign-off fault. The plan 
      - The plan left open what the frozen check compares the ECO with. The sign-off reads a layout only as DEF, so the routed database cannot serve, and an ECO that wrote its layout into build/flow would make pgtrv_chip judge the ECO instead of release 1.0.
      - minor
      - The start is the release 1.0 final DEF, which make rebuilds and checks against its recorded checksum, and the ECO builds in its own folder (build/eco1).
-     - the ECO's sign-off run, frozen check
+     - the ECO's sign-off run (run 013): frozen check 7 of 7, start build/flow/pgtrv_chip.def, whose rebuild matched its recorded checksum
    * - E5
      - A 250 us spot is followed by one of 400 us. The late swap goes ahead at about 288 us, the host arms again once SWAP_PENDING falls, and the first beat of the mixed result at about 573 us decides the interlock; the strobe at 650 us does not wait. The specification said that the refusal keeps a mixed result from deciding.
      - serious

@@ -28,10 +28,10 @@ Every bond pad is the kit's 70 um octagon, 7 um off the outer edge of its pad ce
 ===========================  ==============================================  =====================
 Layout figure                Value                                           Source
 ===========================  ==============================================  =====================
-die                          2,782.08 x 2,782.08 um (7.740 mm2)              run 011
-pad cells                    140 um in from the die edge                     run 011
-bond pad centres             98 um in from the die edge (140 - 42 um)        run 011
-placed standard cells        52,804 (946,607 um2, 50.8% of the core)         run 011
+die                          2,782.08 x 2,782.08 um (7.740 mm2)              runs 011 and 013
+pad cells                    140 um in from the die edge                     runs 011 and 013
+bond pad centres             98 um in from the die edge (140 - 42 um)        runs 011 and 013
+placed standard cells        53,169 (949,886 um2, 50.9% of the core)         run 013 (release 1.1)
 ===========================  ==============================================  =====================
 
 The repository holds no package drawing, so these must be confirmed against it:
@@ -54,7 +54,7 @@ IOVSS                            rails through every pad cell, so the west edge 
 
 The core pads feed a ring on TopMetal1 and TopMetal2 and straps across the core. Each supply pad's TopMetal2 pin strip at its outer edge is a pin of its net, and the drop analysis feeds the nets there.
 
-The static drop analysis covered VDD and VSS from those pins through the core ring, straps and rails, on the workload. It gave 0.38% (4.6 mV) on VDD and 0.29% (3.5 mV) on VSS (run 011), against the 3% limit. It left out the pads themselves, with their own current, and everything outside them (bond wires, package and board). IOVDD and IOVSS feed no logic cell or macro and were not analysed, so their drop is that of the pad ring. The power check gave 69.1 mW on the workload at the typical corner, 13.1 mW of it in the macros (run 011). It comes from a zero-delay simulation that leaves glitch power out, so it is an estimate, and no run records an IOVDD current.
+The static drop analysis covered VDD and VSS from those pins through the core ring, straps and rails, on the workload. It gave 0.38% (4.6 mV) on VDD and 0.29% (3.5 mV) on VSS (runs 011 and 013), against the 3% limit. It left out the pads themselves, with their own current, and everything outside them (bond wires, package and board). IOVDD and IOVSS feed no logic cell or macro and were not analysed, so their drop is that of the pad ring. The power check gave 69.1 mW on the workload at the typical corner, 13.1 mW of it in the macros (run 011). It comes from a zero-delay simulation that leaves glitch power out, so it is an estimate, and no run records an IOVDD current.
 
 Clocks and ports at the pins
 ----------------------------
@@ -198,7 +198,7 @@ Chain  Scan in    Scan out  Flip-flops
 3      lnk_d[12]  res_d[3]  2184
 =====  =========  ========  ===========
 
-The chain lengths are those of the scan description (pgtrv scan chains, section Chains), generated from the two-lane layout of run 011. A chain of N flip-flops shows its last flip-flop at res_d first, and the longest chain takes 2185 clocks. Each scan output reaches its res_d pad through a mux that scan_en switches.
+The chain lengths are those of the scan description (pgtrv scan chains, section Chains), generated from the layout of release 1.1 (run 013), whose chain 3 holds the two ECO registers. A chain of N flip-flops shows its last flip-flop at res_d first, and the longest chain takes 2185 clocks. Each scan output reaches its res_d pad through a mux that scan_en switches.
 
 Memory BIST runs over the ring, so a tester or the host needs nothing else (pgtrv memory BIST, section Protocol over the ring). In short:
 
@@ -207,7 +207,7 @@ Memory BIST runs over the ring, so a tester or the host needs nothing else (pgtr
 3. Poll BIST_RESULT until bit 8 (done) is set, then read its bits [7:0] (one fail bit per macro), BIST_FAIL[m] of any failed macro and BIST_CYCLES.
 4. Load the references again, set REF_VALID and arm the chip.
 
-While BIST runs, interlock is high, res_frame stays low and spot is ignored. The bench measured 14,166 core cycles from the first bit of the start frame to the end of the response that reads done, 10,242 of them the test itself, against the 25,000 allowed (run 011).
+While BIST runs, interlock is high, res_frame stays low and spot is ignored. The bench measured 14,166 core cycles from the first bit of the start frame to the end of the response that reads done, 10,242 of them the test itself, against the 25,000 allowed (runs 011 and 013).
 
 Timing views
 ------------
@@ -249,7 +249,7 @@ padlist.csv                                 pad number, edge, port, instance, ce
 bondpads.csv                                bond pad centres by instance
 ==========================================  ====================================================================
 
-The release sign-off (run 011) gave a setup slack at the slow corner of +1.014 ns in func and bist and +1.990 ns in shift, and a hold slack at the fast corner of +0.125 ns in func and bist and +0.083 ns in shift. The result's last beat left 32,842 core cycles after the strobe, against 33,368.
+The release 1.1 sign-off (run 013) gave a setup slack at the slow corner of +0.690 ns in func and bist and +1.963 ns in shift, and a hold slack at the fast corner of +0.135 ns in func and bist and +0.085 ns in shift (release 1.0, run 011: +1.014, +1.990, +0.125 and +0.083 ns). The result's last beat left 32,842 core cycles after the strobe, against 33,368.
 
 These figures rest on estimates or simplified models:
 

@@ -183,7 +183,7 @@ The predicted utilization is 51.2% against the limit of 52%. The macro stack nee
 Final outline
 ~~~~~~~~~~~~~
 
-The outline is fixed at RTL freeze. The final layout of the two-lane chip (release sign-off, run 011, commit c3ca05c) gives:
+The outline is fixed at RTL freeze, and ECO 1 keeps it. The final layout of the two-lane chip (release 1.0 sign-off, run 011, commit c3ca05c) gives the figures below; release 1.1 (run 013, commit a67c3de) has 949,886 um2 of standard cells (53,169 cells) and 50.9% of the core, the rest unchanged.
 
 ==========================  ==============================================
 Item                        Value
