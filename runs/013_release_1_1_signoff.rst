@@ -90,4 +90,6 @@ Five mutants survived the draw (27 of 30 caught, 2 proved equivalent; 18 of 20 i
 - 28 (ring_regs.sv:240, address bit 2 stuck at 0 in one slice of the SPOT_COUNT read) returns the count with bits 7:2 cleared. Every SPOT_COUNT value the bench checked was below 4. Commit 5477f70, after this run, adds a read after the five spots of the channels run, and run 014 catches the mutant.
 - 107 (rf_tracker.sv:146, the divider's accept held low in the remainder update) was proved equivalent by run 011's mutant check; here its proof did not finish, and it counts as a survivor.
 
-Not run here: the four-lane build, which CI simulates (``make bench-four-lanes``) but no run lays out; the protocol models (``make model``), which run outside ``make signoff``; ``signoff run --release``; and ``make signoff-1.0``, whose configuration now includes a shared part (a partial run of lock, design, bench, structure and placement on the release 1.0 layout passed, and its scan description check passed against runs/011_scan.rst).
+Not run here: the four-lane build, which CI simulates (``make bench-four-lanes``) but no run lays out; the protocol models (``make model``), which run outside ``make signoff``; ``make signoff-1.0``, whose configuration now includes a shared part (a partial run of lock, design, bench, structure and placement on the release 1.0 layout passed, and its scan description check passed against runs/011_scan.rst).
+
+``signoff run --release`` ran afterwards on this build and passed (run 015).
