@@ -17,7 +17,8 @@ SDC_HELPER_DIR ?= /opt/signoff
 MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 NETLIST := $(SYNTH_DIR)/pgtrv_chip.v
 
-export PDK_ROOT THREADS FIT_LANES MACROS SDC SDC_HELPER_DIR FLOW_DIR
+FLOW_SETTINGS ?=
+export PDK_ROOT THREADS FIT_LANES MACROS SDC SDC_HELPER_DIR FLOW_DIR FLOW_SETTINGS
 export SYNTH_NETLIST := $(NETLIST)
 
 # The scan flop swap sits between floorplan and power grid, the chain stitch
@@ -503,4 +504,37 @@ bench-four-lanes: $(BENCH4_DIR)/obj/bench
 	grep -q "^FIGURE fit_lanes 4$$" $(BENCH4_DIR)/workload.log
 	grep -q "^BENCH PASS$$" $(BENCH4_DIR)/workload.log
 
+# BENCH AT MORE SEEDS
+# A patched copy's bench, built with the options of the sign-off bench, and
+# every run of its design description at each seed of BENCH_SEEDS: $(1) the
+# design description, $(2) the copy, $(3) the build folder, $(4) the seeds.
+BENCH_SEEDS := 2 3
+
+define bench_seeds_build
+	mkdir -p $(3)
+	sources=$$(python3 -c 'import json; d = json.load(open("$(1)")); print(" ".join(d["files"] + d["bench"]["files"]))'); \
+	verilator $(BENCH_FLAGS) --Mdir $(3)/obj --cc --main --exe --prefix Vbench \
+	  --top-module pgtrv_tb -o bench -I$(2)/tb -I$(2)/rtl $(BENCH_MODELS) $$sources \
+	  > $(3)/build.log 2>&1 || (tail -20 $(3)/build.log; exit 1)
+	$(MAKE) -s -C $(3)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  >> $(3)/build.log 2>&1 || (tail -20 $(3)/build.log; exit 1)
+endef
+
+define bench_seeds_run
+	@failed=0; \
+	for seed in $(3); do \
+	  for run in $$(python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["bench"]["plusargs"]))'); do \
+	    name=$$(echo $$run | tr -d '+' | tr '=' '_'); log=$(2)/$${name}_seed$$seed.log; \
+	    $(2)/obj/bench +verilator+seed+$$seed $$run +period_ns=8.695 > $$log 2>&1; \
+	    if ! grep -q "CHECK FAILED" $$log && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
+	      echo "seed $$seed $$run: passed"; \
+	    else \
+	      echo "seed $$seed $$run: FAILED, see $$log"; failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+endef
+
 include eco/eco1.mk
+include derivative/l4.mk

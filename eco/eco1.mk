@@ -163,30 +163,11 @@ eco1-check-views:
 # The patched bench at two more simulator seeds, every run, with the options
 # of the sign-off bench. Sign-off runs seed 1.
 ECO1_SEEDS_DIR := $(ECO1_DIR)/bench_seeds
-ECO1_SEEDS := 2 3
 
 .PHONY: eco1-bench-seeds
 
 $(ECO1_SEEDS_DIR)/obj/bench: $(ECO1_DESIGN) $(BENCH_MODELS)
-	mkdir -p $(ECO1_SEEDS_DIR)
-	sources=$$(python3 -c 'import json; d = json.load(open("$(ECO1_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))'); \
-	verilator $(BENCH_FLAGS) --Mdir $(ECO1_SEEDS_DIR)/obj --cc --main --exe --prefix Vbench \
-	  --top-module pgtrv_tb -o bench -I$(ECO1_SRC)/tb -I$(ECO1_SRC)/rtl $(BENCH_MODELS) $$sources \
-	  > $(ECO1_SEEDS_DIR)/build.log 2>&1 || (tail -20 $(ECO1_SEEDS_DIR)/build.log; exit 1)
-	$(MAKE) -s -C $(ECO1_SEEDS_DIR)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
-	  >> $(ECO1_SEEDS_DIR)/build.log 2>&1 || (tail -20 $(ECO1_SEEDS_DIR)/build.log; exit 1)
+	$(call bench_seeds_build,$(ECO1_DESIGN),$(ECO1_SRC),$(ECO1_SEEDS_DIR))
 
 eco1-bench-seeds: $(ECO1_SEEDS_DIR)/obj/bench
-	@failed=0; \
-	for seed in $(ECO1_SEEDS); do \
-	  for run in $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["bench"]["plusargs"]))'); do \
-	    name=$$(echo $$run | tr -d '+' | tr '=' '_'); log=$(ECO1_SEEDS_DIR)/$${name}_seed$$seed.log; \
-	    $(ECO1_SEEDS_DIR)/obj/bench +verilator+seed+$$seed $$run +period_ns=8.695 > $$log 2>&1; \
-	    if ! grep -q "CHECK FAILED" $$log && [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ]; then \
-	      echo "seed $$seed $$run: passed"; \
-	    else \
-	      echo "seed $$seed $$run: FAILED, see $$log"; failed=$$((failed + 1)); \
-	    fi; \
-	  done; \
-	done; \
-	test $$failed -eq 0
+	$(call bench_seeds_run,$(ECO1_DESIGN),$(ECO1_SEEDS_DIR),$(BENCH_SEEDS))

@@ -141,3 +141,9 @@ set eco_clock_slew 0.185
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_bottom_layer Metal2
 set route_top_layer Metal5
+
+# DERIVATIVE
+# A derivative's own settings, read after these and changing only what it names.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
