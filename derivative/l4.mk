@@ -37,19 +37,80 @@ $(L4_DESIGN): design.json $(wildcard tb/*.sv tb/*.svh) $(ECO1_BENCH_PATCH) deriv
 
 # SYNTHESIS AND TRIAL PLACEMENT
 # The release flow runs on the copy, in the derivative's own folders, with the
-# derivative's settings read after the release ones.
-L4_CORE_RTL = $(filter-out $(L4_SRC)/rtl/pgtrv_chip.sv,$(wildcard $(L4_SRC)/rtl/*_pkg.sv) $(wildcard $(L4_SRC)/rtl/*.sv))
-L4_MAKE = $(MAKE) --no-print-directory FIT_LANES=$(L4_LANES) SYNTH_DIR=$(L4_DIR)/synth FLOW_DIR=$(L4_DIR)/flow \
+# derivative's settings read after the release ones. The copy's files are
+# listed by the shell, because make may have read its folder before the copy
+# was made.
+L4_SETTINGS := derivative/l4_settings.tcl
+L4_FLOW := $(L4_DIR)/flow
+L4_CORE_RTL := $$(ls $(L4_SRC)/rtl/*_pkg.sv) $$(ls $(L4_SRC)/rtl/*.sv | grep -v -e '_pkg.sv$$' -e '/pgtrv_chip.sv$$')
+L4_MAKE = $(MAKE) --no-print-directory FIT_LANES=$(L4_LANES) SYNTH_DIR=$(L4_DIR)/synth FLOW_DIR=$(L4_FLOW) \
   SCAN_DIR=$(L4_DIR)/scan CHIP_RTL=$(L4_SRC)/rtl/pgtrv_chip.sv CORE_RTL="$$(echo $(L4_CORE_RTL))" \
-  FLOW_SETTINGS=derivative/l4_settings.tcl
+  FLOW_SETTINGS=$(L4_SETTINGS)
 
-.PHONY: l4-synth l4-place
+.PHONY: l4-synth l4-place l4-picture
 
 l4-synth: $(L4_RTL_DONE)
 	$(L4_MAKE) synth
 
 l4-place: $(L4_RTL_DONE)
 	$(L4_MAKE) place
+
+# UNITS
+# Cells, area and registers of the derivative's netlist by unit, and summed
+# over the units of each band of the floorplan.
+L4_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+L4_BANDS := \
+  --band 'south band=u_link_rx,u_link_capture,u_merge_tree,u_rf_tracker,u_phase_stage,u_rst_lnk_sync,u_rst_cap_sync,u_rst_merge_sync,u_lnk_clk_mux' \
+  --band 'channel S=g_lane[2].u_fit_lane,g_lane[3].u_fit_lane,u_ref_2,u_ref_3,u_hist_0_b,u_hist_1_b' \
+  --band 'middle band=u_ring_regs,u_fit_seq,u_fit_result,u_mbist,u_result_tx,u_hist_bank,u_rst_dp_sync,u_rst_clk_sync,u_fit_clock_gate,u_bist_clock_gate' \
+  --band 'channel N=g_lane[0].u_fit_lane,g_lane[1].u_fit_lane,u_ref_0,u_ref_1,u_hist_0_a,u_hist_1_a' \
+  --band 'north band=u_ring_link,u_rst_ring_sync,u_ring_clk_mux'
+
+.PHONY: l4-units
+
+l4-units: derivative/unit_area.py l4-synth
+	python3 derivative/unit_area.py --netlist $(L4_DIR)/synth/pgtrv_chip.v $(foreach lib,$(L4_LIBS),--lib $(lib)) $(L4_BANDS) \
+	  | tee $(L4_DIR)/synth/reports/units.txt
+
+# The release stages name flow/settings.tcl alone, so a change of the
+# derivative's settings would leave its layout as it was.
+ifneq ($(FLOW_SETTINGS),)
+$(foreach stage,1_floorplan 1_scan_swap 2_pdn 3_place_global 3_scan_stitch 4_place_detail,$(FLOW_DIR)/$(stage).odb): \
+  $(FLOW_SETTINGS)
+endif
+
+# PLACED FIGURES
+# Timing of both modes at both corners, the RUDY estimate of wire demand,
+# and the lanes' bands. The lanes' check fails unless lanes 0 and 1 lie
+# mostly in channel N and lanes 2 and 3 in channel S.
+L4_PLACED_DEF := $(L4_FLOW)/4_place_detail.def
+
+.PHONY: l4-timing l4-congestion l4-lanes
+
+l4-timing: derivative/placed_timing.tcl l4-place
+	FROM_DB=$(L4_FLOW)/4_place_detail.odb FLOW_DIR=$(L4_FLOW) FLOW_SETTINGS=$(L4_SETTINGS) \
+	  $(PNR_RUN) -log $(L4_FLOW)/logs/4_place_scenes.log derivative/placed_timing.tcl > /dev/null
+	grep -E "^setup_(worst|tns)_(func|shift)_slow" $(L4_FLOW)/4_place_scenes.figures
+
+l4-congestion: derivative/rudy.tcl l4-place
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(L4_PLACED_DEF) RUDY_CSV=$(L4_FLOW)/reports/4_place_detail.rudy.csv \
+	  RUDY_FIGURES=$(L4_FLOW)/4_place_detail.rudy.figures \
+	  $(OPENROAD) -gui -exit -no_splash -threads $(THREADS) derivative/rudy.tcl > $(L4_FLOW)/logs/rudy.log 2>&1
+	cat $(L4_FLOW)/4_place_detail.rudy.figures
+
+l4-lanes: derivative/lane_positions.py l4-place
+	python3 derivative/lane_positions.py --def $(L4_PLACED_DEF) $(foreach lef,$(filter-out %_tech.lef,$(LAYOUT_LEFS)),--lef $(lef)) \
+	  --expect 'g_lane[0].u_fit_lane=channel N' --expect 'g_lane[1].u_fit_lane=channel N' \
+	  --expect 'g_lane[2].u_fit_lane=channel S' --expect 'g_lane[3].u_fit_lane=channel S'
+
+# The documents' picture of the trial placement. The flow's picture is
+# reduced rather than drawn small, because at 480 pixels the rails hide
+# every cell.
+l4-picture: derivative/shrink_image.py l4-place
+	$(KLAYOUT) -zz -r derivative/shrink_image.py -rd source=$(L4_FLOW)/placed.png -rd width=480 \
+	  -rd output=doc/images/pgtrv_l4_placed.png
 
 # BENCH
 # The derivative's sign-off bench, and every run again at two more simulator
@@ -62,5 +123,10 @@ ci-l4-bench: $(L4_DESIGN)
 $(L4_DIR)/bench_seeds/obj/bench: $(L4_DESIGN) $(BENCH_MODELS)
 	$(call bench_seeds_build,$(L4_DESIGN),$(L4_SRC),$(L4_DIR)/bench_seeds)
 
+# The workload runs must also report the derivative's lane count.
 l4-bench-seeds: $(L4_DIR)/bench_seeds/obj/bench
 	$(call bench_seeds_run,$(L4_DESIGN),$(L4_DIR)/bench_seeds,$(BENCH_SEEDS))
+	for seed in $(BENCH_SEEDS); do \
+	  grep -q "^FIGURE fit_lanes $(L4_LANES)$$" $(L4_DIR)/bench_seeds/test_workload_seed$$seed.log \
+	    || { echo "seed $$seed: the workload run does not report $(L4_LANES) fit lanes"; exit 1; }; \
+	done

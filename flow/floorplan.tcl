@@ -92,6 +92,7 @@ set side_needed [expr {max($side_by_area, $side_by_stack, $side_by_row, $side_by
 set core_side [expr {ceil($side_needed / $core_grid) * $core_grid}]
 set die_side [expr {$core_side + 2.0 * $core_offset}]
 set core_top [expr {$core_offset + $core_side}]
+set side_below [expr {$core_side - $core_grid}]
 
 set figures [open $flow_dir/1_floorplan.figures w]
 foreach {name value} [list \
@@ -106,8 +107,11 @@ foreach {name value} [list \
     side_by_pads_um [format %.1f $side_by_pads] \
     core_side_um [format %.2f $core_side] \
     die_side_um [format %.2f $die_side] \
+    die_area_um2 [format %.0f [expr {$die_side * $die_side}]] \
     netlist_utilization [format %.3f [expr {($macro_area + $cell_area) / $core_side / $core_side}]] \
-    predicted_utilization [format %.3f [expr {($macro_area + $final_cell_area) / $core_side / $core_side}]]] {
+    predicted_utilization [format %.3f [expr {($macro_area + $final_cell_area) / $core_side / $core_side}]] \
+    core_side_step_below_um [format %.2f $side_below] \
+    predicted_utilization_step_below [format %.3f [expr {($macro_area + $final_cell_area) / $side_below / $side_below}]]] {
   puts $figures "$name $value"
 }
 close $figures
