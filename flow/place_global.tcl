@@ -7,6 +7,127 @@ foreach lib $slow_libs {
 read_db $flow_dir/2_pdn.odb
 source flow/timing.tcl
 
+# UNIT REGIONS
+# A unit's region holds its registers and the logic cells that feed only
+# them. The placer keeps every other cell out of a region, so the box is
+# cut to the unit's area at the placement density, centred on the core
+# between two macro rows, and clear of the rows next to the macros, where
+# the read registers go. Register names carry escapes in the database,
+# which the prefixes leave out.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {[string match CORE* [$master getType]] && ![$master isSequential]}]
+}
+
+proc unit_logic {registers} {
+  set unit [dict create]
+  foreach inst $registers {
+    dict set unit $inst 1
+  }
+
+  # fan-in logic of the registers
+  set logic [dict create]
+  set frontier $registers
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          set source [$driver getInst]
+          if {[$driver getIoType] eq "OUTPUT" && ![dict exists $logic $source] && [is_logic $source]} {
+            dict set logic $source 1
+            lappend next $source
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  # drop cells with a load outside the unit, until none is left
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [dict keys $logic] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+          continue
+        }
+        set outside [expr {[llength [$net getBTerms]] > 0}]
+        foreach load [$net getITerms] {
+          set target [$load getInst]
+          if {[$load getIoType] eq "INPUT" && ![dict exists $unit $target] && ![dict exists $logic $target]} {
+            set outside 1
+          }
+        }
+        if {$outside} {
+          dict unset logic $inst
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+  return [dict keys $logic]
+}
+
+foreach entry $unit_regions {
+  lassign $entry name lower upper prefixes
+  set registers {}
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $plain] == 0 && [[$inst getMaster] isSequential]} {
+        lappend registers $inst
+        break
+      }
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "region $name: no register starts with $prefixes"
+  }
+  set members [concat $registers [unit_logic $registers]]
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+
+  set bottom [$core yMin]
+  foreach macro $lower {
+    set bottom [expr {max($bottom, [[[$block findInst [format $macro_inst_path $macro]] getBBox] yMax])}]
+  }
+  set top [$core yMax]
+  foreach macro $upper {
+    set top [expr {min($top, [[[$block findInst [format $macro_inst_path $macro]] getBBox] yMin])}]
+  }
+  set edge [expr {$region_edge_rows * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set y0 [expr {$bottom + $edge}]
+  set y1 [expr {$top - $edge}]
+  set width [expr {round($area * (1.0 + $tree_repair_growth) / $place_density / (double($y1 - $y0) / $dbu) * $dbu)}]
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set x0 [expr {$middle - $width / 2}]
+
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x0 $y0 [expr {$x0 + $width}] $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "region %s: %d registers, %d logic cells, %.0f um2, box %.2f %.2f %.2f %.2f um" $name \
+    [llength $registers] [expr {[llength $members] - [llength $registers]}] $area \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x0 + $width) / $dbu}] [expr {double($y1) / $dbu}]]
+}
+
 # GLOBAL PLACEMENT
 if {$timing_driven} {
   global_placement -timing_driven -density $place_density
@@ -18,8 +139,6 @@ if {$timing_driven} {
 # A macro's read takes 6.3 to 6.7 ns of the cycle, so the register behind
 # each output pin is moved to the pin, just outside the keep-out. Detailed
 # placement legalizes the rows of registers that this makes.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set moved 0
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getType] ne "BLOCK"} {

@@ -103,6 +103,13 @@ set macro_strap_offset 6.0
 set place_density 0.60
 set timing_driven 1
 
+# Regions that hold a unit to the band between two macro rows: name, the row
+# below, the row above and the prefixes of the unit's register names. A region
+# leaves the rows next to each macro row to the read registers. The release
+# places without them.
+set unit_regions {}
+set region_edge_rows 4
+
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf drives 8
 # pins at most. Typical clock pin slews come to about 0.77 of the slow ones.
