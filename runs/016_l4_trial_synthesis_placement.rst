@@ -134,7 +134,7 @@ The lanes' registers are counted, since synthesis names no other cell of a lane.
 
 The RUDY figures come from OpenROAD's RUDY heat map of the placed DEF (``make l4-congestion``, derivative/rudy.tcl), which spreads each net's wire over its bounding box against the Metal2 to Metal5 tracks, in bins of about 7 um. Bins over macros are left out, since there only Metal5 crosses and nearly every bin reads about 100% without any crowding. Demand rose in channel N (mean 22.7% to 26.2%) and in the side columns beside the macro rows (11.4% to 15.0%), where lanes 2 and 3 sit, and fell in channel S (26.2% to 21.3%).
 
-The picture (doc/images/pgtrv_l4_placed.png, ``make l4-picture``) shows the release pattern on the larger core. The north band is empty in both layouts, and ring_link sits in the middle band beside ring_regs.
+The picture of this placement (``make l4-picture``) showed the release pattern on the larger core; doc/images/pgtrv_l4_placed.png now holds that of run 017. The north band is empty in both layouts, and ring_link sits in the middle band beside ring_regs.
 
 Not checked
 -----------
