@@ -136,10 +136,14 @@ eco1: eco1-gds $(ECO1_DESIGN)
 ECO1_FINAL_VARS := FINAL_DIR=$(ECO1_FLOW) FINAL_SPEF=$(ECO1_FLOW)/9_eco1.spef \
   FINAL_CHAINS=$(ECO1_FLOW)/scan_chains.txt
 
-# The rebuilt release 1.0 layout must be the one that was signed off.
-.PHONY: check-release-def
+# The rebuilt release layouts must be the ones that were signed off. The
+# release 1.1 checksum is that of run 013's final DEF.
+.PHONY: check-release-def check-release-1.1-def
 check-release-def: $(FLOW_DIR)/pgtrv_chip.def
 	sha256sum -c eco/release_1_0_def.sha256
+
+check-release-1.1-def: $(ECO1_DEF)
+	sha256sum -c eco/release_1_1_def.sha256
 
 # The frozen check's exceptions in the ECO's sign-off configuration, from
 # the stage's list of swept cells; run after a change of the ECO.
