@@ -263,9 +263,9 @@ The chip holds two histogram buffers. The active one takes increments while the 
 4. The result is sent on res_d and the interlock decision is applied when its first beat leaves.
 5. The frozen buffer is then cleared through both ports in 256 cycles, unless CTRL.HOLD is set. A held buffer stays readable until HOLD is cleared, after which it is cleared and a waiting swap goes ahead.
 
-Clearing CTRL.DP_EN stops new strobes and new hits, and lets a waiting or running swap, fit, result and clear finish. With CTRL.HOLD clear, a strobe that comes 65,536/FIT_LANES + 600 core cycles or more after the previous swap never waits, since the result and the clear are over by then. A strobe that did not wait swaps within 20 cycles of its edge, so spots of at least 33,388 cycles (290.3 us) never wait. Shorter spots can make the swaps wait, and a strobe during a waiting swap is merged with it (OVERRUN), so the shortest spot the chip resolves is set by the lane count.
+Clearing CTRL.DP_EN stops new strobes and new hits, and lets a waiting or running swap, fit, result and clear finish. With CTRL.HOLD clear, a strobe that comes 65,536/FIT_LANES + 600 core cycles or more after the previous swap never waits, since the result and the clear are over by then. A strobe that did not wait swaps within 20 cycles of its edge, so spots of at least 33,388 cycles (290.3 us) never wait with two lanes, and spots of at least 17,004 cycles (147.8 us) with four. Shorter spots can make the swaps wait, and a strobe during a waiting swap is merged with it (OVERRUN), so the shortest spot the chip resolves is set by the lane count.
 
-The exact busy time decides which strobes wait. With CTRL.HOLD clear and the two lanes of the chip, the last cycle of the clear comes 33,090 core cycles after the swap when the swap's cycle ends as res_clk rises, and 33,091 when it ends as res_clk falls, because the result's beats follow res_clk (16,726 and 16,727 with four lanes). A strobe taken before that last cycle waits, one taken in it may wait or not, and one taken later does not. A swap that waits goes ahead in the second cycle after the last cycle of the clear when no hit is in the pipeline. That cycle ends as res_clk rises, so swaps that wait one after another are exactly 33,092 cycles (287.7 us) apart.
+The exact busy time decides which strobes wait. With CTRL.HOLD clear and the two lanes of the chip, the last cycle of the clear comes 33,090 core cycles after the swap when the swap's cycle ends as res_clk rises, and 33,091 when it ends as res_clk falls, because the result's beats follow res_clk (16,726 and 16,727 with four lanes). A strobe taken before that last cycle waits, one taken in it may wait or not, and one taken later does not. A swap that waits goes ahead in the second cycle after the last cycle of the clear when no hit is in the pipeline. That cycle ends as res_clk rises, so swaps that wait one after another are exactly 33,092 cycles (287.7 us) apart, and 16,728 cycles (145.4 us) with four lanes.
 
 The bound counts from the previous swap, not from the previous strobe. A swap that waited goes ahead when the clear before it ends, and its own fit, result and clear then take those 33,090 cycles again. So after one late swap, spots of 290.3 us or longer can still wait, and with LATE_TRIP set trip, until the deficit is made up. For example, when one spot of 250 us is followed by spots of 300 us, the strobe that ends the short spot waits, and so do the next three. The fourth strobe after it is the first that does not wait (plan, section Release 1.1: ECO 1).
 

@@ -13,7 +13,7 @@ index a9c2bdc..f454a21 100644
      "timescale": "1ns/1ps"
    },
 diff --git a/tb/pgtrv_env.sv b/tb/pgtrv_env.sv
-index ea49aaa..7aea6fa 100644
+index ea49aaa..6ebf3f2 100644
 --- a/tb/pgtrv_env.sv
 +++ b/tb/pgtrv_env.sv
 @@ -44,7 +44,8 @@ package pgtrv_env_pkg;
@@ -73,7 +73,15 @@ index ea49aaa..7aea6fa 100644
          fail($sformatf("ID reads %08h", id));
        fit_lanes = id[7:0];
        if (fit_lanes != 4 && fit_lanes != 2)
-@@ -1138,7 +1141,9 @@ package pgtrv_env_pkg;
+@@ -612,6 +615,7 @@ package pgtrv_env_pkg;
+       if ($value$plusargs("fit_lanes=%d", lanes_built) && fit_lanes != lanes_built)
+         fail($sformatf("ID gives %0d fit lanes, the chip was built with %0d", fit_lanes, lanes_built));
+       deadline_cycles = 65536 / ((fit_lanes > 0) ? fit_lanes : 1) + 600;
++      lane_figures();
+     endtask
+ 
+     // BIST
+@@ -1138,7 +1142,9 @@ package pgtrv_env_pkg;
        reg_write(A_REF_STATE, 32'h1, 1, "REF_STATE");
        arm(1, "arm before BIST");
  
@@ -84,7 +92,7 @@ index ea49aaa..7aea6fa 100644
        flags_clear_all();
        start = post_write(A_BIST_CTRL, KEY | 32'h1, 1, "BIST start");
        t.push_back(post_write(A_CTRL, 32'h1, 0, "CTRL.DP_EN during BIST"));
-@@ -1423,6 +1428,9 @@ package pgtrv_env_pkg;
+@@ -1423,6 +1429,9 @@ package pgtrv_env_pkg;
        wait_ns(2000.0);
        check_tracker_registers("RF alone");
        traffic.rf_quiet = 0;
@@ -94,7 +102,7 @@ index ea49aaa..7aea6fa 100644
        check_accounting("channels");
      endtask
  
-@@ -1444,7 +1452,7 @@ package pgtrv_env_pkg;
+@@ -1444,7 +1453,7 @@ package pgtrv_env_pkg;
        table_rows.push_back('{A_SOFT_RESET, 32'h0, 32'hFFFF_FFFF});
        table_rows.push_back('{A_BIST_CTRL, 32'h0, 32'hFFFF_FFFF});
        table_rows.push_back('{A_MIN_COUNT, 32'h100, 32'hFF_FFFF});
@@ -103,7 +111,7 @@ index ea49aaa..7aea6fa 100644
        for (int c = 0; c < 9; c++)
          table_rows.push_back('{A_DROP + 10'(c), 32'h0, 32'hFFFF});
        table_rows.push_back('{A_GATE_DROP, 32'h0, 32'hFFFF});
-@@ -1582,7 +1590,7 @@ package pgtrv_env_pkg;
+@@ -1582,7 +1591,7 @@ package pgtrv_env_pkg;
        config_write(A_MIN_COUNT, 32'hFFFF_FFFF, "MIN_COUNT all ones");
        reg_check(A_MIN_COUNT, 32'h00FF_FFFF, 32'h00FF_FFFF, "MIN_COUNT width");
        config_write(A_ILK_CFG, 32'hFFFF_FFFF, "ILK_CFG all ones");
@@ -112,7 +120,7 @@ index ea49aaa..7aea6fa 100644
        config_write(A_OFFSET + 10'd7, 32'hFFFF_FFFF, "OFFSET all ones");
        reg_check(A_OFFSET + 10'd7, 32'h0000_FFFF, 32'h0000_FFFF, "OFFSET width");
        config_write(A_EWIN + 10'd7, 32'hFFFF_FFFF, "EWIN all ones");
-@@ -1613,7 +1621,7 @@ package pgtrv_env_pkg;
+@@ -1613,7 +1622,7 @@ package pgtrv_env_pkg;
        check_interlock("refusals");
  
        // forwarding delay of the device alone
@@ -121,7 +129,7 @@ index ea49aaa..7aea6fa 100644
        sampled = t.t_first_bit - 30ns + 100ns;
        latency = int'((t.t_resp_start - sampled) / 100ns);
        if (latency != 55)
-@@ -1625,7 +1633,7 @@ package pgtrv_env_pkg;
+@@ -1625,7 +1634,7 @@ package pgtrv_env_pkg;
        vif.use_neighbours = 1;
        dut_hop        = 1;
        repeat (10) @(posedge vif.ring_clk);
@@ -130,7 +138,7 @@ index ea49aaa..7aea6fa 100644
        sampled = t.t_first_bit - 30ns + 100ns;
        latency = int'((t.t_resp_start - sampled) / 100ns);
        if (latency != 3 * 55)
-@@ -2062,7 +2070,7 @@ package pgtrv_env_pkg;
+@@ -2062,7 +2071,7 @@ package pgtrv_env_pkg;
        strobe_quiet(t0, "NMIN 0", 1, 1);
        wait_results();
        strobe_to_beat = frame_rose - t0;
@@ -139,7 +147,7 @@ index ea49aaa..7aea6fa 100644
        beat_to_sample = last_first_beat - frame_rose;
        if (!same_time(interlock_rose, frame_rose + beat_to_trip * clk_step) || beat_to_trip < 1)
          fail($sformatf("NMIN 0: first beat at %0t, interlock rose at %0t", frame_rose, interlock_rose));
-@@ -2072,7 +2080,7 @@ package pgtrv_env_pkg;
+@@ -2072,7 +2081,7 @@ package pgtrv_env_pkg;
        wait_ns(200.0);
        check_interlock("re-arm");
        arm_fall    = interlock_fell - (t.t_first_bit - 30ns + 100ns + 5000ns);
@@ -148,7 +156,7 @@ index ea49aaa..7aea6fa 100644
        note($sformatf("strobe to first beat %0t, first beat to trip %0d cycles, an ARM write acts %0t after its stop bit",
                       strobe_to_beat, beat_to_trip, arm_fall));
  
-@@ -2159,6 +2167,557 @@ package pgtrv_env_pkg;
+@@ -2159,6 +2168,581 @@ package pgtrv_env_pkg;
        check_interlock("after BIST");
      endtask
  
@@ -157,8 +165,30 @@ index ea49aaa..7aea6fa 100644
 +    // never trips, and only the spot sequence moves the interlock. Each strobe sits in
 +    // the middle of a clk cycle, so that its trip falls on a clk edge that the grid
 +    // predicts, and the cycle in which it is taken is the one before that edge.
-+    int strobe_to_trip;   // clk edges from the edge before a strobe to its spot trip
-+    int clear_end;        // the clear's last cycle after a swap cycle that ends as res_clk rises
++    int      strobe_to_trip;   // clk edges from the edge before a strobe to its spot trip
++    int      clear_end;        // the clear's last cycle after a swap cycle that ends as res_clk rises
++    realtime short_spot;       // the chain's first spot, after which strobes 1 to 4 wait
++    realtime long_spot;        // the chain's later spots, each longer than the shortest sure spot
++
++    // BUSY FIGURES OF THE LANE COUNT
++    // Waiting swaps go ahead clear_end + 2 cycles apart, which is 33,092 cycles with
++    // two lanes and 16,728 with four. The short spot falls 4,340 and 4,077 cycles short
++    // of that, and each long spot makes up 1,411 and 1,213, so strobe 4 still waits by
++    // about 108 and 437 cycles and strobe 5 comes about 1,303 and 776 cycles after the
++    // clear. With four lanes the ring traffic also bounds the short spot. The wait of
++    // strobe 1 must cover the 23 us of accesses before the strobe in the cycle before
++    // its swap, and strobe D must come after the 101 us of accesses that follow C.
++    task lane_figures();
++      if (fit_lanes == 4) begin
++        clear_end  = 16726;
++        short_spot = 110us;
++        long_spot  = 156us;
++      end else begin
++        clear_end  = 33090;
++        short_spot = 250us;
++        long_spot  = 300us;
++      end
++    endtask
 +
 +    // The result's beats follow res_clk, which rises on the even edges of the grid, so
 +    // the clear's last cycle always ends as res_clk rises.
@@ -307,7 +337,6 @@ index ea49aaa..7aea6fa 100644
 +      string       what;
 +      power_up();
 +      check_identity();
-+      clear_end = (fit_lanes == 4) ? 16727 : 33090;
 +
 +      // BIST leaves the references zero, which the spots with hits at the end need
 +      run_bist(0, "BIST");
@@ -332,11 +361,11 @@ index ea49aaa..7aea6fa 100644
 +      check_interlock("arm");
 +      write_edges = int'((interlock_fell - clk_edge(edge_after(t.t_first_bit - 30ns + 100ns + 5000ns))) / clk_step);
 +
-+      // E2, E11: strobe 0 on an idle chip, one spot of 250 us, then spots of 300 us.
++      // E2, E11: strobe 0 on an idle chip, one short spot, then long spots.
 +      // The figures of the specification decide which strobes wait: a strobe that does
 +      // not wait swaps two cycles after it is taken, the clear ends 'clear_end' cycles
 +      // after the swap, and a waiting swap goes ahead two cycles after that. They must
-+      // give the plan's table, in which strobes 1 to 4 wait and trip and strobe 5 does
++      // give the chain's table, in which strobes 1 to 4 wait and trip and strobe 5 does
 +      // not. LATE_SWAP stays set from strobe 1 on, so strobes 2 to 4 also show that the
 +      // trip follows the event and not the flag. ARM writes act one cycle after the trip
 +      // of strobe 2, in the trip cycle of strobe 3, in the cycle in which strobe 4 is
@@ -356,7 +385,7 @@ index ea49aaa..7aea6fa 100644
 +      take_spot(first, 0, "strobe 0 of the chain");
 +      for (int k = 1; k <= 5; k++) begin
 +        label   = $sformatf("strobe %0d of the chain", k);
-+        nominal = first + 250us + (k - 1) * 300us;
++        nominal = first + short_spot + (k - 1) * long_spot;
 +        if (k == 5)
 +          flags_clear_all();
 +        if (arm_at[k - 1] == 99) begin
@@ -394,7 +423,7 @@ index ea49aaa..7aea6fa 100644
 +        predicted = taken < clear_last(swap[k - 1]);
 +        swap[k]   = predicted ? clear_last(swap[k - 1]) + 2 : taken + 2;
 +        if (predicted != waits[k - 1])
-+          fail($sformatf("%s: the figures give a strobe that %s, the plan's table one that %s", label,
++          fail($sformatf("%s: the figures give a strobe that %s, the chain's table one that %s", label,
 +                         predicted ? "waits" : "does not wait", waits[k - 1] ? "waits" : "does not wait"));
 +        note($sformatf("%s: taken %0d cycles %s the last cycle of the clear", label,
 +                       predicted ? clear_last(swap[k - 1]) - taken : taken - clear_last(swap[k - 1]),
@@ -455,6 +484,9 @@ index ea49aaa..7aea6fa 100644
 +      // E6: strobe 6 in the fit of spot 5 waits and, with MERGE_TRIP alone, does not
 +      // trip. Strobe 7 is taken in the cycle of that waiting swap, where SWAP_PENDING
 +      // still reads 1, and is a new late strobe: LATE_SWAP, and a trip with LATE_TRIP.
++      // Strobe 6 comes 100 us after strobe 5 with either lane count. That is after the
++      // 95 us of ring accesses that follow strobe 5, and with four lanes it leaves 45 us
++      // before the waiting swap for the 33 us of writes ahead of strobe 7.
 +      config_write(A_ILK_CFG, 32'h0000_2110, "ILK_CFG MERGE_TRIP");
 +      flags_clear_all();
 +      n = edge_after(strobe_time[5] + 100us);
@@ -612,7 +644,7 @@ index ea49aaa..7aea6fa 100644
 +      arm(1, "arm for the spots with hits");
 +      flags_clear_all();
 +
-+      // E5: spot A without hits, then strobe B 250 us later waits and trips. Hits then
++      // E5: spot A without hits, then strobe B a short spot later waits and trips. Hits then
 +      // come until B's swap, so B's buffer holds only hits of the next spot. A host that
 +      // arms again as soon as SWAP_PENDING falls is armed when that result is sent, and
 +      // it trips the interlock. E13: MERGE_TRIP is set in that fit, with TOL and NMIN
@@ -622,7 +654,7 @@ index ea49aaa..7aea6fa 100644
 +      strobe_time[0] = last_strobe;
 +      check_trip(n, 0, "spot A");
 +      take_spot(strobe_time[0], 0, "spot A");
-+      n = edge_after(strobe_time[0] + 250us);
++      n = edge_after(strobe_time[0] + short_spot);
 +      strobe_on_grid(n);
 +      strobe_time[1] = last_strobe;
 +      hits_on(1.0);
@@ -669,10 +701,10 @@ index ea49aaa..7aea6fa 100644
 +      arm(!model.arm_refused(1, 1, 0, 0), "ARM after the swap of strobe C");
 +      config_write(A_ILK_CFG, 32'h0000_1110, "ILK_CFG LATE_TRIP in the fit of spot C");
 +
-+      // E5: strobe D 250 us after C waits and trips, and hits come until its swap. The
++      // E5: strobe D a short spot after C waits and trips, and hits come until its swap. The
 +      // host reads and clears FLAGS, waits for SWAP_PENDING and then RESULT_BUSY to
 +      // fall, and arms: the result of D is sent while the chip is disarmed.
-+      n = edge_after(strobe_time[2] + 250us);
++      n = edge_after(strobe_time[2] + short_spot);
 +      strobe_on_grid(n);
 +      strobe_time[3] = last_strobe;
 +      hits_on(1.0);
@@ -706,6 +738,85 @@ index ea49aaa..7aea6fa 100644
      // RESETS, EACH ALONE IN MID-TRAFFIC
      task run_resets();
        ring_txn     t;
+@@ -2168,6 +2752,7 @@ package pgtrv_env_pkg;
+       logic [31:0] v;
+       realtime     release_time;
+       realtime     hits_from;
++      int          drops;
+       traffic.rf_period = 603.78125;
+       traffic.skew[2]   = -20000;
+       standard_start(1, 0.0, 0.0, 0);
+@@ -2355,6 +2940,29 @@ package pgtrv_env_pkg;
+       take_spot(last_strobe, 0, "first spot after rst_n");
+       check_counters(1, "after rst_n");
+       wait_results();
++
++      // INIT_DROP_CNT over eight datapath resets with hits of detector 7 in each clear.
++      // The datapath reset keeps the counter, so it never falls, and the eight clears
++      // take it past 15.
++      traffic.uncertain[7] = 1;
++      quiet_begin(0);
++      reg_read(A_INIT_DROP, v, 1, "INIT_DROP_CNT");
++      drops = v;
++      for (int k = 0; k < 8; k++) begin
++        reg_write(A_SOFT_RESET, KEY | 32'h2, 1, "datapath reset");
++        model.process_until(stamp_now());
++        model.dp_reset();
++        armed_expect = 0;
++        reg_read(A_INIT_DROP, v, 1, "INIT_DROP_CNT");
++        if (v < drops)
++          fail($sformatf("INIT_DROP_CNT fell from %0d to %0d over a datapath reset", drops, v));
++        drops = v;
++      end
++      quiet_end(4000.0);
++      traffic.uncertain[7] = 0;
++      note($sformatf("INIT_DROP_CNT %0d after eight more reset clears", drops));
++      if (drops < 16)
++        fail($sformatf("INIT_DROP_CNT %0d after eight more reset clears, which leaves its carries untested", drops));
+     endtask
+ 
+     // RESET EDGES SWEPT OVER CLOCK-CROSSING TRANSFERS
+@@ -2408,6 +3016,32 @@ package pgtrv_env_pkg;
+       restart_link(400.0);
+     endtask
+ 
++    // In test mode every reset follows rst_n alone, without the two edges of the
++    // synchronizers, so res_clk first rises on the third clk edge after rst_n rises
++    // where normal clocking takes the fifth.
++    task test_mode_reset();
++      int edges;
++      vif.test_mode = 1'b1;
++      repeat (10) @(posedge vif.clk);
++      vif.rst_n = 1'b0;
++      wait_ns(1000.0);
++      @(negedge vif.clk);
++      vif.rst_n = 1'b1;
++      edges = 0;
++      while (edges < 20) begin
++        @(posedge vif.clk);
++        edges++;
++        wait_ns(1.0);
++        if (vif.res_clk === 1'b1)
++          break;
++      end
++      if (edges != 3)
++        fail($sformatf("in test mode res_clk first rose on clk edge %0d after rst_n rose, not on edge 3", edges));
++      vif.test_mode = 1'b0;
++      repeat (10) @(posedge vif.clk);
++      repeat (70) @(posedge vif.ring_clk);
++    endtask
++
+     task run_reset_sweep();
+       ring_txn     t;
+       logic [31:0] v;
+@@ -2481,6 +3115,7 @@ package pgtrv_env_pkg;
+       end
+ 
+       test_clocking(3);
++      test_mode_reset();
+ 
+       // rst_n while both soft resets run
+       t = post_write(A_SOFT_RESET, KEY | 32'h3, 1, "both soft resets");
 diff --git a/tb/pgtrv_model.sv b/tb/pgtrv_model.sv
 index a109722..55cec1f 100644
 --- a/tb/pgtrv_model.sv
