@@ -289,8 +289,8 @@ CI_DIR := build/ci
 CHECK_FLOW_DB ?= $(FLOW_DIR)/3_scan_stitch.odb
 FLOW_CASES := $(CI_DIR)/cases
 EARLY_INPUT ?= $(EQUIV_NETLIST)
-CI_STEPS := ci-signoff ci-place check-flow check-flow-cases check-floorplan equiv signoff-early bench-four-lanes \
-  ci-eco1-bench eco1-bench-seeds
+CI_STEPS := ci-signoff ci-place check-flow check-flow-cases check-floorplan equiv signoff-early \
+  ci-eco1-bench eco1-bench-seeds ci-l4-bench l4-bench-seeds l4-signoff-early
 
 .PHONY: ci ci-signoff ci-place check-flow check-flow-cases signoff-early
 
@@ -473,42 +473,15 @@ clean:
 	rm -f $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.figures $(FLOW_DIR)/*.macros $(FLOW_DIR)/*.png
 	rm -rf $(SCAN_DIR) $(SCAN_CHAINS)
 
-# FOUR-LANE BENCH
-# The sign-off bench runs the chip's default lane count. This target builds the
-# same bench with FIT_LANES = 4 and the simulator options of sign-off, and its
-# workload run must pass and report four lanes. BENCH_LANES is the count that
-# the run expects in ID.
-BENCH4_DIR := build/bench_four_lanes
-BENCH_LANES ?= 4
-BENCH_MODELS := $(SRAM_MODELS) $(SCAN_DIR)/cells.v tests/scan_shift/clock_gates.v tests/scan_shift/pad_cells.v
-BENCH_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
-  --output-groups 4 --output-split-cfuncs 1000
-
-.PHONY: bench-four-lanes
-
-$(BENCH4_DIR)/obj/bench: design.json $(wildcard rtl/*.sv tb/*.sv) $(BENCH_MODELS)
-	mkdir -p $(BENCH4_DIR)
-	sources=$$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'); \
-	verilator $(BENCH_FLAGS) -DFIT_LANES=4 --Mdir $(BENCH4_DIR)/obj --cc --main --exe --prefix Vbench \
-	  --top-module pgtrv_tb -o bench -Itb -Irtl $(BENCH_MODELS) $$sources > $(BENCH4_DIR)/build.log 2>&1 \
-	  || (tail -20 $(BENCH4_DIR)/build.log; exit 1)
-	$(MAKE) -s -C $(BENCH4_DIR)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(BENCH4_DIR)/build.log 2>&1 \
-	  || (tail -20 $(BENCH4_DIR)/build.log; exit 1)
-
-bench-four-lanes: $(BENCH4_DIR)/obj/bench
-	$(BENCH4_DIR)/obj/bench +verilator+seed+1 +test=workload +fit_lanes=$(BENCH_LANES) +period_ns=8.695 \
-	  > $(BENCH4_DIR)/workload.log 2>&1
-	grep -E "^(FIGURE|CHECK FAILED|BENCH)" $(BENCH4_DIR)/workload.log
-	! grep -q "CHECK FAILED" $(BENCH4_DIR)/workload.log
-	grep -q "^FIGURE fit_lanes 4$$" $(BENCH4_DIR)/workload.log
-	grep -q "^BENCH PASS$$" $(BENCH4_DIR)/workload.log
-
 # BENCH AT MORE SEEDS
 # A patched copy's bench, built with the options of the sign-off bench, and
 # every run of its design description at each seed of BENCH_SEEDS: $(1) the
 # design description, $(2) the copy, $(3) the build folder, $(4) the seeds.
 BENCH_SEEDS := 2 3
+BENCH_MODELS := $(SRAM_MODELS) $(SCAN_DIR)/cells.v tests/scan_shift/clock_gates.v tests/scan_shift/pad_cells.v
+BENCH_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  --output-groups 4 --output-split-cfuncs 1000
 
 define bench_seeds_build
 	mkdir -p $(3)

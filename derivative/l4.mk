@@ -112,6 +112,14 @@ l4-picture: derivative/shrink_image.py l4-place
 	$(KLAYOUT) -zz -r derivative/shrink_image.py -rd source=$(L4_FLOW)/placed.png -rd width=480 \
 	  -rd output=doc/images/pgtrv_l4_placed.png
 
+# EARLY SIGN-OFF
+# CI does not place the derivative, so its early run reads the synthesized
+# netlist, where no taps are judged.
+.PHONY: l4-signoff-early
+
+l4-signoff-early: l4-synth
+	signoff run signoff/pgtrv_chip_l4.toml -j $(THREADS) --early $(L4_DIR)/synth/pgtrv_chip.v --out $(CI_DIR)/early_l4
+
 # BENCH
 # The derivative's sign-off bench, and every run again at two more simulator
 # seeds with the options of the sign-off bench. Sign-off runs seed 1.
