@@ -137,7 +137,7 @@ The first full layout (four lanes, whole sign-off run 007) was read against the 
      - The requirements make the lane count the sizing parameter, set after trial synthesis to the accepted value nearest the estimate of about 32,000 cells. Four lanes gave 50,003 cells at first synthesis, about 2,650 a lane, so two lanes come nearer, and the count was never set.
      - serious
      - FIT_LANES = 2 is the default; the sequencer and the lane wiring serve 2 and 4 lanes (plan, section Fit schedule).
-     - two-lane synthesis run record; bench at two lanes in sign-off, workload run at four lanes in CI
+     - two-lane synthesis run record; bench at two lanes in sign-off; since release 2.0 the derivative's bench at four lanes in CI
    * - F2
      - The final four-lane layout uses 47.4% of the core against the limit of at most 52%, so the die is 2,903.04 um where 52% gives 2,812.32 um. The floorplan allowed 20% and 3% for growth after scan where the layouts grew about 8%.
      - moderate
@@ -167,7 +167,7 @@ The two-lane schedule and its effects were reviewed against the requirements and
      - Two lanes double the shortest spot that gets its own result from 148 us to 291 us, and the interlock decision comes about 285 us after the strobe. Strobes every 148 us make every swap wait and every result mix two spots.
      - moderate
      - Stated in the plan (section Fit schedule) and the integration notes; the beam's shortest spot must be confirmed against 291 us at integration. Two lanes are the requirements' sizing choice (finding F1), and the four-lane build stays simulated.
-     - the deadline checks of every bench run at two lanes; `make bench-four-lanes`
+     - the deadline checks of every bench run at two lanes; the derivative's bench at four lanes (``make ci-l4-bench``, ``make l4-bench-seeds``)
    * - T3
      - A datapath reset during the 16 beats of a result had no stated outcome: the frame could end short or be completed after the chip was disarmed.
      - moderate
@@ -197,7 +197,7 @@ The two-lane schedule and its effects were reviewed against the requirements and
      - The interface specified four-lane behaviour that is neither laid out nor signed off.
      - minor
      - The plan states that the four-lane build is simulated only; the chip is the two-lane build.
-     - `make bench-four-lanes` in CI
+     - the four-lane workload run in CI until release 2.0, and since then the derivative's whole bench in CI (``make ci-l4-bench``, ``make l4-bench-seeds``)
 
 Fourth review: ECO 1 of release 1.1
 -----------------------------------
@@ -283,3 +283,48 @@ The review of release 1.0 (run 011) found no sizing or sign-off fault. The plan 
      - note
      - Exact figures in the plan, the interface note and the integration notes.
      - not tested: wording; the cycle counts behind it are those of E11
+
+Fifth review: the four-lane derivative
+--------------------------------------
+
+The review of release 1.1 (runs 013 and 015) found no sizing or sign-off fault. Its open items were the spot rate, since two lanes need about 290 us a spot where the requirements' 148 us is the four-lane figure, the size of ECO 1, and ``make signoff-1.0`` not run in full since the configuration split. The plan of release 2.0, the four-lane derivative ``pgtrv_chip_l4`` (plan, section Release 2.0: the four-lane derivative), was then given with the requirements to one reviewer who had no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Release 1.1's spot-trip run chains one 250 us spot and then 300 us spots, with its table of waits from the two-lane figures. On four lanes the clear ends about 16,727 cycles after a swap, so strobe 1 at 28,752 cycles does not wait, the run fails at once, and the cases of E1, E5, E6, E9 and E10 are never reached. The bench also took 16,727 as the last cycle of the clear after a swap that ends as res_clk rises, where the interface note gave 16,726 and the bench's own rule needs an even figure. A bench locked in that state would have left the derivative unable to pass.
+     - serious
+     - The four-lane busy figures are derived exactly (interface note, section Control and spot sequence; plan, section Release 2.0), the bench's figures and the note agree, and every run takes its figures and its spot chain from the lane count that ID reports. The bench is locked only after it passes at both lane counts.
+     - the bench at four lanes on the derivative's copy, every run at seeds 1, 2 and 3 (``pgtrv_chip_l4`` bench check and ``make l4-bench-seeds``), and at two lanes (``pgtrv_chip_eco1`` bench check and ``make eco1-bench-seeds``), run 020; "strobe in the cycle before the swap of strobe 1" fails with the old figure of 16,727
+   * - D2
+     - Fixing the outline at the first placement and then requiring that one grid step less exceed 52% decides the die at the noise level. The estimates of the final four-lane cells (1.049 to 1.066 mm2) straddle the limit of the 69-step core (1.061 mm2), so 2,116.8 um could fail the final check while 2,086.56 um goes over 52% after repair, and about 1% of spare cells alone could tip it.
+     - serious
+     - The outline is chosen before layout from the floorplan script's prediction at 51.5%, spares left out, as for release 1.0. The final check holds utilization to at most 52% with spares counted and shows the prediction for one step less over 51.5%.
+     - the floorplan script's figures at the chosen side and one step less (run 016: 50.6% at 2,116.8 um, 52.0% at 2,086.56 um); the final check on the derivative's layout and its die goal are not yet run
+   * - D3
+     - The plan's floorplan section named a stale figure for the locked die goal.
+     - minor
+     - The plan names the goals of the lock, at most 7.74e6 um2 for the two-lane chip and 8.09e6 um2 for the derivative (plan, sections Final outline and Release 2.0).
+     - not tested: wording; the goals check of each level's sign-off holds the die to its figure
+   * - D4
+     - The plan sized the derivative from the four-lane synthesis of 50,085 cells, which predates ECO 1.
+     - minor
+     - The derivative's own copy is synthesized and recorded before the outline is chosen.
+     - trial synthesis and placement run record (run 016: 49,988 cells, 828,069 um2, against 50,085 and 830,930 um2 before ECO 1)
+   * - D5
+     - Both parts report ID version 0x02, so a host that reads only the version cannot tell them apart.
+     - minor
+     - The host tells the parts apart by the lane byte, ID[7:0], which reads 2 on ``pgtrv_chip`` and 4 on ``pgtrv_chip_l4`` (interface note, section Register map; integration notes).
+     - the ID check of every bench run, which takes the lane count from ID, and the lock's goal on the lane count that the workload run reports (four for ``pgtrv_chip_l4``); ``make l4-bench-seeds`` checks that figure at seeds 2 and 3
+   * - D6
+     - A production derivative carries no spare cells for a later metal-only ECO, and spares would change the outline's choice if counted in it.
+     - minor
+     - Spare gate groups (inverter, NAND2, NOR2, AOI22, MUX2 and a buffer, about 1% of the cells) with tied inputs are spread over the bands and channels in the layout, kept out of the outline's choice, and named in the hand-off. Spare flip-flops go in only if they sit unclocked without breaking a check.
+     - not yet covered: the derivative's layout, after the bench is locked

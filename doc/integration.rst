@@ -5,6 +5,8 @@ pgtrv is a flat IHP SG13G2 chip (pgtrv_chip) in a 50-pad ring. It takes time-sta
 
 The chip is built with two fit lanes (FIT_LANES = 2, the default), and ID bits [7:0] read the lane count. ID bits [15:8] read the version, 0x02 for release 1.1 (ECO 1) and 0x01 for release 1.0. The fit takes 32,768 core cycles, and a result is due within 65,536 / 2 + 600 = 33,368 core cycles of the spot strobe, 290.1 us at 8.695 ns. The layout and sign-off figures below come from the release run of the two-lane layout (run 011). Two lanes make the shortest spot that is sure of its own result 290.3 us, and the interlock decision comes about 285 us after the strobe (plan, section Fit schedule), so the beam's shortest spot must be confirmed against these figures.
 
+The four-lane derivative of release 2.0 (pgtrv_chip_l4) is the same chip for beams with shorter spots, in the same package with the same bond order, pads, clocks and ports. It reads the same version, 0x02, in ID[15:8] and 4 in ID[7:0], so host software tells the two parts apart by the lane byte and takes the figures of its lane count. With four lanes the fit takes 16,384 cycles, a result is due within 16,984 cycles of the strobe (147.7 us), the shortest spot that is sure of its own result is 17,004 cycles (147.8 us), and a waiting swap waits at most 16,727 cycles (145.4 us). The derivative is so far synthesized and placed on trial only. Its die is chosen at 2,842.56 um square (8.08 mm2) with the pads on a wider pitch, against 2,782.08 um for release 1.1, and the cavity must take it. None of the layout and sign-off figures below applies to it.
+
 Package and bonding
 -------------------
 
@@ -169,7 +171,7 @@ For a beam whose spots may be shorter than 290.3 us we recommend setting both IL
 3. arms the chip again with the key;
 4. reads FLAGS once more. LATE_SWAP or OVERRUN set again means that a strobe came during steps 2 and 3, and the host then disarms the chip (ARM bit 0 low) and starts again at step 1.
 
-The result of a swap that waited counts the hits that came after its strobe, and it is applied if the chip is armed when its first beat leaves. A host that arms again as soon as SWAP_PENDING falls, without the wait for RESULT_BUSY, therefore lets that result decide the interlock (interface note, section Spot trips). An ARM write while SWAP_PENDING is high is refused (op 3, FLAGS.REFUSED) and is simply repeated later. With CTRL.HOLD clear the swap waits at most for one spot's fit, result and clear, 33,091 cycles (287.7 us). The bound of 290.3 us counts from the previous swap, so after one short spot the next few spots of 290.3 us or more can still wait and trip until the delay is made up (interface note, section Control and spot sequence). A host that keeps a buffer with CTRL.HOLD for diagnostic reads while LATE_TRIP is set trips on the next strobe.
+The result of a swap that waited counts the hits that came after its strobe, and it is applied if the chip is armed when its first beat leaves. A host that arms again as soon as SWAP_PENDING falls, without the wait for RESULT_BUSY, therefore lets that result decide the interlock (interface note, section Spot trips). An ARM write while SWAP_PENDING is high is refused (op 3, FLAGS.REFUSED) and is simply repeated later. With CTRL.HOLD clear the swap waits at most for one spot's fit, result and clear, 33,091 cycles (287.7 us), or 16,727 cycles (145.4 us) on the four-lane derivative. The bound of 290.3 us counts from the previous swap, so after one short spot the next few spots of 290.3 us or more can still wait and trip until the delay is made up (interface note, section Control and spot sequence). A host that keeps a buffer with CTRL.HOLD for diagnostic reads while LATE_TRIP is set trips on the next strobe.
 
 LATE_SWAP and OVERRUN are set whether a trip bit is set or not and whether the chip is armed or not, and a result trip sets no flag, so the flags alone do not tell a trip. The host tells the two kinds apart as follows, and both can hold after one trip:
 

@@ -90,7 +90,7 @@ Bits       Result word
            at 106 MHz); 0x80 when the detector is not valid
 =========  =====================================================================
 
-MIN_COUNT and ILK_CFG.TOL are read for each detector when its result byte is formed, which with two lanes happens for two detectors every 8,192 cycles of the fit, and NMIN when the first beat leaves. A write that changes them while a fit runs applies to the detectors formed after it, so the host changes MIN_COUNT, TOL and NMIN only while no fit runs. An ILK_CFG write that leaves TOL and NMIN as they are may come at any time, and its trip bits apply from the next strobe (section Spot trips). A detector is valid when its spot total is at least MIN_COUNT and its SAD minimum lies at a shift from 1 to 30. A positive shift means that the measured distribution lies later in phase than the reference. For a strobe that does not wait (Control and spot sequence), the result's last beat leaves within 65,536/FIT_LANES + 600 core cycles of the spot edge at the pin: 33,368 cycles (290.1 us) with the two lanes of the chip, 16,984 with four. For a strobe that waits, the same bound counts from its swap.
+MIN_COUNT and ILK_CFG.TOL are read for each detector when its result byte is formed, which happens for two detectors every 8,192 cycles of the fit with two lanes and for four with four lanes, and NMIN when the first beat leaves. A write that changes them while a fit runs applies to the detectors formed after it, so the host changes MIN_COUNT, TOL and NMIN only while no fit runs. An ILK_CFG write that leaves TOL and NMIN as they are may come at any time, and its trip bits apply from the next strobe (section Spot trips). A detector is valid when its spot total is at least MIN_COUNT and its SAD minimum lies at a shift from 1 to 30. A positive shift means that the measured distribution lies later in phase than the reference. For a strobe that does not wait (Control and spot sequence), the result's last beat leaves within 65,536/FIT_LANES + 600 core cycles of the spot edge at the pin: 33,368 cycles (290.1 us) with the two lanes of the chip, 16,984 with four. For a strobe that waits, the same bound counts from its swap.
 
 A datapath reset or rst_n during a result frame ends it at once. res_frame and res_d fall, the rest of the word is not sent, and a word that was loaded but had not started is discarded, so a receiver must drop any frame of fewer than 16 beats.
 
@@ -182,7 +182,8 @@ Address  Name           Access  Reset        Fields
 =======  =============  ======  ===========  ===========================================
 0x000    ID             RO      see fields   [31:16] 0x5047, [15:8] version 0x02
                                              (0x01 in release 1.0), [7:0]
-                                             FIT_LANES
+                                             FIT_LANES, 2 on pgtrv_chip and 4 on
+                                             pgtrv_chip_l4
 0x001    CTRL           RW      0            [0] DP_EN datapath enable, [1] HOLD keep
                                              the frozen buffer after the fit
 0x002    CHAN_EN        RW      0x000000FF   [7:0] detector channel enables
@@ -241,7 +242,7 @@ Address  Name           Access  Reset        Fields
                                              (0 A, 1 B), [10] valid
 =======  =============  ======  ===========  ===========================================
 
-ID version 0x02 and ILK_CFG bits 13:12 are the register changes of release 1.1 (ECO 1). In STATUS, SWAP_PENDING reads 1 from the cycle after the one in which a strobe is taken up to the cycle of its swap, FIT_BUSY while the fit runs, RESULT_BUSY from the swap until the result's last beat has left, CLEARING while the frozen buffer is cleared, and HELD while a fitted buffer is kept by CTRL.HOLD. RESULT_FLAGS follows the rules of section Interlock for the last result.
+ID version 0x02 and ILK_CFG bits 13:12 are the register changes of release 1.1 (ECO 1). The four-lane derivative of release 2.0 (pgtrv_chip_l4) has release 1.1's registers and version and reads 4 in ID[7:0], so a host tells the two parts apart by the lane byte. In STATUS, SWAP_PENDING reads 1 from the cycle after the one in which a strobe is taken up to the cycle of its swap, FIT_BUSY while the fit runs, RESULT_BUSY from the swap until the result's last beat has left, CLEARING while the frozen buffer is cleared, and HELD while a fitted buffer is kept by CTRL.HOLD. RESULT_FLAGS follows the rules of section Interlock for the last result.
 
 Macro numbers m in BIST_RESULT and BIST_FAIL: 0 u_hist_0_a, 1 u_hist_0_b, 2 u_hist_1_a, 3 u_hist_1_b, 4 to 7 u_ref_0 to u_ref_3. Counters and flags other than those noted are cleared only by rst_n. SPOT_TOTAL, RESULT_LO, RESULT_HI, RESULT_FLAGS, RF_PERIOD and RF_RECIP show datapath state and are also cleared by a datapath reset. DROP, GATE_DROP, PHASE_DROP and INIT_DROP_CNT saturate at 65,535; GLITCH_CNT, HIT_COUNT and SPOT_COUNT wrap. The reference memories are not reset by any reset, and their contents are unknown after power-up until BIST or the host writes them.
 

@@ -106,7 +106,7 @@ FIT_LANES is 2, the value nearest the size estimate among those the requirements
 
 Two lanes double the fit against the four first planned, so the shortest spot that is sure of its own result is 33,388 cycles (290.3 us) rather than 148 us, and the interlock decision comes about 285 us after the spot strobe. Shorter spots make the swaps wait and merge (interface note, section Control and spot sequence). The beam's shortest spot must be confirmed against this figure at integration.
 
-The RTL also builds FIT_LANES = 4, the first plan: lane j works on detector 4 j[1] + 2q + j[0] and reads reference macro j, lanes 0 and 1 share the count word of the a macro and lanes 2 and 3 that of the b macro, and q runs 0..1 (16,384 cycles). The four-lane build is simulated (a workload run in CI) but neither laid out nor signed off. Three, five or six lanes would need lanes to share rows and count words in another schedule and are not built.
+The RTL also builds FIT_LANES = 4, the first plan: lane j works on detector 4 j[1] + 2q + j[0] and reads reference macro j, lanes 0 and 1 share the count word of the a macro and lanes 2 and 3 that of the b macro, and q runs 0..1 (16,384 cycles). The four-lane build is the derivative of release 2.0 (section Release 2.0: the four-lane derivative). Three, five or six lanes would need lanes to share rows and count words in another schedule and are not built.
 
 After its 32 shifts a lane hands (A, B, C, m) to fit_result, whose shared sequential divider forms delta8. The hand-over stays valid for the 256 cycles of the lane's next first shift, and the two lanes finish together, so the second job waits about 10 cycles. With two lanes a pair of detectors finishes every 8,192 cycles, so only the last two divisions remain at the end of the fit.
 
@@ -138,7 +138,7 @@ two remaining divisions and result word            about 30
 total with two lanes                               about 32,860
 =================================================  ==========
 
-The requirement is 65,536 / FIT_LANES + 600 = 33,368 cycles (290.1 us at 8.695 ns). The frozen buffer's clear (256 cycles) follows the result, and its last cycle comes 33,090 or 33,091 cycles after the swap (interface note, section Control and spot sequence), before the earliest next swap at 33,368 cycles, and no hit is ever dropped for a clear (review finding R3). With four lanes the same steps give about 16,600 cycles against 16,984.
+The requirement is 65,536 / FIT_LANES + 600 = 33,368 cycles (290.1 us at 8.695 ns). The frozen buffer's clear (256 cycles) follows the result, and its last cycle comes 33,090 or 33,091 cycles after the swap (interface note, section Control and spot sequence), before the earliest next swap at 33,368 cycles, and no hit is ever dropped for a clear (review finding R3). With four lanes the bench measures 16,482 cycles against 16,984, and the clear's last cycle comes 16,726 or 16,727 cycles after the swap (section Release 2.0: the four-lane derivative).
 
 BIST
 ~~~~
@@ -188,7 +188,8 @@ The outline is fixed at RTL freeze, and ECO 1 keeps it. The final layout of the 
 ==========================  ==============================================
 Item                        Value
 ==========================  ==============================================
-die                         2,782.08 x 2,782.08 um (7.740 mm2), square
+die                         2,782.08 x 2,782.08 um (7.740 mm2), square, against the goal of at
+                            most 7.74e6 um2
 core                        2,056.32 x 2,056.32 um, 362.88 um in from each die edge
 standard-cell area          946,607 um2 (52,804 cells with the clock tree, repair and scan)
 macro area                  1,203,010 um2
@@ -279,3 +280,112 @@ Release 1.0's layout is signed off, so ECO 1 goes in as an ECO on its routed dat
 - eco/eco1_registers.txt lists the registers whose next state the patch changes: the two new trip bits, armed, FLAGS.REFUSED, the reply status and four read data bits (ID version bits 9:8, ILK_CFG bits 13:12). eco/eco1_cones.py takes their fan-in cones from the patched netlist back to registers, macros, pads and constants. A net whose function the routed database already computes, compared by structure with buffers, delay cells and inverter pairs left out, is taken from the database; the rest is added. Synthesis maps the whole netlist afresh, so the read multiplexers of the four read data bits come out in other gates and are added whole: 470 gates and 2 registers, against 219 cells of the old cones that are swept.
 - eco/eco1.tcl edits the routed database: it adds the cells, connects the changed registers, sweeps the gates, buffers and antenna diodes that fed only the old cones, places the new cells by the pins they connect to and legalizes them with every release cell locked, and adds the new registers as scan flip-flops to the chain nearest them (within 5% of the shortest chain). Repair holds every release cell at its size and every net the ECO did not touch as it is. Only the touched nets are routed again, in two rounds with extraction between them.
 - The ECO writes its database, DEF, netlists and GDS under build/eco1/flow, so that ``pgtrv_chip`` still judges release 1.0. Its sign-off configuration, ``pgtrv_chip_eco1``, has the locked limits, a frozen table whose start is the release 1.0 final DEF (the sign-off reads layouts only as DEF), and goals on cells moved (none), cells added and nets rerouted.
+
+Release 2.0: the four-lane derivative
+-------------------------------------
+
+Release 1.1 keeps two fit lanes, so a spot needs 33,388 cycles (290.3 us) to be sure of its own result, where the requirements' spot rate of about 148 us is the four-lane figure. The derivative ``pgtrv_chip_l4`` is release 1.1 (ECO 1 included) at four fit lanes for beams with short spots. It goes into the same package with the same bond order, pads, clocks, modes and ports, and is laid out afresh on a larger outline. Release 1.1 stays the two-lane part, and releases 1.0 and 1.1 stay buildable.
+
+=================  ==============================================================
+Item               Derivative
+=================  ==============================================================
+level              ``pgtrv_chip_l4``, top module ``pgtrv_chip``
+function           release 1.1's, with FIT_LANES = 4
+ID                 version 0x02 as in release 1.1, lane byte ID[7:0] = 4; a host
+                   tells the parts apart by the lane byte
+fit                65,536 / 4 = 16,384 cycles
+result deadline    65,536 / 4 + 600 = 16,984 cycles of the spot edge (147.7 us)
+shortest sure      17,004 cycles (147.8 us), the deadline and the 20 cycles of the
+spot               swap
+clocks, modes,     as ``pgtrv_chip``
+ports, pads
+cells              49,988 standard cells from synthesis (trial synthesis run record)
+die                2,842.56 um square, core 2,116.8 um (8.08 mm2, goal at most
+                   8.09e6 um2)
+=================  ==============================================================
+
+Sources
+~~~~~~~
+
+rtl/ stays frozen at release 1.0 and eco/eco1_rtl.patch as released. make builds the derivative's copy under build/l4/src (``make l4-src``): the release 1.0 RTL, the ECO 1 patch, and every default of FIT_LANES set to 4, so that the copy itself is four-lane and its sign-off bench overrides no parameter. A change that the layout calls for needs a reason from a report and goes into the copy only. The bench is the one of release 1.1 (eco/eco1_bench.patch on tb/), and every run takes its figures and its spot chain from the lane count that ID reports, so one bench serves both parts. Its design description is written by derivative/l4_design.py, which lists every test that the bench dispatches.
+
+Fit at four lanes
+~~~~~~~~~~~~~~~~~
+
+Lane j works on detector 4 j[1] + 2q + j[0] for q = 0, 1 and reads reference macro j. Lanes 0 and 1 share the count word of the a macro of the frozen buffer and lanes 2 and 3 that of the b macro, so each count-word read register feeds two lanes and every reference macro is read in every issue cycle of the fit (fit_seq enables all four). The sequencer loops q = 0..1, s = 0..31, b = 0..255, so the fit takes 16,384 cycles. fit_result's divider serves four jobs at the end of the fit instead of two.
+
+Busy figures
+~~~~~~~~~~~~
+
+The busy time after a swap follows from the lane count L. The fit takes 65,536 / L cycles, and the last pass leaves L divisions of 10 cycles each to fit_result, so the result word is loaded 65,536 / L + 10 L + 11 cycles after the swap cycle (16,435 with four lanes). The first beat leaves in that cycle or the next, with the phase of res_clk, and the 16 beats and the 256-cycle clear end 291 cycles after the load. So the clear's last cycle comes 65,536 / L + 10 L + 302 cycles after a swap cycle that ends as res_clk rises, and one cycle later after one that ends as it falls:
+
+=================================================  ==========  ==========
+Figure (core cycles, CTRL.HOLD clear)              Two lanes   Four lanes
+=================================================  ==========  ==========
+fit                                                32,768      16,384
+result load after the swap                         32,799      16,435
+clear's last cycle, swap ends as res_clk rises     33,090      16,726
+clear's last cycle, swap ends as res_clk falls     33,091      16,727
+waiting swaps one after another                    33,092      16,728
+result deadline, 65,536 / L + 600                  33,368      16,984
+shortest spot sure of its own result               33,388      17,004
+last beat after the strobe, bench                  32,842      16,482
+=================================================  ==========  ==========
+
+A waiting swap goes ahead in the second cycle after the clear's last cycle, which ends as res_clk rises, so waiting swaps are exactly clear's last cycle + 2 apart (16,728 cycles, 145.4 us, with four lanes). The shortest spot that is sure of its own result is the deadline and the 20 cycles of the swap (17,004 cycles, 147.8 us). The interface note (section Control and spot sequence) gives the rules that these figures serve, and the bench takes them from the lane count that ID reports.
+
+The four-lane spot chain of the bench has one spot of 110 us (12,651 cycles) after a swap and then spots of 156 us (17,941 cycles), each of which makes up 1,213 cycles:
+
+=======  ===========  ========================
+Strobe   Time (us)    Swap waits (cycles)
+=======  ===========  ========================
+0        0            none
+1        110          4,077
+2        266          2,864
+3        422          1,650
+4        578          437
+5        734          none
+=======  ===========  ========================
+
+As in the two-lane table, each wait can be one cycle more or less with the phase of the strobes against clk and res_clk, and strobe 5 is taken about 776 cycles after the clear's last cycle. The ring accesses of the run bound the short spot to about 101 to 122 us: the wait of strobe 1 must cover the 23 us of accesses ahead of the strobe in the cycle before its swap, and the strobe after spot C must come after the 101 us of accesses that follow C.
+
+Floorplan
+~~~~~~~~~
+
+The outline is chosen before layout as for release 1.0 (review finding D2). The floorplan script predicts the final cell area from the derivative's synthesized netlist, spares left out, and takes the smallest square on the 30.24 um core grid whose predicted utilization is at most 51.5%:
+
+- standard cells from synthesis 828,455 um2 with 9,371 flip-flops, and 135,982 um2 of scan swap;
+- predicted final cell area (828,455 + 135,982) x 1.08 x 1.02 = 1,062,424 um2;
+- with the macros' 1,203,010 um2 the side is sqrt(2,265,434 / 0.515) = 2,097.4 um, which the grid rounds up to 2,116.8 um (70 steps), for a predicted utilization of 50.6%;
+- one step less, 2,086.56 um, would give 52.0%, over both the target and the limit;
+- the die adds 362.88 um on each side, 2,842.56 um (8,080,147 um2, under the goal of 8.09e6 um2).
+
+The prediction holds the side until the predicted cell area grows by about 42,000 um2 (4%), about one fit lane. The final check will hold the layout to at most 52% with spares counted. The bands of release 1.0 stay, and the 60.48 um that the side gains go to the two channels, 30.24 um (8 rows) each, since each channel gains a fit lane (about 40,000 um2 from synthesis) and every other band changes by under 1% (trial synthesis run record).
+
+===================  ===========  ===============================================================
+Band                 Height (um)  Contents
+===================  ===========  ===============================================================
+south band           300          as release 1.0
+reference row S      191          u_ref_2, u_ref_3, pins up
+channel S            260.24       fit lanes 2 and 3, read registers, read-modify-write for
+                                  detectors 4-7, BIST comparators
+histogram row S      220          u_hist_0_b, u_hist_1_b, pins down
+middle band          230          as release 1.0
+histogram row N      220          u_hist_0_a, u_hist_1_a, pins up
+channel N            260.24       fit lanes 0 and 1, read registers, read-modify-write for
+                                  detectors 0-3, BIST comparators
+reference row N      191          u_ref_0, u_ref_1, pins down
+north band           rest         ring_link beside the ring pads
+===================  ===========  ===============================================================
+
+A lane has about 140 nets to fit_seq and fit_result in the middle band and about 80 to its macros, so without a constraint the placer drew lanes 2 and 3 into channel N, 2,000 um from the count word they read (trial placement run record). Each pair of lanes is therefore held to the middle of its channel by a placement region, which takes the lanes' registers and the logic cells that feed only them, is as wide as their area needs at the placement density, and leaves four rows beside each macro row to the read registers (lane regions run record).
+
+Spare cells
+~~~~~~~~~~~
+
+A production derivative carries spares for later metal-only ECOs: groups of spare gates (inverter, NAND2, NOR2, AOI22, MUX2 and a buffer) with tied inputs, spread over the bands and channels, about 1% of the cells (review finding D6). They take no part in choosing the outline and are counted in the final utilization. Spare flip-flops go in only if they can sit unclocked without breaking a check. The spares, their names and locations come with the derivative's layout, after the bench is locked, and are a hand-off view.
+
+Scan and BIST
+~~~~~~~~~~~~~
+
+Four chains within 5% over the derivative's 9,371 flip-flops, in on the same link pads and out on res_d[3:0]. BIST is as in release 1.1, since the four lanes change no macro path.
