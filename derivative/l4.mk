@@ -28,7 +28,8 @@ $(L4_RTL_DONE): $(wildcard rtl/*.sv) $(ECO1_RTL_PATCH)
 	test $$declared -gt 0 && test $$set -eq $$declared
 	touch $@
 
-$(L4_DESIGN): design.json $(wildcard tb/*.sv tb/*.svh) $(ECO1_BENCH_PATCH) derivative/l4_design.py $(L4_RTL_DONE)
+$(L4_DESIGN): design.json $(wildcard tb/*.sv tb/*.svh) $(ECO1_BENCH_PATCH) derivative/l4_design.py eco/eco1_design.py \
+  $(L4_RTL_DONE)
 	rm -rf $(L4_SRC)/tb $(L4_SRC)/design.json
 	cp -r tb design.json $(L4_SRC)/
 	patch -p1 --no-backup-if-mismatch -d $(L4_SRC) < $(ECO1_BENCH_PATCH)

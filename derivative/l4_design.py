@@ -8,8 +8,12 @@ that a run added to the bench is never left out of sign-off. The result goes
 to standard output.
 """
 import json
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco"))
+from eco1_design import moved_design  # noqa: E402
 
 ENV_FILE = "tb/pgtrv_env.sv"
 
@@ -33,18 +37,13 @@ def main():
     with open(path) as handle:
         design = json.load(handle)
 
-    def moved(name):
-        return f"{prefix}/{name}"
-
-    tests = bench_tests(moved(ENV_FILE))
+    tests = bench_tests(f"{prefix}/{ENV_FILE}")
     listed = [re.fullmatch(r"\+test=(\w+)", run) for run in design["bench"]["plusargs"]]
     if None in listed or sorted(m.group(1) for m in listed) != sorted(tests):
         sys.exit(f"{path}: runs {design['bench']['plusargs']} are not the bench's tests {tests}")
 
-    design["files"] = [moved(name) for name in design["files"]]
-    design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]
+    design = moved_design(design, prefix)
     design["bench"]["plusargs"] = [f"+test={name}" for name in tests]
-    design["model"] = moved(design["model"])
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write("\n")
 

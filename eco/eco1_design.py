@@ -9,20 +9,23 @@ import json
 import sys
 
 
-def main():
-    if len(sys.argv) != 3:
-        sys.exit(__doc__)
-    path, prefix = sys.argv[1], sys.argv[2].rstrip("/")
-    with open(path) as handle:
-        design = json.load(handle)
-
+def moved_design(design, prefix):
     def moved(name):
         return f"{prefix}/{name}"
 
     design["files"] = [moved(name) for name in design["files"]]
     design["bench"]["files"] = [moved(name) for name in design["bench"]["files"]]
     design["model"] = moved(design["model"])
-    json.dump(design, sys.stdout, indent=2)
+    return design
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    path, prefix = sys.argv[1], sys.argv[2].rstrip("/")
+    with open(path) as handle:
+        design = json.load(handle)
+    json.dump(moved_design(design, prefix), sys.stdout, indent=2)
     sys.stdout.write("\n")
 
 
