@@ -354,7 +354,7 @@ Floorplan
 
 The outline is chosen before layout as for release 1.0 (review finding D2). The floorplan script predicts the final cell area from the derivative's synthesized netlist, spares left out, and takes the smallest square on the 30.24 um core grid whose predicted utilization is at most 51.5%:
 
-- standard cells from synthesis 828,455 um2 with 9,371 flip-flops, and 135,982 um2 of scan swap;
+- standard cells of the netlist 828,455 um2 as the floorplan script measures them, with 9,371 flip-flops, and 135,982 um2 of scan swap;
 - predicted final cell area (828,455 + 135,982) x 1.08 x 1.02 = 1,062,424 um2;
 - with the macros' 1,203,010 um2 the side is sqrt(2,265,434 / 0.515) = 2,097.4 um, which the grid rounds up to 2,116.8 um (70 steps), for a predicted utilization of 50.6%;
 - one step less, 2,086.56 um, would give 52.0%, over both the target and the limit;
