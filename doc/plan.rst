@@ -314,6 +314,28 @@ Fit at four lanes
 
 Lane j works on detector 4 j[1] + 2q + j[0] for q = 0, 1 and reads reference macro j. Lanes 0 and 1 share the count word of the a macro of the frozen buffer and lanes 2 and 3 that of the b macro, so each count-word read register feeds two lanes and every reference macro is read in every issue cycle of the fit (fit_seq enables all four). The sequencer loops q = 0..1, s = 0..31, b = 0..255, so the fit takes 16,384 cycles. fit_result's divider serves four jobs at the end of the fit instead of two.
 
+Result latency at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a strobe that does not wait, with no hit in the pipeline, the steps are exact:
+
+=================================================  ==============  ==============
+Step                                               Two lanes       Four lanes
+=================================================  ==============  ==============
+spot edge to the strobe being taken                2 or 3          2 or 3
+strobe taken to swap                               2               2
+fit, 65,536 / L                                    32,768          16,384
+the last pass's L divisions, 10 cycles each        20              40
+lane pipeline, hand-over and result word load      11              11
+load to first beat, with the phase of res_clk      3 or 4          3 or 4
+16 beats, first to last                            30              30
+spot edge to last beat                             32,836 to       16,472 to
+                                                   32,838          16,474
+deadline, 65,536 / L + 600                         33,368          16,984
+=================================================  ==============  ==============
+
+Hits still in the phase and read-modify-write pipeline at the strobe delay the swap by up to about 12 cycles. The bench measures the last beat 32,842 cycles after the spot edge with two lanes and 16,482 with four (run 020), which leaves 502 cycles to the four-lane deadline. Without hits its first beats come 32,802 and 16,438 cycles after the swap.
+
 Busy figures
 ~~~~~~~~~~~~
 
