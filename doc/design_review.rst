@@ -287,7 +287,7 @@ The review of release 1.0 (run 011) found no sizing or sign-off fault. The plan 
 Fifth review: the four-lane derivative
 --------------------------------------
 
-The review of release 1.1 (runs 013 and 015) found no sizing or sign-off fault. Its open items were the spot rate, since two lanes need about 290 us a spot where the requirements' 148 us is the four-lane figure, the size of ECO 1, and ``make signoff-1.0`` not run in full since the configuration split. The plan of release 2.0, the four-lane derivative ``pgtrv_chip_l4`` (plan, section Release 2.0: the four-lane derivative), was then given with the requirements to one reviewer who had no part in it.
+The review of release 1.1 (runs 013 and 015) found no sizing or sign-off fault. Its open items were the spot rate, since two lanes need about 290 us a spot where the requirements' 148 us is the four-lane figure, the size of ECO 1, and ``make signoff-1.0`` not run in full since the configuration split. The plan of release 2.0, the four-lane derivative ``pgtrv_chip_l4`` (plan, section Release 2.0: the four-lane derivative), was then given with the requirements to one reviewer who had no part in it. D1 to D6 came from that reading, before the bench and the derivative's copy were made. D7 to D15 came from a second reading of the changed specification by another reviewer, after the bench had been made lane-generic. The cases named below are those of bench run `test=spot_trips` unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +328,48 @@ The review of release 1.1 (runs 013 and 015) found no sizing or sign-off fault. 
      - minor
      - Spare gate groups (inverter, NAND2, NOR2, AOI22, MUX2 and a buffer, about 1% of the cells) with tied inputs are spread over the bands and channels in the layout, kept out of the outline's choice, and named in the hand-off. Spare flip-flops go in only if they sit unclocked without breaking a check.
      - not yet covered: the derivative's layout, after the bench is locked
+   * - D7
+     - Figures and examples true only at two lanes stood without saying so: a waiting swap's busy time of 33,090 cycles, spots of 290.3 us that can still wait, the 250 us and 300 us chain, the 250 us and 400 us example of a mixed result, and in the integration notes the decision about 285 us after the strobe and the 33,368-cycle deadline. On the derivative a 250 us spot is 28,752 cycles, beyond the four-lane clear's last cycle, so no strobe of those examples waits.
+     - moderate
+     - Each figure is given for both lane counts, with four-lane examples (one 110 us spot then 156 us spots; a 110 us spot then one of 200 us) in the interface note and the integration notes.
+     - the four-lane chain of strobes 0 to 5 and spots A to D, whose waits and outcomes the run derives from the lane count; the wording itself is not tested
+   * - D8
+     - The plan said that the first beat leaves in the cycle of the result load or the next, where its own latency table and the bench's first beats (32,802 and 16,438 cycles after the swap, 32,799 + 3 and 16,435 + 3) give three or four cycles.
+     - moderate
+     - The first beat leaves three cycles after the load when the swap cycle ends as res_clk rises and four when it ends as it falls, and the clear's last cycle comes 291 or 292 cycles after the load (plan, section Release 2.0).
+     - the first beats of results 1 to 7 against the swaps that the figures give, at both lane counts
+   * - D9
+     - The chain tables allowed each wait one cycle more or less, but with the phase of swap 0 against res_clk and of the strobes against clk the waits reach two more (strobe 1 at four lanes 4,077 to 4,079; strobes 2 and 4 at two lanes 2,929 to 2,931 and 108 to 110). The four-lane table's waits came from the exact times, not from the rounded cycle counts it gave.
+     - moderate
+     - The tables state one cycle less or up to two more, that the strobes are placed at the given times from strobe 0 at a clk period of exactly 8.695 ns, and the ranges of the closest strobes.
+     - the chain of strobes 0 to 5, which derives each outcome at run time and fails a strobe taken in the clear's last cycle, where either outcome is allowed
+   * - D10
+     - The exact busy figures, the exact spacing of waiting swaps and the chain tables hold only with no hit in the pipeline, which no table said. With hits a swap also waits for the drain, and no rule gave that for a waiting swap.
+     - moderate
+     - The tables state the condition, and a waiting swap goes ahead once the pipeline has drained, as for a strobe that does not wait (interface note, section Control and spot sequence; plan). The integration notes give the longest wait from the previous swap (33,093 or 16,729 cycles) and say that only the drain adds to it.
+     - "second edge in the drain of strobe C, MERGE_TRIP" (amid hits) at both lane counts; the chain runs with no hits
+   * - D11
+     - The plan's older latency table summed to about 32,860 cycles with 32 cycles of beats and about 30 of divisions, against the exact 32,836 to 32,838, and said that the clear ends before the earliest next swap at 33,368 cycles, where a waiting swap comes at 33,092.
+     - minor
+     - The older table is replaced by a short text and the exact table of section Release 2.0, and the clear is said to end two cycles before the next swap at the earliest.
+     - the latency check of every run against the deadline of its lane count
+   * - D12
+     - The four-lane chain's cycle counts hold at 8.695 ns, not at 115 MHz exactly (8.6957 ns), where strobe 4's wait moves by 5 cycles.
+     - minor
+     - The plan states the period that the chain assumes, the bench's.
+     - the sign-off bench's period of 8.695 ns
+   * - D13
+     - The bound of the short spot by the run's ring accesses (101 to 122 us) could not be rebuilt from the plan, which named a spot C that it does not define.
+     - note
+     - The plan gives the bound as a property of the bench's run only.
+     - not tested: a property of the bench, which fails a strobe planned too early ("comes late")
+   * - D14
+     - The outline leaves about 42,000 um2 of predicted growth, less than one fit lane (about 50,700 um2 with its scan swap), and the next grid step gives 8.25e6 um2, over the die goal, which the plan did not say.
+     - note
+     - The plan states the headroom and that growth beyond it must be met within the 2,116.8 um core up to the 52% limit.
+     - not yet covered: the final floorplan check and the die goal on the derivative's layout
+   * - D15
+     - The shortest sure spots in us (147.8 and 290.3) are rounded below the cycle figures (17,004 and 33,388 cycles are 147.85 and 290.31 us).
+     - note
+     - The interface note and the plan say that tests use the cycle figures and the times in us are rounded.
+     - not tested: wording

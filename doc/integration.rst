@@ -71,7 +71,7 @@ ring_clk    38    100 ns (10 MHz)           3.0 ns              shared by every 
 res_clk     27    17.39 ns, output          0.522 ns            clk/2 from a divider in result_tx
 ==========  ====  ========================  ==================  ==========================================
 
-clk, lnk_clk and ring_clk are asynchronous to each other, and every crossing goes through a synchronizer. The only relation between them is that clk must run at least eight times faster than ring_clk, so that a ring request crosses into the core and back within the four ring cycles before its response is sent. spot and rst_n are asynchronous inputs and interlock an asynchronous output. spot is taken on its rising edge, two or three core cycles later, and must stay high and low for at least 30 ns each. With CTRL.HOLD clear, a strobe 33,368 core cycles or more after the previous swap never waits (interface note, section Control and spot sequence).
+clk, lnk_clk and ring_clk are asynchronous to each other, and every crossing goes through a synchronizer. The only relation between them is that clk must run at least eight times faster than ring_clk, so that a ring request crosses into the core and back within the four ring cycles before its response is sent. spot and rst_n are asynchronous inputs and interlock an asynchronous output. spot is taken on its rising edge, two or three core cycles later, and must stay high and low for at least 30 ns each. With CTRL.HOLD clear, a strobe 33,368 core cycles (16,984 on the four-lane derivative) or more after the previous swap never waits (interface note, section Control and spot sequence).
 
 res_clk runs continuously and is low while rst_n is low. The clk edge that raises res_clk also toggles the divider whose output clocks the result registers, so res_d and res_frame change just after res_clk rises at the pins. The receiver samples them on the next rising edge of res_clk, one period (17.39 ns) later, and they must be valid 7.8 ns before it. res_frame is high for exactly the 16 beats of a result, and res_d and res_frame are low between results.
 
@@ -155,23 +155,23 @@ after a late or merged strobe with its trip bit set    high
 
 An ARM write with the key 0x5AC3 in bits [31:16] and bit 0 set arms the chip, and it is refused while REF_VALID is low or BIST runs. A trip happens when a result is sent and at least ILK_CFG.NMIN detectors exceed the tolerance (interface note, section Interlock).
 
-The constraints hold the pin within 10 ns of the deciding registers, with the pad and the 10 pF load, in every mode. A trip clears the armed state on the second clk edge after the edge that launches the result's first beat, so the pin rises within about 27.4 ns (two core cycles and 10 ns) of that edge, before the result's last beat and so within the 33,368-cycle deadline. rst_n drives the pin high without a clock, through the asynchronous assertion of the clk domain's reset synchronizer.
+The constraints hold the pin within 10 ns of the deciding registers, with the pad and the 10 pF load, in every mode. A trip clears the armed state on the second clk edge after the edge that launches the result's first beat, so the pin rises within about 27.4 ns (two core cycles and 10 ns) of that edge, before the result's last beat and so within the deadline of 33,368 cycles (16,984 on the four-lane derivative). rst_n drives the pin high without a clock, through the asynchronous assertion of the clk domain's reset synchronizer.
 
 Spot trips (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two fit lanes give every spot of 290.3 us or longer its own result. A shorter spot can make its swap wait, so its histogram takes hits of the next spot, and a strobe during the wait is merged and has no result of its own. The result that then decides the interlock is that of a mixed spot, and it comes about 285 us after the strobe. Release 1.1 (ECO 1) can trip the interlock at the strobe instead (interface note, section Spot trips).
+Two fit lanes give every spot of 290.3 us or longer its own result, and four lanes every spot of 147.8 us or longer. A shorter spot can make its swap wait, so its histogram takes hits of the next spot, and a strobe during the wait is merged and has no result of its own. The result that then decides the interlock is that of a mixed spot, and it comes about 285 us after the strobe with two lanes and about 143 us with four. Release 1.1 (ECO 1) can trip the interlock at the strobe instead (interface note, section Spot trips).
 
 A spot trip raises the interlock pin within four core cycles and 10 ns (about 45 ns) of the edge on the spot pin.
 
-For a beam whose spots may be shorter than 290.3 us we recommend setting both ILK_CFG.LATE_TRIP (bit 12) and MERGE_TRIP (bit 13), for example ILK_CFG = 0x3340 for NMIN 3 and TOL 64. The beam then stops at the first strobe whose spot cannot get its own result, rather than on a result that mixes two spots. After a trip the host:
+For a beam whose spots may be shorter than 290.3 us (147.8 us on the four-lane derivative) we recommend setting both ILK_CFG.LATE_TRIP (bit 12) and MERGE_TRIP (bit 13), for example ILK_CFG = 0x3340 for NMIN 3 and TOL 64. The beam then stops at the first strobe whose spot cannot get its own result, rather than on a result that mixes two spots. After a trip the host:
 
 1. reads FLAGS and RESULT_FLAGS to learn the cause, and clears LATE_SWAP and OVERRUN;
 2. polls STATUS until SWAP_PENDING (bit 1) is low, which happens when the waiting swap has gone ahead, and then until RESULT_BUSY (bit 3) is low, which happens when the result of that swap has been sent;
 3. arms the chip again with the key;
 4. reads FLAGS once more. LATE_SWAP or OVERRUN set again means that a strobe came during steps 2 and 3, and the host then disarms the chip (ARM bit 0 low) and starts again at step 1.
 
-The result of a swap that waited counts the hits that came after its strobe, and it is applied if the chip is armed when its first beat leaves. A host that arms again as soon as SWAP_PENDING falls, without the wait for RESULT_BUSY, therefore lets that result decide the interlock (interface note, section Spot trips). An ARM write while SWAP_PENDING is high is refused (op 3, FLAGS.REFUSED) and is simply repeated later. With CTRL.HOLD clear the swap waits at most for one spot's fit, result and clear, 33,091 cycles (287.7 us), or 16,727 cycles (145.4 us) on the four-lane derivative. The bound of 290.3 us counts from the previous swap, so after one short spot the next few spots of 290.3 us or more can still wait and trip until the delay is made up (interface note, section Control and spot sequence). A host that keeps a buffer with CTRL.HOLD for diagnostic reads while LATE_TRIP is set trips on the next strobe.
+The result of a swap that waited counts the hits that came after its strobe, and it is applied if the chip is armed when its first beat leaves. A host that arms again as soon as SWAP_PENDING falls, without the wait for RESULT_BUSY, therefore lets that result decide the interlock (interface note, section Spot trips). An ARM write while SWAP_PENDING is high is refused (op 3, FLAGS.REFUSED) and is simply repeated later. With CTRL.HOLD clear a waiting swap goes ahead at most 33,093 cycles (287.7 us) after the swap before it, or 16,729 cycles (145.5 us) on the four-lane derivative, and later only by the drain of hits in the pipeline. The bound of 290.3 us (147.8 us) counts from the previous swap, so after one short spot the next few spots of that length or more can still wait and trip until the delay is made up (interface note, section Control and spot sequence). A host that keeps a buffer with CTRL.HOLD for diagnostic reads while LATE_TRIP is set trips on the next strobe.
 
 LATE_SWAP and OVERRUN are set whether a trip bit is set or not and whether the chip is armed or not, and a result trip sets no flag, so the flags alone do not tell a trip. The host tells the two kinds apart as follows, and both can hold after one trip:
 

@@ -115,7 +115,7 @@ A strobe that does not wait also keeps SWAP_PENDING set until its swap, while th
 
 While LATE_TRIP or MERGE_TRIP is set, an ARM write with bit 0 high is refused (FLAGS.REFUSED, op 3) as long as STATUS.SWAP_PENDING is set, the drain of a strobe that does not wait included, and the host simply repeats an ARM write refused then. The refusal follows the trip bits as they stand when the write is executed, so with both bits cleared the chip can be armed while a swap waits. An ARM write with bit 0 low is never refused for a pending swap.
 
-The refusal keeps the chip from being armed while the old buffer still takes hits after a late strobe. It does not keep the result of that swap from deciding the interlock. The result counts every hit up to the swap, those that came after the strobe included, and it is applied like any other if the chip is armed when its first beat leaves. A host that arms again as soon as SWAP_PENDING falls is armed by then. For example, when a spot of 250 us is followed by one of 400 us, the late swap goes ahead about 288 us after the first strobe, the host arms again, the first beat of the mixed result leaves at about 573 us and decides the interlock, and the next strobe at 650 us does not wait. A host that wants no such result to decide also waits for STATUS.RESULT_BUSY to fall after the swap before it arms (integration notes, section Spot trips).
+The refusal keeps the chip from being armed while the old buffer still takes hits after a late strobe. It does not keep the result of that swap from deciding the interlock. The result counts every hit up to the swap, those that came after the strobe included, and it is applied like any other if the chip is armed when its first beat leaves. A host that arms again as soon as SWAP_PENDING falls is armed by then. For example, with two lanes, when a spot of 250 us is followed by one of 400 us, the late swap goes ahead about 288 us after the first strobe, the host arms again, the first beat of the mixed result leaves at about 573 us and decides the interlock, and the next strobe at 650 us does not wait. With four lanes a spot of 110 us followed by one of 200 us does the same: the late swap goes ahead about 145 us after the first strobe, the first beat of the mixed result leaves at about 288 us, and the next strobe at 310 us does not wait. A host that wants no such result to decide also waits for STATUS.RESULT_BUSY to fall after the swap before it arms (integration notes, section Spot trips).
 
 With LATE_TRIP and MERGE_TRIP both 0 the chip behaves as release 1.0 apart from the version in ID.
 
@@ -266,9 +266,9 @@ The chip holds two histogram buffers. The active one takes increments while the 
 
 Clearing CTRL.DP_EN stops new strobes and new hits, and lets a waiting or running swap, fit, result and clear finish. With CTRL.HOLD clear, a strobe that comes 65,536/FIT_LANES + 600 core cycles or more after the previous swap never waits, since the result and the clear are over by then. A strobe that did not wait swaps within 20 cycles of its edge, so spots of at least 33,388 cycles (290.3 us) never wait with two lanes, and spots of at least 17,004 cycles (147.8 us) with four. Shorter spots can make the swaps wait, and a strobe during a waiting swap is merged with it (OVERRUN), so the shortest spot the chip resolves is set by the lane count.
 
-The exact busy time decides which strobes wait. With CTRL.HOLD clear and the two lanes of the chip, the last cycle of the clear comes 33,090 core cycles after the swap when the swap's cycle ends as res_clk rises, and 33,091 when it ends as res_clk falls, because the result's beats follow res_clk (16,726 and 16,727 with four lanes). A strobe taken before that last cycle waits, one taken in it may wait or not, and one taken later does not. A swap that waits goes ahead in the second cycle after the last cycle of the clear when no hit is in the pipeline. That cycle ends as res_clk rises, so swaps that wait one after another are exactly 33,092 cycles (287.7 us) apart, and 16,728 cycles (145.4 us) with four lanes.
+The exact busy time decides which strobes wait. With CTRL.HOLD clear and the two lanes of the chip, the last cycle of the clear comes 33,090 core cycles after the swap when the swap's cycle ends as res_clk rises, and 33,091 when it ends as res_clk falls, because the result's beats follow res_clk (16,726 and 16,727 with four lanes). A strobe taken before that last cycle waits, one taken in it may wait or not, and one taken later does not. A swap that waits goes ahead in the second cycle after the last cycle of the clear when no hit is in the pipeline, and otherwise once the pipeline has drained, which takes as long as the drain of a strobe that does not wait. The second cycle ends as res_clk rises, so with no hit in the pipeline at either swap, swaps that wait one after another are exactly 33,092 cycles (287.7 us) apart, and 16,728 cycles (145.4 us) with four lanes. Every figure here is in core cycles, and the times in us are rounded.
 
-The bound counts from the previous swap, not from the previous strobe. A swap that waited goes ahead when the clear before it ends, and its own fit, result and clear then take those 33,090 cycles again. So after one late swap, spots of 290.3 us or longer can still wait, and with LATE_TRIP set trip, until the deficit is made up. For example, when one spot of 250 us is followed by spots of 300 us, the strobe that ends the short spot waits, and so do the next three. The fourth strobe after it is the first that does not wait (plan, section Release 1.1: ECO 1).
+The bound counts from the previous swap, not from the previous strobe. A swap that waited goes ahead when the clear before it ends, and its own fit, result and clear then take those 33,090 cycles again (16,726 with four lanes). So after one late swap, spots of 290.3 us or longer (147.8 us with four lanes) can still wait, and with LATE_TRIP set trip, until the deficit is made up. For example, with two lanes, when one spot of 250 us is followed by spots of 300 us, the strobe that ends the short spot waits, and so do the next three. The fourth strobe after it is the first that does not wait (plan, section Release 1.1: ECO 1). With four lanes one spot of 110 us followed by spots of 156 us does the same (plan, section Release 2.0: the four-lane derivative).
 
 HOLD is read when the result's last beat leaves: a clear that has started always completes, and HOLD set during it takes effect at the next result. RESULT_LO, RESULT_HI and RESULT_FLAGS change together when a result word is loaded, a few cycles before its first beat, and hold until the next one. They are read in separate ring frames, so a host that needs both halves of one word reads RESULT_HI, RESULT_LO and RESULT_HI again, and repeats if the two RESULT_HI reads differ.
 

@@ -126,19 +126,9 @@ A detector may run up to 640 ns ahead of RF and its merge partner up to 640 ns b
 Result latency
 ~~~~~~~~~~~~~~
 
-=================================================  ==========
-Step                                               Core cycles
-=================================================  ==========
-spot synchronizer and edge detect                  3
-phase and read-modify-write pipeline drain         about 12
-fit, 65,536 / FIT_LANES                            32,768
-lane pipeline and hand-over                        about 10
-two remaining divisions and result word            about 30
-16 beats at clk/2                                  32
-total with two lanes                               about 32,860
-=================================================  ==========
+A strobe that does not wait is taken two or three cycles after the spot edge and swaps two cycles later with no hit in the pipeline, or once the phase and read-modify-write pipeline has drained (about 12 cycles). The fit then takes 65,536 / FIT_LANES cycles, the divisions of the last pass, the result word and the 16 beats at clk/2 follow, and the last beat leaves 32,836 to 32,838 cycles after the spot edge with two lanes and no hit in the pipeline. Section Release 2.0 gives the steps exactly for both lane counts.
 
-The requirement is 65,536 / FIT_LANES + 600 = 33,368 cycles (290.1 us at 8.695 ns). The frozen buffer's clear (256 cycles) follows the result, and its last cycle comes 33,090 or 33,091 cycles after the swap (interface note, section Control and spot sequence), before the earliest next swap at 33,368 cycles, and no hit is ever dropped for a clear (review finding R3). With four lanes the bench measures 16,482 cycles against 16,984, and the clear's last cycle comes 16,726 or 16,727 cycles after the swap (section Release 2.0: the four-lane derivative).
+The requirement is 65,536 / FIT_LANES + 600 = 33,368 cycles (290.1 us at 8.695 ns). The frozen buffer's clear (256 cycles) follows the result, and its last cycle comes 33,090 or 33,091 cycles after the swap (interface note, section Control and spot sequence). The next swap comes two cycles after that at the earliest, so no hit is ever dropped for a clear (review finding R3). With four lanes the bench measures 16,482 cycles against 16,984, and the clear's last cycle comes 16,726 or 16,727 cycles after the swap (section Release 2.0: the four-lane derivative).
 
 BIST
 ~~~~
@@ -263,7 +253,7 @@ Strobe   Time (us)    Swap waits (cycles)
 5        1,450        none
 =======  ===========  ========================
 
-The waits are counted from the cycle in which the strobe is taken to the last cycle of the clear before its swap. Each can be one cycle more or less, with the phase of the strobes against clk and res_clk. Strobe 4 is taken about 108 cycles before the last cycle of the clear and strobe 5 about 1,302 cycles after it, so the outcome of neither turns on a single cycle.
+The waits are counted from the cycle in which the strobe is taken to the last cycle of the clear before its swap. Each can be one cycle less or up to two more, with the phase of the strobes against clk and of the swap before them against res_clk, and they hold with no hit in the pipeline at the strobes and a clk period of exactly 8.695 ns. Strobe 4 is taken about 108 cycles before the last cycle of the clear and strobe 5 about 1,302 cycles after it, so the outcome of neither turns on a single cycle.
 
 Change
 ~~~~~~
@@ -339,10 +329,10 @@ Hits still in the phase and read-modify-write pipeline at the strobe delay the s
 Busy figures
 ~~~~~~~~~~~~
 
-The busy time after a swap follows from the lane count L. The fit takes 65,536 / L cycles, and the last pass leaves L divisions of 10 cycles each to fit_result, so the result word is loaded 65,536 / L + 10 L + 11 cycles after the swap cycle (16,435 with four lanes). The first beat leaves in that cycle or the next, with the phase of res_clk, and the 16 beats and the 256-cycle clear end 291 cycles after the load. So the clear's last cycle comes 65,536 / L + 10 L + 302 cycles after a swap cycle that ends as res_clk rises, and one cycle later after one that ends as it falls:
+The busy time after a swap follows from the lane count L. The fit takes 65,536 / L cycles, and the last pass leaves L divisions of 10 cycles each to fit_result, so the result word is loaded 65,536 / L + 10 L + 11 cycles after the swap cycle (16,435 with four lanes). The first beat leaves three cycles after the load when the swap cycle ends as res_clk rises and four when it ends as it falls, and the 16 beats and the 256-cycle clear follow, so the clear's last cycle comes 291 or 292 cycles after the load. With no hit in the pipeline at the strobe, it comes 65,536 / L + 10 L + 302 cycles after a swap cycle that ends as res_clk rises, and one cycle later after one that ends as it falls:
 
 =================================================  ==========  ==========
-Figure (core cycles, CTRL.HOLD clear)              Two lanes   Four lanes
+Core cycles, HOLD clear, no hit in flight          Two lanes   Four lanes
 =================================================  ==========  ==========
 fit                                                32,768      16,384
 result load after the swap                         32,799      16,435
@@ -354,9 +344,9 @@ shortest spot sure of its own result               33,388      17,004
 last beat after the strobe, bench                  32,842      16,482
 =================================================  ==========  ==========
 
-A waiting swap goes ahead in the second cycle after the clear's last cycle, which ends as res_clk rises, so waiting swaps are exactly clear's last cycle + 2 apart (16,728 cycles, 145.4 us, with four lanes). The shortest spot that is sure of its own result is the deadline and the 20 cycles of the swap (17,004 cycles, 147.8 us). The interface note (section Control and spot sequence) gives the rules that these figures serve, and the bench takes them from the lane count that ID reports.
+A waiting swap goes ahead in the second cycle after the clear's last cycle, which ends as res_clk rises, so with no hit in the pipeline at either swap, waiting swaps are exactly clear's last cycle + 2 apart (16,728 cycles, 145.4 us, with four lanes). Hits in the pipeline delay a swap by their drain, as they do for a strobe that does not wait. Tests use the figures in cycles; the times in us are rounded. The shortest spot that is sure of its own result is the deadline and the 20 cycles of the swap (17,004 cycles, 147.8 us). The interface note (section Control and spot sequence) gives the rules that these figures serve, and the bench takes them from the lane count that ID reports.
 
-The four-lane spot chain of the bench has one spot of 110 us (12,651 cycles) after a swap and then spots of 156 us (17,941 cycles), each of which makes up 1,213 cycles:
+The four-lane spot chain of the bench has one spot of 110 us after a swap and then spots of 156 us, about 12,651 and 17,941 cycles at a clk period of exactly 8.695 ns, the bench's. The strobes are placed at the times of the table, counted from strobe 0, with no hit in the pipeline, and each 156 us spot makes up about 1,213 cycles:
 
 =======  ===========  ========================
 Strobe   Time (us)    Swap waits (cycles)
@@ -369,7 +359,7 @@ Strobe   Time (us)    Swap waits (cycles)
 5        734          none
 =======  ===========  ========================
 
-As in the two-lane table, each wait can be one cycle more or less with the phase of the strobes against clk and res_clk, and strobe 5 is taken about 776 cycles after the clear's last cycle. The ring accesses of the run bound the short spot to about 101 to 122 us: the wait of strobe 1 must cover the 23 us of accesses ahead of the strobe in the cycle before its swap, and the strobe after spot C must come after the 101 us of accesses that follow C.
+The waits are counted as in the two-lane table, and each can be one cycle less or up to two more with the phase of the strobes against clk and of swap 0 against res_clk (4,077 to 4,079 for strobe 1). Strobe 5 is taken 775 to 777 cycles after the clear's last cycle, so the outcome of neither strobe 4 nor strobe 5 turns on a few cycles. At 115 MHz exactly (8.6957 ns) the waits move by up to 5 cycles. The bench derives each outcome from the figures at run time. The ring accesses that its spot-trip run makes between strobes bound the short spot to about 101 to 122 us at four lanes.
 
 Floorplan
 ~~~~~~~~~
@@ -382,7 +372,7 @@ The outline is chosen before layout as for release 1.0 (review finding D2). The 
 - one step less, 2,086.56 um, would give 52.0%, over both the target and the limit;
 - the die adds 362.88 um on each side, 2,842.56 um (8,080,147 um2, under the goal of 8.09e6 um2).
 
-The prediction holds the side until the predicted cell area grows by about 42,000 um2 (4%), about one fit lane. The final check will hold the layout to at most 52% with spares counted. The bands of release 1.0 stay, and the 60.48 um that the side gains go to the two channels, 30.24 um (8 rows) each, since each channel gains a fit lane (about 40,000 um2 from synthesis) and every other band changes by under 1% (trial synthesis run record).
+The prediction holds the side until the predicted cell area grows by about 42,000 um2 (4%), less than one fit lane (about 50,700 um2 predicted with its scan swap). The next grid step would give a die of 2,872.8 um (8.25e6 um2), over the goal, so growth beyond that must be met within the 2,116.8 um core, up to the 52% limit (about 64,600 um2 of predicted growth). The final check will hold the layout to at most 52% with spares counted. The bands of release 1.0 stay, and the 60.48 um that the side gains go to the two channels, 30.24 um (8 rows) each, since each channel gains a fit lane (about 40,000 um2 from synthesis) and every other band changes by under 1% (trial synthesis run record).
 
 ===================  ===========  ===============================================================
 Band                 Height (um)  Contents
