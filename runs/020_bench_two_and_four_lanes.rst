@@ -38,6 +38,14 @@ mutants, control              18 of 20 (run 014)  18 of 20, 1 proved
                                                   equivalent
 ============================  ==================  ==================
 
+A further run of the derivative with its goals (``--only lock,design,bench,goals``, in the working tree at commit 92284ee) passed four of its five goals: the lane count of 4, the BIST cycles, and the deadline slack of 502 cycles (65,536 / 4 + 600 - 16,482). The fifth, die_area_um2, has no figure before the layout, so that run ended FAIL on it:
+
+.. code-block:: text
+
+   ERROR goals        4 of 5 items passed, 0 s
+           error die_area_um2: this run measured no figure die_area_um2; ...
+   figures: bench_fit_lanes=4 bench_result_cycles=16482 bench_bist_cycles=14166 result_deadline_slack_cycles=502
+
 The bench times are the simulator's own figures of these runs; the four-lane runs took 41 to 45 s together in earlier runs on a loaded machine. What coverage misses at four lanes is the recording of a BIST failure in mbist, which needs a failing macro.
 
 The derivative's draw leaves four survivors, the same four as the two-lane draw. None can be caught at the pins by a bench that may not reach into the design:
