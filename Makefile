@@ -290,7 +290,7 @@ CHECK_FLOW_DB ?= $(FLOW_DIR)/3_scan_stitch.odb
 FLOW_CASES := $(CI_DIR)/cases
 EARLY_INPUT ?= $(EQUIV_NETLIST)
 CI_STEPS := ci-signoff ci-place check-flow check-flow-cases check-floorplan equiv signoff-early \
-  ci-eco1-bench eco1-bench-seeds ci-l4-bench l4-bench-seeds l4-signoff-early
+  ci-eco1-bench eco1-bench-seeds ci-l4-bench l4-bench-seeds l4-ci-place l4-lanes l4-check-flow l4-equiv l4-signoff-early
 
 .PHONY: ci ci-signoff ci-place check-flow check-flow-cases signoff-early
 

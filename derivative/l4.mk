@@ -101,7 +101,7 @@ l4-congestion: derivative/rudy.tcl l4-place
 	  $(OPENROAD) -gui -exit -no_splash -threads $(THREADS) derivative/rudy.tcl > $(L4_FLOW)/logs/rudy.log 2>&1
 	cat $(L4_FLOW)/4_place_detail.rudy.figures
 
-l4-lanes: derivative/lane_positions.py l4-place
+l4-lanes: derivative/lane_positions.py l4-ci-place
 	python3 derivative/lane_positions.py --def $(L4_PLACED_DEF) $(foreach lef,$(filter-out %_tech.lef,$(LAYOUT_LEFS)),--lef $(lef)) \
 	  --expect 'g_lane[0].u_fit_lane=channel N' --expect 'g_lane[1].u_fit_lane=channel N' \
 	  --expect 'g_lane[2].u_fit_lane=channel S' --expect 'g_lane[3].u_fit_lane=channel S'
@@ -113,13 +113,25 @@ l4-picture: derivative/shrink_image.py l4-place
 	$(KLAYOUT) -zz -r derivative/shrink_image.py -rd source=$(L4_FLOW)/placed.png -rd width=480 \
 	  -rd output=doc/images/pgtrv_l4_placed.png
 
-# EARLY SIGN-OFF
-# CI does not place the derivative, so its early run reads the synthesized
-# netlist, where no taps are judged.
-.PHONY: l4-signoff-early
+# CI
+# The release's flow checks and equivalence proof on the derivative's placed
+# database, and its early sign-off on the netlist written from it, as for the
+# release: the sign-off reader cannot take the placed DEF.
+L4_CI_DIR := $(L4_DIR)/ci
 
-l4-signoff-early: l4-synth
-	signoff run signoff/pgtrv_chip_l4.toml -j $(THREADS) --early $(L4_DIR)/synth/pgtrv_chip.v --out $(CI_DIR)/early_l4
+.PHONY: l4-ci-place l4-check-flow l4-equiv l4-signoff-early
+
+l4-ci-place: $(L4_RTL_DONE)
+	$(L4_MAKE) ci-place
+
+l4-check-flow: $(L4_RTL_DONE)
+	$(L4_MAKE) CI_DIR=$(L4_CI_DIR) check-flow
+
+l4-equiv: $(L4_RTL_DONE)
+	$(L4_MAKE) EQUIV_DIR=$(L4_CI_DIR)/equiv equiv
+
+l4-signoff-early: l4-equiv
+	signoff run signoff/pgtrv_chip_l4.toml -j $(THREADS) --early $(L4_FLOW)/4_place_detail.v --out $(CI_DIR)/early_l4
 
 # BENCH
 # The derivative's sign-off bench, and every run again at two more simulator
