@@ -30,11 +30,11 @@ result's last beat            32,842 cycles       16,482 cycles
                               (limit 33,368)      (limit 16,984)
 BIST                          14,166 cycles       14,166 cycles
 bench runs, together          35 s                30 s
-coverage, lines               99.6% (run 014)     99.6% (993 of 997)
-coverage, branches            99.2% (run 014)     99.4% (469 of 472)
-mutants, all                  28 of 30 (run 014)  28 of 30, 2 proved
+coverage, lines               99.6%               99.6% (993 of 997)
+coverage, branches            99.2%               99.4% (469 of 472)
+mutants, all                  28 of 30            28 of 30, 2 proved
                                                   equivalent
-mutants, control              18 of 20 (run 014)  18 of 20, 1 proved
+mutants, control              18 of 20            18 of 20, 1 proved
                                                   equivalent
 ============================  ==================  ==================
 
@@ -48,7 +48,7 @@ A further run of the derivative with its goals (``--only lock,design,bench,goals
 
 The bench times are the simulator's own figures of these runs; the four-lane runs took 41 to 45 s together in earlier runs on a loaded machine. What coverage misses at four lanes is the recording of a BIST failure in mbist, which needs a failing macro.
 
-The derivative's draw leaves four survivors, the same four as the two-lane draw. None can be caught at the pins by a bench that may not reach into the design:
+The two-lane figures of coverage and mutants come from ``signoff run signoff/pgtrv_chip_eco1.toml -j 8 --only lock,design,bench,coverage,mutants`` on a clean clone of commit 599fe3c, whose bench is the same (mutants 447 s). The derivative's draw leaves four survivors, the same four as the two-lane draw. None can be caught at the pins by a bench that may not reach into the design:
 
 - 1 (port A of a histogram macro repeating port B's BIST operations) and 96 (one bit of a recorded BIST fail address) act only on a failing macro;
 - 27 (the histogram read acknowledge held high) changes ack_ok only before the acknowledge, and the ring side reads it only after the toggles match;
@@ -56,4 +56,4 @@ The derivative's draw leaves four survivors, the same four as the two-lane draw.
 
 The review draw at mutant seed 2 went from 28 of 30 and 19 of 20 to 29 of 30 and 20 of 20 with the two new checks. Its survivor, mutant 8 (an address bit of the BIST compare pipeline), also acts only on a failing macro.
 
-Not run here: gate-level simulation and the layout checks of either copy (the derivative has no layout yet), and the two-lane coverage and mutants, which run 014 covers and which the new checks can only raise. The planned strobes of spot_trips have 5 to 13 us of slack against the ring accesses around them at four lanes; a change of those accesses would make the run fail with "comes late", not pass.
+Not run here: gate-level simulation and the layout checks of either copy (the derivative has no layout yet). The planned strobes of spot_trips have 5 to 13 us of slack against the ring accesses around them at four lanes; a change of those accesses would make the run fail with "comes late", not pass.
