@@ -41,7 +41,7 @@ Run    Commit   Stage reached          WNS              TNS   Hold             O
 015    a67c3de  release bars           as run 013       0     as run 013       0           0 (extra    as run 013
                 (--release), SIGNOFF                                                       rules not
                 PASS                                                                       run)
-016    d1060d5  four-lane trial        +0.115 (flow)    0     not timed        not routed  not run     1,008,725 um2, 49.4%
+016    6a9edf1  four-lane trial        +0.115 (flow)    0     not timed        not routed  not run     1,008,725 um2, 49.4%
                 synthesis, outline,
                 placement
 017    bcce0cb  four-lane placement    -0.097 (flow)    -0.2  not timed        not routed  not run     1,016,665 um2, 49.5%
