@@ -59,8 +59,10 @@ place: $(FLOW_DIR)/4_place_detail.odb $(FLOW_DIR)/placed.png
 $(FLOW_DIR)/3_place_global.odb: flow/place_global.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_pdn.odb
 	$(PNR_RUN) -log $(FLOW_DIR)/logs/3_place_global.log flow/place_global.tcl
 
-$(FLOW_DIR)/4_place_detail.odb: flow/place_detail.tcl $(FLOW_COMMON) $(DETAIL_FROM)
+# The placed timing is read in a session of its own, on the written database.
+$(FLOW_DIR)/4_place_detail.odb: flow/place_detail.tcl flow/place_timing.tcl $(FLOW_COMMON) $(DETAIL_FROM)
 	FROM_DB=$(DETAIL_FROM) $(PNR_RUN) -log $(FLOW_DIR)/logs/4_place_detail.log flow/place_detail.tcl
+	FROM_DB=$@ $(PNR_RUN) -log $(FLOW_DIR)/logs/4_place_timing.log flow/place_timing.tcl
 
 # The router's database is not readable by OpenROAD, so the picture is drawn from DEF.
 $(FLOW_DIR)/placed.png: flow/image.tcl $(FLOW_DIR)/4_place_detail.odb
@@ -87,8 +89,11 @@ comma := ,
 
 cts: $(FLOW_DIR)/5_cts.odb
 
-$(FLOW_DIR)/5_cts.odb: flow/cts.tcl $(STAGE_COMMON) $(FLOW_DIR)/4_place_detail.odb
-	FROM_DB=$(FLOW_DIR)/4_place_detail.odb $(PNR_RUN) -log $(FLOW_DIR)/logs/5_cts.log flow/cts.tcl
+# A derivative may put stages of its own between placement and the clock tree.
+CTS_FROM ?= $(FLOW_DIR)/4_place_detail.odb
+
+$(FLOW_DIR)/5_cts.odb: flow/cts.tcl $(STAGE_COMMON) $(CTS_FROM)
+	FROM_DB=$(CTS_FROM) $(PNR_RUN) -log $(FLOW_DIR)/logs/5_cts.log flow/cts.tcl
 
 route_global: $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/congestion.png
 
@@ -198,6 +203,7 @@ VIEW_CORNERS := slow typ fast
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/pgtrv_chip_$(corner).lib) $(FINAL_GDS)
 	cp $(FINAL_DIR)/pgtrv_chip.final.v $(FINAL_DIR)/gds/bondpads.csv $(VIEW_DIR)/
 	cp $(FINAL_SPEF) $(VIEW_DIR)/pgtrv_chip.spef
+	$(if $(SPARE_LIST),python3 flow/spare_list.py --def $(FINAL_DIR)/pgtrv_chip.def --output $(VIEW_DIR)/spares.csv)
 	$(PYTHON_EXE) flow/padlist.py --def $(FINAL_DIR)/pgtrv_chip.def --bondpads $(FINAL_DIR)/gds/bondpads.csv \
 	  --output $(VIEW_DIR)/padlist.csv
 	mkdir -p $(VIEW_DIR)/constraints
@@ -276,11 +282,15 @@ scan-sim: $(SCAN_SIM_DIR)/obj/Vtb_scan_shift $(SCAN_SIM_DIR)/patterns.mem
 CHECK_DEF ?= $(FLOW_DIR)/4_place_detail.def
 CHECK_CHAINS ?= $(SCAN_CHAINS)
 CHECK_PADS ?= doc/pads.rst
+CHECK_LIMITS ?= signoff/pgtrv_chip.limits.toml
 
+# The band table is the level's own: the release's, or a derivative's read
+# after it.
 check-floorplan: $(FLOW_DIR)/4_place_detail.odb $(CHECK_CHAINS)
 	mkdir -p $(SCAN_DIR)
 	python3 tests/checks/floorplan_check.py --def $(CHECK_DEF) --chains $(CHECK_CHAINS) --pads $(CHECK_PADS) \
-	  --plan doc/plan.rst --settings flow/settings.tcl 2>&1 | tee $(SCAN_DIR)/floorplan_check.log
+	  --plan doc/plan.rst --settings flow/settings.tcl --level-settings "$(FLOW_SETTINGS)" --limits $(CHECK_LIMITS) \
+	  2>&1 | tee $(SCAN_DIR)/floorplan_check.log
 
 # CI
 include tools/equiv.mk
@@ -290,7 +300,7 @@ CHECK_FLOW_DB ?= $(FLOW_DIR)/3_scan_stitch.odb
 FLOW_CASES := $(CI_DIR)/cases
 EARLY_INPUT ?= $(EQUIV_NETLIST)
 CI_STEPS := ci-signoff ci-place check-flow check-flow-cases check-floorplan equiv signoff-early \
-  ci-eco1-bench eco1-bench-seeds ci-l4-bench l4-bench-seeds l4-ci-place l4-lanes l4-check-flow l4-equiv l4-signoff-early
+  ci-eco1-bench eco1-bench-seeds ci-l4-bench l4-bench-seeds l4-ci-place l4-lanes l4-check-flow l4-check-floorplan l4-equiv l4-signoff-early
 
 .PHONY: ci ci-signoff ci-place check-flow check-flow-cases signoff-early
 
@@ -423,7 +433,8 @@ check-floorplan-final:
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FINAL_DIR)/pgtrv_chip.def CHECK_CHAINS=$(FINAL_CHAINS)
 
 # $(1): the layout targets, $(2): the sign-off configuration, $(3): the
-# variables that point the own checks at the final layout.
+# variables that point the own checks at the final layout, $(4): the own
+# checks.
 define signoff_run
 	@start=$$(date +%s); \
 	if ! $(MAKE) --no-print-directory $(1); then \
@@ -431,7 +442,7 @@ define signoff_run
 	fi; \
 	echo "signoff step layout: passed in $$(($$(date +%s) - start)) s"; \
 	passed=1; failed=0; \
-	for step in signoff-run $(SIGNOFF_CHECKS); do \
+	for step in signoff-run $(4); do \
 	  start=$$(date +%s); \
 	  if [ $$step = signoff-run ]; then \
 	    mkdir -p $(CHECKS_DIR); \
@@ -451,16 +462,21 @@ define signoff_run
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff-1.0
+.PHONY: signoff-1.1 signoff-1.0
+
+# Release 2.0, the four-lane derivative, with the checks of its own
+# (derivative/l4.mk).
+signoff:
+	$(call signoff_run,l4-layout,signoff/pgtrv_chip_l4.toml,$(L4_VARS) $(L4_FINAL_VARS),$(SIGNOFF_CHECKS) $(L4_CHECKS))
 
 # Release 1.1: the release 1.0 database, checked against its recorded DEF,
 # then ECO 1 on it, and the sign-off of the ECO's layout.
-signoff:
-	$(call signoff_run,final check-release-def eco1,signoff/pgtrv_chip_eco1.toml,$(ECO1_FINAL_VARS))
+signoff-1.1:
+	$(call signoff_run,final check-release-def eco1,signoff/pgtrv_chip_eco1.toml,$(ECO1_FINAL_VARS),$(SIGNOFF_CHECKS))
 
 # Release 1.0 as it was signed off, with its scan description.
 signoff-1.0:
-	$(call signoff_run,layout,signoff/pgtrv_chip.toml,SCAN_DOC=runs/011_scan.rst)
+	$(call signoff_run,layout,signoff/pgtrv_chip.toml,SCAN_DOC=runs/011_scan.rst,$(SIGNOFF_CHECKS))
 
 # PROTOCOL MODELS
 # Run outside CI: the model checker is a Debian package (rumur).

@@ -44,9 +44,10 @@ $(L4_DESIGN): design.json $(wildcard tb/*.sv tb/*.svh) $(ECO1_BENCH_PATCH) deriv
 L4_SETTINGS := derivative/l4_settings.tcl
 L4_FLOW := $(L4_DIR)/flow
 L4_CORE_RTL := $$(ls $(L4_SRC)/rtl/*_pkg.sv) $$(ls $(L4_SRC)/rtl/*.sv | grep -v -e '_pkg.sv$$' -e '/pgtrv_chip.sv$$')
-L4_MAKE = $(MAKE) --no-print-directory FIT_LANES=$(L4_LANES) SYNTH_DIR=$(L4_DIR)/synth FLOW_DIR=$(L4_FLOW) \
+L4_VARS = FIT_LANES=$(L4_LANES) SYNTH_DIR=$(L4_DIR)/synth FLOW_DIR=$(L4_FLOW) \
   SCAN_DIR=$(L4_DIR)/scan CHIP_RTL=$(L4_SRC)/rtl/pgtrv_chip.sv CORE_RTL="$$(echo $(L4_CORE_RTL))" \
-  FLOW_SETTINGS=$(L4_SETTINGS)
+  FLOW_SETTINGS=$(L4_SETTINGS) CTS_FROM=$(L4_FLOW)/4_2_spares.odb
+L4_MAKE = $(MAKE) --no-print-directory $(L4_VARS)
 
 .PHONY: l4-synth l4-place l4-picture
 
@@ -78,9 +79,19 @@ l4-units: derivative/unit_area.py l4-synth
 # The release stages name flow/settings.tcl alone, so a change of the
 # derivative's settings would leave its layout as it was.
 ifneq ($(FLOW_SETTINGS),)
-$(foreach stage,1_floorplan 1_scan_swap 2_pdn 3_place_global 3_scan_stitch 4_place_detail,$(FLOW_DIR)/$(stage).odb): \
-  $(FLOW_SETTINGS)
+$(foreach stage,1_floorplan 1_scan_swap 2_pdn 3_place_global 3_scan_stitch 4_place_detail 4_1_reset_tree 4_2_spares \
+  5_cts 6_grt 7_route 8_eco,$(FLOW_DIR)/$(stage).odb): $(FLOW_SETTINGS)
 endif
+
+# RESET TREE AND SPARE CELLS
+# The derivative's own stages between placement and the clock tree. The
+# reset tree takes the place of the buffers that repair put on each
+# synchronized reset, and the spares go in once the tree has its places.
+$(FLOW_DIR)/4_1_reset_tree.odb: flow/reset_tree.tcl $(STAGE_COMMON) $(FLOW_DIR)/4_place_detail.odb
+	FROM_DB=$(FLOW_DIR)/4_place_detail.odb $(PNR_RUN) -log $(FLOW_DIR)/logs/4_1_reset_tree.log flow/reset_tree.tcl
+
+$(FLOW_DIR)/4_2_spares.odb: flow/spares.tcl $(STAGE_COMMON) $(FLOW_DIR)/4_1_reset_tree.odb
+	FROM_DB=$(FLOW_DIR)/4_1_reset_tree.odb $(PNR_RUN) -log $(FLOW_DIR)/logs/4_2_spares.log flow/spares.tcl
 
 # PLACED FIGURES
 # Timing of both modes at both corners, the RUDY estimate of wire demand,
@@ -119,10 +130,13 @@ l4-picture: derivative/shrink_image.py l4-place
 # release: the sign-off reader cannot take the placed DEF.
 L4_CI_DIR := $(L4_DIR)/ci
 
-.PHONY: l4-ci-place l4-check-flow l4-equiv l4-signoff-early
+.PHONY: l4-ci-place l4-check-flow l4-check-floorplan l4-equiv l4-signoff-early
 
 l4-ci-place: $(L4_RTL_DONE)
 	$(L4_MAKE) ci-place
+
+l4-check-floorplan: $(L4_RTL_DONE)
+	$(L4_MAKE) CHECK_LIMITS=signoff/pgtrv_chip_l4.limits.toml check-floorplan
 
 l4-check-flow: $(L4_RTL_DONE)
 	$(L4_MAKE) CI_DIR=$(L4_CI_DIR) check-flow
@@ -151,3 +165,59 @@ l4-bench-seeds: $(L4_DIR)/bench_seeds/obj/bench
 	  grep -q "^FIGURE fit_lanes $(L4_LANES)$$" $(L4_DIR)/bench_seeds/test_workload_seed$$seed.log \
 	    || { echo "seed $$seed: the workload run does not report $(L4_LANES) fit lanes"; exit 1; }; \
 	done
+
+# LAYOUT
+# The release stages from the clock tree on, after the derivative's own
+# stages, which come after placement.
+.PHONY: l4-cts l4-route-global l4-route l4-final l4-layout
+
+l4-cts: $(L4_RTL_DONE)
+	$(L4_MAKE) cts
+
+l4-route-global: $(L4_RTL_DONE)
+	$(L4_MAKE) route_global
+
+l4-route: $(L4_RTL_DONE)
+	$(L4_MAKE) route
+
+l4-final: $(L4_RTL_DONE)
+	$(L4_MAKE) final
+
+l4-layout: $(L4_RTL_DONE)
+	$(L4_MAKE) layout
+
+# SIGN-OFF
+# The own checks read the derivative's final layout, its chains and its
+# scan description, and write under build/l4/checks.
+L4_CHECKS_DIR := $(L4_DIR)/checks
+L4_FINAL_VARS := FINAL_DIR=$(L4_FLOW) FINAL_SPEF=$(L4_FLOW)/8_eco.spef FINAL_CHAINS=$(L4_FLOW)/scan_chains.txt \
+  SCAN_DOC=doc/scan_l4.rst CHECK_LIMITS=signoff/pgtrv_chip_l4.limits.toml CHECKS_DIR=$(L4_CHECKS_DIR) \
+  SPARE_LIST=1
+L4_CHECKS := check-floorplan-release-table check-spare-list-cases
+
+.PHONY: l4-views l4-scan-doc check-floorplan-release-table check-spare-list-cases
+
+l4-views: $(L4_RTL_DONE)
+	$(L4_MAKE) views $(L4_FINAL_VARS)
+
+l4-scan-doc: $(L4_RTL_DONE)
+	$(L4_MAKE) scan-doc $(L4_FINAL_VARS)
+
+# The release's band table must not pass the derivative's layout.
+check-floorplan-release-table: tests/checks/floorplan_check.py $(FINAL_DIR)/pgtrv_chip.def
+	mkdir -p $(CHECKS_DIR)
+	! python3 tests/checks/floorplan_check.py --def $(FINAL_DIR)/pgtrv_chip.def --chains $(FINAL_CHAINS) \
+	  --pads $(CHECK_PADS) --plan doc/plan.rst --settings flow/settings.tcl --level-settings "" \
+	  --limits $(CHECK_LIMITS) > $(CHECKS_DIR)/floorplan_release_table.log 2>&1
+	grep "^FAIL bands: u_ref_2,u_ref_3 stands .* the table gives 300 um" $(CHECKS_DIR)/floorplan_release_table.log
+
+# The spare list of the views, then a copy of the final DEF without one
+# spare, which the list must refuse.
+check-spare-list-cases: flow/spare_list.py views
+	rm -rf $(CHECKS_DIR)/bad_spares && mkdir -p $(CHECKS_DIR)/bad_spares
+	first=$$(grep -m1 -o -E '^ *- spare_[A-Za-z_]+_[0-9]+_nand2 ' $(FINAL_DIR)/pgtrv_chip.def | awk '{print $$2}'); \
+	test -n "$$first" && awk -v cell="$$first" '$$1 == "-" && $$2 == cell {skip = 1} !skip {print} skip && /;/ {skip = 0}' \
+	  $(FINAL_DIR)/pgtrv_chip.def > $(CHECKS_DIR)/bad_spares/pgtrv_chip.def
+	! python3 flow/spare_list.py --def $(CHECKS_DIR)/bad_spares/pgtrv_chip.def \
+	  --output $(CHECKS_DIR)/bad_spares/spares.csv > $(CHECKS_DIR)/bad_spares/spare_list.log 2>&1
+	cat $(CHECKS_DIR)/bad_spares/spare_list.log

@@ -10,6 +10,7 @@ import collections
 import re
 import sys
 
+ROW_HEIGHT = 3.78
 BAND_NAMES = ["south band", "channel S", "middle band", "channel N", "north band"]
 DEFAULT_UNITS = [f"g_lane[{lane}].u_fit_lane" for lane in range(4)]
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
@@ -53,6 +54,23 @@ def read_def(path):
     return [(name, master, x / units, y / units) for name, master, x, y in components]
 
 
+def read_rows(path):
+    units = None
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[:1] == ["ROW"] and "DO" in words and "STEP" in words:
+                count = int(words[words.index("DO") + 1])
+                step = float(words[words.index("STEP") + 1])
+                rows.append((float(words[3]) / units, float(words[4]) / units, count * step / units))
+    if not rows:
+        sys.exit(f"{path}: no rows")
+    return rows
+
+
 def macro_rows(components, sizes):
     rows = collections.defaultdict(list)
     for name, master, x, y in components:
@@ -79,6 +97,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--unit", action="append")
     parser.add_argument("--expect", action="append", default=[], help="UNIT=BAND")
+    parser.add_argument("--densities", action="store_true", help="cell area over row area in each band")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -88,6 +107,22 @@ def main():
         sys.exit(f"no LEF size for {', '.join(missing[:5])}")
     rows = macro_rows(components, sizes)
     names = BAND_NAMES if len(rows) == 4 else [f"band {index}" for index in range(len(rows) + 1)]
+
+    if args.densities:
+        row_height = ROW_HEIGHT
+        row_area = collections.Counter()
+        for x, y, length in read_rows(args.def_file):
+            row_area[band_of(y + row_height / 2, rows, names)] += length * row_height
+        cell_area = collections.Counter()
+        for name, master, x, y in components:
+            if master.startswith(("RM_", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "sg13g2_fill")):
+                continue
+            width, height = sizes[master]
+            cell_area[band_of(y + height / 2, rows, names)] += width * height
+        for band in names + [f"beside {label}" for _, _, label in rows]:
+            if row_area[band] > 0:
+                print(f"density {band}: {cell_area[band]:.0f} um2 of cells in {row_area[band]:.0f} um2 of rows, "
+                      f"{100 * cell_area[band] / row_area[band]:.1f}%")
 
     units = args.unit or DEFAULT_UNITS
     counts = {unit: collections.Counter() for unit in units}

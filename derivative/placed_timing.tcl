@@ -18,3 +18,8 @@ foreach scene {func_slow shift_slow} {
   report_checks -scenes $scene -path_delay max -group_path_count 3 -format full_clock_expanded -fields {cap slew fanout} \
     > $reports/4_place_scenes.$scene.paths.rpt
 }
+
+# MERGE TREE ROOT
+# The trial placement's only func miss ended in the root node's registers.
+report_checks -scenes func_slow -path_delay max -to [get_cells u_core/u_merge_tree/u_root_node/*] \
+  -format full_clock_expanded -fields {cap slew fanout} > $reports/4_place_scenes.merge_root.rpt

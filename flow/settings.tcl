@@ -110,6 +110,40 @@ set timing_driven 1
 set unit_regions {}
 set region_edge_rows 4
 
+# RESET TREE
+# Repair sized four of the six bypass muxes down to sg13g2_mux2_1. They go
+# back to the RTL's sg13g2_mux2_2, which drives the top of each reset tree.
+set reset_root_cell sg13g2_mux2_2
+set reset_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The kit's fanout limit of 8 holds on every net.
+set reset_cluster_size 8
+# The kit allows 2.5 ns, but the recovery time of a reset pin doubles to
+# 0.4 ns at the slow corner as its slew grows to 0.5 ns. An aim of 0.4 ns
+# also left 26 of the tree's nets weak enough for switching neighbours to
+# flip them by the repair's estimate, and 0.2 ns leaves 7 of them, for
+# 1,400 um2 more.
+set reset_max_slew 0.2
+
+# SPARE CELLS
+# Spare gate groups for metal-only ECOs, about 1% of the core cells in all,
+# spread over the bands between the macro rows. An entry gives the function,
+# which ends the instance name, the cell and the tie level of its inputs.
+# Each group carries a tie cell of each level, so an ECO that needs a
+# constant finds one beside the gates.
+set spare_group {
+  {inv sg13g2_inv_1 low}
+  {nand2 sg13g2_nand2_1 high}
+  {nor2 sg13g2_nor2_1 low}
+  {aoi22 sg13g2_a22oi_1 high}
+  {mux2 sg13g2_mux2_1 low}
+  {buf sg13g2_buf_1 low}
+}
+set spare_ties {low sg13g2_tielo high sg13g2_tiehi}
+set spare_tie_fanout 8
+set spare_share 0.01
+set spare_band_min 4
+set spare_bands {south channel_s middle channel_n north}
+
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so a leaf drives 8
 # pins at most. Typical clock pin slews come to about 0.77 of the slow ones.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -148,7 +149,7 @@ def parse_section(design, section, body):
 
 
 # SETTINGS
-def read_settings(path):
+def read_settings(path, level_settings):
     script = f"""
 foreach {{name value}} {{PDK_ROOT /opt/pdk MACROS {{}}}} {{
   if {{![info exists ::env($name)]}} {{ set ::env($name) $value }}
@@ -157,7 +158,7 @@ if {{[catch {{source {{{Path(path).resolve()}}}}} message]}} {{
   puts stderr $message
   exit 1
 }}
-foreach name {{utilization_target signal_layers clock_layers macro_halo_x macro_halo_y}} {{
+foreach name {{utilization_target signal_layers clock_layers macro_halo_x macro_halo_y north_band_min}} {{
   puts "$name [set $name]"
 }}
 foreach row $macro_rows {{
@@ -165,7 +166,8 @@ foreach row $macro_rows {{
   puts "row $band $facing [join $names ,]"
 }}
 """
-    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    environment = dict(os.environ, FLOW_SETTINGS=level_settings)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=environment)
     if result.returncode != 0:
         raise RuntimeError(f"cannot read {path}: {result.stderr.strip()}")
     settings = {"rows": []}
@@ -439,6 +441,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--level-settings", default="")
     parser.add_argument("--pads", default="doc/pads.rst")
     parser.add_argument("--plan", default="doc/plan.rst")
     parser.add_argument("--chains")
@@ -447,7 +450,7 @@ def main():
     arguments = parser.parse_args()
 
     check = Check()
-    settings = read_settings(arguments.settings)
+    settings = read_settings(arguments.settings, arguments.level_settings)
     kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
     lefs = arguments.lef or [str(kit / "sg13g2_stdcell/lef/sg13g2_tech.lef"),
                              str(kit / "sg13g2_stdcell/lef/sg13g2_stdcell.lef"),
@@ -509,6 +512,35 @@ def main():
                  f"{len(macros)} macros, {halo_x:g} um beside and {halo_y:g} um along each, "
                  f"{sum(b['soft'] for b in design['blockages'])} soft blockages between row neighbours"
                  if not intrusions else "; ".join(intrusions[:4]))
+
+    # BANDS
+    # Each macro row stands on its band of the table, rounded up to whole rows.
+    row_pitch = round(sites[rows[0]["site"]][1] * dbu)
+    placed_rows = defaultdict(list)
+    for name, component in macros.items():
+        box = oriented_box(component, masters[component["master"]], dbu)
+        placed_rows[box[1]].append((name.split("/")[1] if "/" in name else name, box[3]))
+    below = core[1]
+    heights = []
+    mismatches = []
+    placed = sorted(placed_rows.items())
+    if len(placed) != len(settings["rows"]):
+        mismatches.append(f"{len(placed)} macro rows placed, the band table has {len(settings['rows'])}")
+    for (bottom, members), row in zip(placed, settings["rows"]):
+        height = (bottom - below) / dbu
+        heights.append(f"{height:.2f}")
+        wanted = math.ceil(round(row["band"] * dbu) / row_pitch) * row_pitch / dbu
+        if sorted(member for member, _ in members) != sorted(row["names"]) or abs(height - wanted) >= row_pitch / dbu:
+            mismatches.append(f"{','.join(sorted(m for m, _ in members))} stands {height:.2f} um above the row below, "
+                              f"the table gives {row['band']:g} um under {','.join(row['names'])}")
+        below = max(top for _, top in members)
+    north = (core[3] - below) / dbu
+    heights.append(f"{north:.2f}")
+    if north < float(settings["north_band_min"]):
+        mismatches.append(f"north band of {north:.2f} um, the table's least is {settings['north_band_min']} um")
+    check.result("bands", not mismatches,
+                 f"bands from south to north {', '.join(heights)} um, as the table gives" if not mismatches
+                 else "; ".join(mismatches[:4]))
 
     # MACRO ORIENTATION
     plan_facing = read_plan_facing(arguments.plan)
