@@ -125,8 +125,10 @@ $(FLOW_DIR)/8_eco.odb: flow/eco.tcl $(STAGE_COMMON) $(FLOW_DIR)/7_route.odb
 
 final: $(FLOW_DIR)/pgtrv_chip.def
 
-$(FLOW_DIR)/pgtrv_chip.def $(FLOW_DIR)/pgtrv_chip.final.v &: flow/final.tcl flow/settings.tcl $(FLOW_DIR)/8_eco.odb
-	FROM_DB=$(FLOW_DIR)/8_eco.odb $(PNR_RUN) -log $(FLOW_DIR)/logs/9_final.log flow/final.tcl
+FINAL_FROM ?= $(FLOW_DIR)/8_eco.odb
+
+$(FLOW_DIR)/pgtrv_chip.def $(FLOW_DIR)/pgtrv_chip.final.v &: flow/final.tcl flow/settings.tcl $(FINAL_FROM)
+	FROM_DB=$(FINAL_FROM) $(PNR_RUN) -log $(FLOW_DIR)/logs/9_final.log flow/final.tcl
 
 # GDS
 # The kit's cell layouts go in by name, the kit's script draws the seal ring

@@ -46,7 +46,7 @@ L4_FLOW := $(L4_DIR)/flow
 L4_CORE_RTL := $$(ls $(L4_SRC)/rtl/*_pkg.sv) $$(ls $(L4_SRC)/rtl/*.sv | grep -v -e '_pkg.sv$$' -e '/pgtrv_chip.sv$$')
 L4_VARS = FIT_LANES=$(L4_LANES) SYNTH_DIR=$(L4_DIR)/synth FLOW_DIR=$(L4_FLOW) \
   SCAN_DIR=$(L4_DIR)/scan CHIP_RTL=$(L4_SRC)/rtl/pgtrv_chip.sv CORE_RTL="$$(echo $(L4_CORE_RTL))" \
-  FLOW_SETTINGS=$(L4_SETTINGS) CTS_FROM=$(L4_FLOW)/4_2_spares.odb
+  FLOW_SETTINGS=$(L4_SETTINGS) CTS_FROM=$(L4_FLOW)/4_2_spares.odb FINAL_FROM=$(L4_FLOW)/8_1_eco.odb
 L4_MAKE = $(MAKE) --no-print-directory $(L4_VARS)
 
 .PHONY: l4-synth l4-place l4-picture
@@ -80,7 +80,7 @@ l4-units: derivative/unit_area.py l4-synth
 # derivative's settings would leave its layout as it was.
 ifneq ($(FLOW_SETTINGS),)
 $(foreach stage,1_floorplan 1_scan_swap 2_pdn 3_place_global 3_scan_stitch 4_place_detail 4_1_reset_tree 4_2_spares \
-  5_cts 6_grt 7_route 8_eco,$(FLOW_DIR)/$(stage).odb): $(FLOW_SETTINGS)
+  5_cts 6_grt 7_route 8_eco 8_1_eco,$(FLOW_DIR)/$(stage).odb): $(FLOW_SETTINGS)
 endif
 
 # RESET TREE AND SPARE CELLS
@@ -92,6 +92,12 @@ $(FLOW_DIR)/4_1_reset_tree.odb: flow/reset_tree.tcl $(STAGE_COMMON) $(FLOW_DIR)/
 
 $(FLOW_DIR)/4_2_spares.odb: flow/spares.tcl $(STAGE_COMMON) $(FLOW_DIR)/4_1_reset_tree.odb
 	FROM_DB=$(FLOW_DIR)/4_1_reset_tree.odb $(PNR_RUN) -log $(FLOW_DIR)/logs/4_2_spares.log flow/spares.tcl
+
+# SECOND ECO ROUND
+# One round left six clock leaves over the slew that the ECO aims at, each
+# sized one step up, so the derivative runs the ECO again on its database.
+$(FLOW_DIR)/8_1_eco.odb: flow/eco.tcl $(STAGE_COMMON) $(FLOW_DIR)/8_eco.odb
+	FROM_DB=$(FLOW_DIR)/8_eco.odb ECO_STAGE=8_1_eco $(PNR_RUN) -log $(FLOW_DIR)/logs/8_1_eco.log flow/eco.tcl
 
 # PLACED FIGURES
 # Timing of both modes at both corners, the RUDY estimate of wire demand,
@@ -123,6 +129,15 @@ l4-lanes: derivative/lane_positions.py l4-ci-place
 l4-picture: derivative/shrink_image.py l4-place
 	$(KLAYOUT) -zz -r derivative/shrink_image.py -rd source=$(L4_FLOW)/placed.png -rd width=480 \
 	  -rd output=doc/images/pgtrv_l4_placed.png
+
+# The documents' picture of the final layout, drawn from the final DEF and
+# reduced as the placement's is.
+.PHONY: l4-layout-picture
+l4-layout-picture: flow/image.tcl derivative/shrink_image.py
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(L4_FLOW)/pgtrv_chip.def IMAGE=$(L4_FLOW)/final.png \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/image.tcl > $(L4_FLOW)/logs/final_image.log 2>&1
+	$(KLAYOUT) -zz -r derivative/shrink_image.py -rd source=$(L4_FLOW)/final.png -rd width=480 \
+	  -rd output=doc/images/pgtrv_l4_layout.png
 
 # CI
 # The release's flow checks and equivalence proof on the derivative's placed
@@ -190,7 +205,7 @@ l4-layout: $(L4_RTL_DONE)
 # The own checks read the derivative's final layout, its chains and its
 # scan description, and write under build/l4/checks.
 L4_CHECKS_DIR := $(L4_DIR)/checks
-L4_FINAL_VARS := FINAL_DIR=$(L4_FLOW) FINAL_SPEF=$(L4_FLOW)/8_eco.spef FINAL_CHAINS=$(L4_FLOW)/scan_chains.txt \
+L4_FINAL_VARS := FINAL_DIR=$(L4_FLOW) FINAL_SPEF=$(L4_FLOW)/8_1_eco.spef FINAL_CHAINS=$(L4_FLOW)/scan_chains.txt \
   SCAN_DOC=doc/scan_l4.rst CHECK_LIMITS=signoff/pgtrv_chip_l4.limits.toml CHECKS_DIR=$(L4_CHECKS_DIR) \
   SPARE_LIST=1
 L4_CHECKS := check-floorplan-release-table check-spare-list-cases
@@ -221,3 +236,16 @@ check-spare-list-cases: flow/spare_list.py views
 	! python3 flow/spare_list.py --def $(CHECKS_DIR)/bad_spares/pgtrv_chip.def \
 	  --output $(CHECKS_DIR)/bad_spares/spares.csv > $(CHECKS_DIR)/bad_spares/spare_list.log 2>&1
 	cat $(CHECKS_DIR)/bad_spares/spare_list.log
+
+# The own checks alone on the final layout, each run even after a failure.
+.PHONY: l4-own-checks
+l4-own-checks:
+	@failed=0; \
+	for step in $(SIGNOFF_CHECKS) $(L4_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step $(L4_VARS) $(L4_FINAL_VARS); then \
+	    echo "own check $$step: passed"; \
+	  else \
+	    echo "own check $$step: FAILED"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0

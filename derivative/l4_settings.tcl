@@ -30,3 +30,10 @@ set unit_regions {
   {channel_n {u_hist_0_a u_hist_1_a} {u_ref_0 u_ref_1}
     {u_core/g_lane[0].u_fit_lane/ u_core/g_lane[1].u_fit_lane/}}
 }
+
+# CLOCK TREE
+# Without a bound on a leaf's span the tree builder put a merge tree root
+# register of the middle band on one leaf with two histogram write registers
+# 300 um away in channel S, for skew on their paths, and its clock pin came
+# to 166 ps at the typical corner.
+set cts_cluster_diameter 100

@@ -367,9 +367,49 @@ The review of release 1.1 (runs 013 and 015) found no sizing or sign-off fault. 
      - The outline leaves about 42,000 um2 of predicted growth, less than one fit lane (about 50,700 um2 with its scan swap), and the next grid step gives 8.25e6 um2, over the die goal, which the plan did not say.
      - note
      - The plan states the headroom and that growth beyond it must be met within the 2,116.8 um core up to the 52% limit.
-     - not yet covered: the final floorplan check and the die goal on the derivative's layout
+     - the floorplan check and the die goal on the derivative's final layout (run 023)
    * - D15
      - The shortest sure spots in us (147.8 and 290.3) are rounded below the cycle figures (17,004 and 33,388 cycles are 147.85 and 290.31 us).
      - note
      - The interface note and the plan say that tests use the cycle figures and the times in us are rounded.
      - not tested: wording
+
+Sixth review: the derivative's trial placement
+----------------------------------------------
+
+The specification, bench, trial synthesis, outline and trial placement of the derivative (runs 016 to 020) were then read by a reviewer who had no part in them, before its layout. D16 to D20 came from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D16
+     - The north band was empty in both layouts (240 um of rows for ring_link's 13,000 um2, which sat in the middle band), while the south band held 444,000 um2 of synthesized cells in 302 um, about 70% of its rows, and the trial's only miss (-0.10 ns) crossed it twice through weak cells on long wires.
+     - serious
+     - The derivative has its own band table: the macro stack moves north, the north band keeps 122 um for the ring pads' nets and the south band takes the 117 um freed (419.6 um).
+     - run 021: placed density by band (south band 41.0%, as release 1.0), the merge tree root path at placement (+0.77 ns), and the floorplan check with the derivative's band table; sign-off run 023
+   * - D17
+     - Both releases reach the core's reset pins through a chain of about 25 buffers that repair added behind the reset synchronizer. It meets timing, but was never planned, and its latest arrival (5.35 ns at placement) decides when the last register leaves reset.
+     - serious
+     - A reset tree stage after placement (flow/reset_tree.tcl) builds a tree for each synchronized reset, balanced by band with every pin at the same depth, and reports its depth and latest arrival; the tree is dont_touch and FIRM.
+     - run 022: depth 1 to 5, latest arrival 1.98 ns, recovery and removal at both corners in func and shift; recovery and removal in every mode at every corner in sign-off run 023; the four-state reset simulation on the routed netlist (own check in run 023). Removal in shift is not timed, since the constraints cut hold from rst_n, which the tester holds steady while it shifts.
+   * - D18
+     - 66 RUDY bins over 100% at the lane boxes' edges, where the lanes' nets leave for the middle band.
+     - minor
+     - Judged at global routing. The lane box edges did not overflow (38 edges), but the gaps in the macro rows did (1,972 tracks on 1,218 edges), so the gaps widened from 40 and 120 um to 100 and 200 um.
+     - run 021: 162 tracks on 141 edges above the adjusted capacity, none short of real tracks; the congestion map; 0 router violations (run 022)
+   * - D19
+     - The floorplan check read the release's band table, so it could not judge the derivative's bands.
+     - minor
+     - The check reads the band table of the level that it judges (the release's, and a derivative's read after it) and holds each macro row to it.
+     - the floorplan check on the derivative's final layout in run 023, and ``make check-floorplan-release-table``, in which the release's table must fail it
+   * - D20
+     - The placement stage's own timing read 0.09 to 0.15 ns better than a fresh session on the database it wrote, so a flow repairing against it under-fixes.
+     - minor
+     - The cause is the stage's wire estimates, made on the global placement and not made again after repair and legalization. The stage's timing reports and figures now come from a session of their own on the written database.
+     - run 021: -0.374 against -0.628 ns before, both -0.628 ns after, with byte-identical databases

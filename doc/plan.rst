@@ -372,30 +372,39 @@ The outline is chosen before layout as for release 1.0 (review finding D2). The 
 - one step less, 2,086.56 um, would give 52.0%, over both the target and the limit;
 - the die adds 362.88 um on each side, 2,842.56 um (8,080,147 um2, under the goal of 8.09e6 um2).
 
-The prediction holds the side until the predicted cell area grows by about 42,000 um2 (4%), less than one fit lane (about 50,700 um2 predicted with its scan swap). The next grid step would give a die of 2,872.8 um (8.25e6 um2), over the goal, so growth beyond that must be met within the 2,116.8 um core, up to the 52% limit (about 64,600 um2 of predicted growth). The final check will hold the layout to at most 52% with spares counted. The bands of release 1.0 stay, and the 60.48 um that the side gains go to the two channels, 30.24 um (8 rows) each, since each channel gains a fit lane (about 40,000 um2 from synthesis) and every other band changes by under 1% (trial synthesis run record).
+The prediction holds the side until the predicted cell area grows by about 42,000 um2 (4%), less than one fit lane (about 50,700 um2 predicted with its scan swap). The next grid step would give a die of 2,872.8 um (8.25e6 um2), over the goal, so growth beyond that must be met within the 2,116.8 um core, up to the 52% limit (about 64,600 um2 of predicted growth). The final check holds the layout to at most 52% with spares counted.
+
+The derivative has a band table of its own (derivative/l4_settings.tcl), which the floorplan check reads when it judges the derivative (review findings D16 and D19). The trial placement left the release's north band of 240 um empty, since ring_link's 13,000 um2 of cells went to the middle band, while the south band's 444,000 um2 of synthesized link cells filled about 70% of its 302 um. The macro stack therefore moves north until the north band keeps 122 um for the three ring pads' nets, and the south band takes the 117 um that this frees. Each channel keeps the 30.24 um that it gained for its fit lane, since both were under 20% full in the trial. With the release's gaps of 40 um between the reference macros and 120 um between the histogram macros, the vertical wires between the lanes and the middle band, and the hits on their way north, overflowed the gaps at global routing by 1,972 tracks on 1,218 gcell edges. The gaps therefore widen to 100 and 200 um, which the rows' width allows (floorplan run record).
 
 ===================  ===========  ===============================================================
 Band                 Height (um)  Contents
 ===================  ===========  ===============================================================
-south band           300          as release 1.0
-reference row S      191          u_ref_2, u_ref_3, pins up
-channel S            260.24       fit lanes 2 and 3, read registers, read-modify-write for
+south band           419.58       link, capture, merge tree, RF tracker, phase stage
+reference row S      191          u_ref_2, u_ref_3, pins up, 100 um apart
+channel S            262.26       fit lanes 2 and 3, read registers, read-modify-write for
                                   detectors 4-7, BIST comparators
-histogram row S      220          u_hist_0_b, u_hist_1_b, pins down
-middle band          230          as release 1.0
-histogram row N      220          u_hist_0_a, u_hist_1_a, pins up
-channel N            260.24       fit lanes 0 and 1, read registers, read-modify-write for
+histogram row S      220          u_hist_0_b, u_hist_1_b, pins down, 200 um apart
+middle band          230.05       as release 1.0
+histogram row N      220          u_hist_0_a, u_hist_1_a, pins up, 200 um apart
+channel N            260.29       fit lanes 0 and 1, read registers, read-modify-write for
                                   detectors 0-3, BIST comparators
-reference row N      191          u_ref_0, u_ref_1, pins down
-north band           rest         ring_link beside the ring pads
+reference row N      191          u_ref_0, u_ref_1, pins down, 100 um apart
+north band           122.40       ring pads' nets
 ===================  ===========  ===============================================================
 
 A lane has about 140 nets to fit_seq and fit_result in the middle band and about 80 to its macros, so without a constraint the placer drew lanes 2 and 3 into channel N, 2,000 um from the count word they read (trial placement run record). Each pair of lanes is therefore held to the middle of its channel by a placement region, which takes the lanes' registers and the logic cells that feed only them, is as wide as their area needs at the placement density, and leaves four rows beside each macro row to the read registers (lane regions run record).
 
+Reset tree
+~~~~~~~~~~
+
+Releases 1.0 and 1.1 reach the reset pins through chains of up to 25 buffers that repair put behind each reset synchronizer (review finding D17). The derivative builds a tree for each of the six synchronized resets in a stage of its own after placement (flow/reset_tree.tcl). The stage takes repair's buffers out, groups the reset pins by band, and clusters each band's pins by bisection into groups of at most 8, the kit's fanout limit, with a buffer at each group's centroid. The levels repeat up to one root per band, and a buffer beside the synchronizer's bypass mux drives the band roots. Every pin of a reset sits at the same depth, and buffers are sized until no tree net passes 0.2 ns of slew at the slow corner, since the recovery time of a reset pin grows with its slew. The tree's buffers and nets are dont_touch and placed FIRM, so later repair neither changes nor moves them. The clk domain's reset reaches its 1,323 pins through 5 levels.
+
 Spare cells
 ~~~~~~~~~~~
 
-A production derivative carries spares for later metal-only ECOs: groups of spare gates (inverter, NAND2, NOR2, AOI22, MUX2 and a buffer) with tied inputs, spread over the bands and channels, about 1% of the cells (review finding D6). They take no part in choosing the outline and are counted in the final utilization. Spare flip-flops go in only if they can sit unclocked without breaking a check. The spares, their names and locations come with the derivative's layout, after the bench is locked, and are a hand-off view.
+A production derivative carries spares for later metal-only ECOs (review finding D6). A stage after the reset tree (flow/spares.tcl) adds groups of an inverter, NAND2, NOR2, AOI22, MUX2 and buffer, each group with a tie-low and a tie-high cell that hold every input, about 1% of the core cells, so 76 groups and 608 cells (5,378 um2) on the derivative. The groups stand on a grid in each band and channel, in proportion to the band's cells and at least four to a band, and a group inside a lane region joins the region. The spares are dont_touch and FIRM, so that repair neither removes, resizes nor moves them, and they are counted in the final utilization. An ECO that uses one must clear its dont_touch first. The hand-off view spares.csv lists every spare with its cell, band, group, function, place and orientation (flow/spare_list.py), and refuses a layout in which a group lacks one of its cells.
+
+There are no spare flip-flops. Every flip-flop of the kit has an asynchronous reset and needs a clock, and a register with its clock pin tied is unclocked, which the constraint check refuses. A clocked spare would be a tree sink in a domain chosen now and a register that the synthesized netlist lacks, so an ECO that needs a register changes the base layers.
 
 Scan and BIST
 ~~~~~~~~~~~~~

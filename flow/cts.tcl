@@ -120,6 +120,9 @@ detailed_placement
 # the muxes, and balances them for test mode. The router's hook adds its own
 # slew and skew aims.
 set cts_options {}
+if {$cts_cluster_diameter ne ""} {
+  lappend cts_options -sink_clustering_max_diameter $cts_cluster_diameter
+}
 if {[info exists ::env(PNR_CTS_HOOK)] && $::env(PNR_CTS_HOOK) ne ""} {
   source $::env(PNR_CTS_HOOK)
 }

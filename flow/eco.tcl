@@ -10,11 +10,17 @@ source flow/repair.tcl
 
 set block [ord::get_db_block]
 
+# A second round on the first one's database writes under its own stage name.
+set stage 8_eco
+if {[info exists ::env(ECO_STAGE)]} {
+  set stage $::env(ECO_STAGE)
+}
+
 # Open items: failing scenes, broken limits and antennas. The output pads
 # drive the 10 pF board load, beyond their Liberty limits. Sign-off holds
 # those pins to the delay tables instead, so they are no ECO target.
 proc open_items {when} {
-  global reports
+  global reports stage
   set items {}
   foreach scene [get_scenes] {
     foreach delay {max min} {
@@ -23,15 +29,15 @@ proc open_items {when} {
       }
     }
   }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_eco.limits_$when.rpt
-  set report [open $reports/8_eco.limits_$when.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.limits_$when.rpt
+  set report [open $reports/$stage.limits_$when.rpt]
   foreach line [split [read $report] \n] {
     if {[string match *VIOLATED* $line] && ![string match u_pad_*/pad* [string trim $line]]} {
       lappend items "limit [lindex $line 0]"
     }
   }
   close $report
-  set antennas [check_antennas -report_file $reports/8_eco.antenna_$when.rpt]
+  set antennas [check_antennas -report_file $reports/$stage.antenna_$when.rpt]
   if {$antennas > 0} {
     lappend items "antennas $antennas"
   }
@@ -73,10 +79,10 @@ proc slow_clock_drivers {} {
 }
 
 # FIND
-file delete $reports/8_eco.drc.rpt
-extract_routed $flow_dir/8_eco.before.spef
+file delete $reports/$stage.drc.rpt
+extract_routed $flow_dir/$stage.before.spef
 set items [open_items before]
-set item_report [open $reports/8_eco.items.rpt w]
+set item_report [open $reports/$stage.items.rpt w]
 puts $item_report "before [llength $items]"
 foreach item $items {
   puts $item_report $item
@@ -145,15 +151,15 @@ if {[llength $items] == 0} {
   # ROUTE
   repair_antennas $antenna_diode -ratio_margin $antenna_margin
   detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-    -output_drc $reports/8_eco.drc.rpt -verbose 1
+    -output_drc $reports/$stage.drc.rpt -verbose 1
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
 }
 
 set violations 0
-if {[file exists $reports/8_eco.drc.rpt]} {
-  set report [open $reports/8_eco.drc.rpt]
+if {[file exists $reports/$stage.drc.rpt]} {
+  set report [open $reports/$stage.drc.rpt]
   set violations [regexp -all {violation type:} [read $report]]
   close $report
 } elseif {[file exists $reports/7_route.drc.rpt]} {
@@ -162,11 +168,11 @@ if {[file exists $reports/8_eco.drc.rpt]} {
   close $report
 }
 
-write_db $flow_dir/8_eco.odb
-write_def $flow_dir/8_eco.def
+write_db $flow_dir/$stage.odb
+write_def $flow_dir/$stage.def
 
 # REPORTS
-extract_routed $flow_dir/8_eco.spef
+extract_routed $flow_dir/$stage.spef
 set items [open_items after]
 set antennas [check_antennas]
 puts $item_report "after [llength $items]"
@@ -174,8 +180,8 @@ foreach item $items {
   puts $item_report $item
 }
 close $item_report
-stage_reports 8_eco
-set figures [open $flow_dir/8_eco.figures a]
+stage_reports $stage
+set figures [open $flow_dir/$stage.figures a]
 puts $figures "route_violations $violations"
 puts $figures "antenna_violations $antennas"
 puts $figures "open_items [llength $items]"

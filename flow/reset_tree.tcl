@@ -237,7 +237,7 @@ proc add_buffer {reset level x y loads root_net} {
   dict set counters $reset,$level [expr {$number + 1}]
   set name reset_tree_${reset}_${level}_$number
   set inst [odb::dbInst_create $block [$db findMaster [lindex $reset_buffers 0]] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block reset_net_${reset}_${level}_$number]
   set groups [lsort -unique [lmap iterm $loads {[$iterm getInst] getGroup}]]
   set group [expr {[llength $groups] == 1 ? [lindex $groups 0] : "NULL"}]
   if {$group ne "NULL"} {

@@ -154,6 +154,7 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size 8
 set cts_max_slew 0.2
 set cts_max_skew 0.15
+set cts_cluster_diameter {}
 set macro_node_buffer sg13g2_buf_8
 set read_register_hops 3
 
