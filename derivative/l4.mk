@@ -198,7 +198,7 @@ l4-route: $(L4_RTL_DONE)
 l4-final: $(L4_RTL_DONE)
 	$(L4_MAKE) final
 
-l4-layout: $(L4_RTL_DONE)
+l4-layout: $(L4_RTL_DONE) $(L4_DESIGN)
 	$(L4_MAKE) layout
 
 # SIGN-OFF
