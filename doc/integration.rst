@@ -5,7 +5,7 @@ pgtrv is a flat IHP SG13G2 chip (pgtrv_chip) in a 50-pad ring. It takes time-sta
 
 The chip is built with two fit lanes (FIT_LANES = 2, the default), and ID bits [7:0] read the lane count. ID bits [15:8] read the version, 0x02 for release 1.1 (ECO 1) and 0x01 for release 1.0. The fit takes 32,768 core cycles, and a result is due within 65,536 / 2 + 600 = 33,368 core cycles of the spot strobe, 290.1 us at 8.695 ns. The layout and sign-off figures below come from the release run of the two-lane layout (run 011). Two lanes make the shortest spot that is sure of its own result 290.3 us, and the interlock decision comes about 285 us after the strobe (plan, section Fit schedule), so the beam's shortest spot must be confirmed against these figures.
 
-The four-lane derivative of release 2.0 (pgtrv_chip_l4) is the same chip for beams with shorter spots, in the same package with the same bond order, pads, clocks and ports. It reads the same version, 0x02, in ID[15:8] and 4 in ID[7:0], so host software tells the two parts apart by the lane byte and takes the figures of its lane count. With four lanes the fit takes 16,384 cycles, a result is due within 16,984 cycles of the strobe (147.7 us), the shortest spot that is sure of its own result is 17,004 cycles (147.8 us), and a waiting swap waits at most 16,727 cycles (145.4 us). The derivative is so far synthesized and placed on trial only. Its die is chosen at 2,842.56 um square (8.08 mm2) with the pads on a wider pitch, against 2,782.08 um for release 1.1, and the cavity must take it. None of the layout and sign-off figures below applies to it.
+The four-lane derivative of release 2.0 (pgtrv_chip_l4) is the same chip for beams with shorter spots, in the same package with the same bond order, pads, clocks and ports. Its own figures are in section Four-lane derivative below, and the other figures of these notes are release 1.1's.
 
 Package and bonding
 -------------------
@@ -260,3 +260,31 @@ These figures rest on estimates or simplified models:
 - the power figure comes from a zero-delay simulation without glitch power;
 - the drop analysis leaves out the pads' own current and IOVDD and IOVSS;
 - the plan's latency table gives approximate steps, while the run figures are counted by the bench.
+
+Four-lane derivative
+--------------------
+
+The derivative reads the same version, 0x02, in ID[15:8] and 4 in ID[7:0], where release 1.1 reads 2, so host software tells the two parts apart by the lane byte and takes the figures of its lane count. Everything else at the pins, in the register map and in these notes holds for both parts, but for the figures below.
+
+==================================  ==========================================  ==========================================
+Figure                              Release 1.1 (two lanes)                     Derivative (four lanes)
+==================================  ==========================================  ==========================================
+ID[7:0]                             2                                           4
+fit                                 32,768 cycles                               16,384 cycles
+result due after the strobe         33,368 cycles (290.1 us)                    16,984 cycles (147.7 us)
+last beat after the strobe, bench   32,842 cycles                               16,482 cycles (run 020)
+shortest spot sure of its result    33,388 cycles (290.3 us)                    17,004 cycles (147.8 us)
+waiting swaps, no hit in flight     33,092 cycles apart                         16,728 cycles apart (145.4 us)
+die                                 2,782.08 um square (7.740 mm2)              2,842.56 um square (8.080 mm2)
+bond pad pitch, south edge          101 um                                      103 um
+bond pad pitch, east edge           185 um                                      190 um
+bond pad pitch, north and west      222 um                                      228 um
+bond pad centres from the die edge  98 um                                       98.0 um (south, west), 98.6 um (north, east)
+power, workload, typical            69.2 mW (run 013)                           POWER_L4
+==================================  ==========================================  ==========================================
+
+The requirements' spot rate of about 148 us is the four-lane figure. A spot of 17,004 cycles (147.8 us at 8.695 ns) or more is sure of its own result on the derivative, and a strobe that comes earlier makes its swap wait until the clear of the previous result ends (interface note, section Control and spot sequence). With CTRL.HOLD clear and no hit in the pipeline, waiting swaps go ahead 16,728 cycles apart, so a beam whose spots are all a little short of 147.8 us falls behind by the difference at each spot. We recommend ILK_CFG.LATE_TRIP and MERGE_TRIP for such a beam, as on release 1.1 (section Spot trips).
+
+The derivative's die is 60.48 um larger on each side than release 1.1's, so the package cavity must take 2,842.56 um square, and the bond wires are computed from the derivative's own pad list (``make l4-views``, build/l4/flow/views/padlist.csv and bondpads.csv). The pads keep the bond order and their edges, with the pitch of each edge grown with the side. The pad cells stand 140 um in from the die edge, as on release 1.1.
+
+The derivative carries 76 groups of spare gates for metal-only ECOs, listed in the hand-off view spares.csv with their cells, bands and places (plan, section Spare cells). It has no spare flip-flops.

@@ -289,7 +289,9 @@ shortest sure      17,004 cycles (147.8 us), the deadline and the 20 cycles of t
 spot               swap
 clocks, modes,     as ``pgtrv_chip``
 ports, pads
-cells              49,988 standard cells from synthesis (trial synthesis run record)
+cells              49,988 standard cells from synthesis (trial synthesis run record),
+                   61,769 placed with the clock trees, repair, scan, reset trees
+                   and 608 spares (layout trials run record)
 die                2,842.56 um square, core 2,116.8 um (8.08 mm2, goal at most
                    8.09e6 um2)
 =================  ==============================================================
