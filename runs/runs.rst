@@ -55,6 +55,19 @@ Run    Commit   Stage reached          WNS              TNS   Hold             O
                 lanes, coverage and
                 mutants of the
                 derivative
+021    06f932d  derivative placement   -0.606 (flow,    -7.7  not timed        162 tracks  not run     1,017,690 um2, 49.6%
+                and global route, new  session), +0.368                    above the
+                bands and row gaps     at global route                     adjusted
+                                                                           capacity
+022    8348ddb  derivative layout      +0.826 (sign-    0     +0.128 (sign-    0           0 router    1,062,014 um2, 50.5%
+                trials with reset      off, try e)            off, try e)
+                tree, spares, second
+                ECO round
+023    8963773  derivative sign-off,   +0.826 (sign-    0     +0.128 (sign-    0           0           1,062,014 um2, 50.5%
+                SIGNOFF PASS           off)                   off)
+024    f2bc799  release 1.0 and 1.1    as runs 011      0     as runs 011      0           not run     as runs 011 and 013
+                final DEFs rebuilt,    and 013                and 013
+                checksums match
 =====  =======  =====================  ===============  ====  ===============  ==========  ==========  ======================
 
-Records: 001 first synthesis and placement, 002 route congestion in the histogram-row gaps, 003 clock tree for the macro read paths, 004 first whole sign-off run, 005 sign-off checks after the port and supply pin fixes, 006 fill to the kit's filler rules, 007 whole sign-off with bond pads, 008 DRC and LVS on the fixed fill and the bench checks on the new bench, 009 two-lane synthesis, 010 two-lane layout at the smaller outline with the clock slew ECO, 011 the release sign-off of release 1.0, 012 ECO 1 on the routed release 1.0 layout, 013 the release sign-off of release 1.1, 014 the bench check that catches mutant 28, 015 the release bars on release 1.1, 016 trial synthesis, outline and placement of the four-lane derivative, 017 the derivative's placement with lane regions, 018 release 1.0's sign-off in full after the configuration split, 019 the release layouts rebuilt to their checksums after the derivative's flow changes, 020 the bench at two and four lanes with the derivative's coverage and mutants.
+Records: 001 first synthesis and placement, 002 route congestion in the histogram-row gaps, 003 clock tree for the macro read paths, 004 first whole sign-off run, 005 sign-off checks after the port and supply pin fixes, 006 fill to the kit's filler rules, 007 whole sign-off with bond pads, 008 DRC and LVS on the fixed fill and the bench checks on the new bench, 009 two-lane synthesis, 010 two-lane layout at the smaller outline with the clock slew ECO, 011 the release sign-off of release 1.0, 012 ECO 1 on the routed release 1.0 layout, 013 the release sign-off of release 1.1, 014 the bench check that catches mutant 28, 015 the release bars on release 1.1, 016 trial synthesis, outline and placement of the four-lane derivative, 017 the derivative's placement with lane regions, 018 release 1.0's sign-off in full after the configuration split, 019 the release layouts rebuilt to their checksums after the derivative's flow changes, 020 the bench at two and four lanes with the derivative's coverage and mutants, 021 the derivative's bands, macro gaps and placement timing, 022 the derivative's layout trials with its reset tree, spares and second ECO round, 023 the derivative's sign-off, 024 the release layouts rebuilt to their checksums after the derivative's flow changes, 025 the release bars on the derivative.
