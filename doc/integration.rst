@@ -280,7 +280,7 @@ bond pad pitch, south edge          101 um                                      
 bond pad pitch, east edge           185 um                                      190 um
 bond pad pitch, north and west      222 um                                      228 um
 bond pad centres from the die edge  98 um                                       98.0 um (south, west), 98.6 um (north, east)
-power, workload, typical            69.2 mW (run 013)                           POWER_L4
+power, workload, typical (est.)     69.2 mW (run 013)                           69.9 mW (run 023)
 ==================================  ==========================================  ==========================================
 
 The requirements' spot rate of about 148 us is the four-lane figure. A spot of 17,004 cycles (147.8 us at 8.695 ns) or more is sure of its own result on the derivative, and a strobe that comes earlier makes its swap wait until the clear of the previous result ends (interface note, section Control and spot sequence). With CTRL.HOLD clear and no hit in the pipeline, waiting swaps go ahead 16,728 cycles apart, so a beam whose spots are all a little short of 147.8 us falls behind by the difference at each spot. We recommend ILK_CFG.LATE_TRIP and MERGE_TRIP for such a beam, as on release 1.1 (section Spot trips).

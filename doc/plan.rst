@@ -376,7 +376,7 @@ The outline is chosen before layout as for release 1.0 (review finding D2). The 
 
 The prediction holds the side until the predicted cell area grows by about 42,000 um2 (4%), less than one fit lane (about 50,700 um2 predicted with its scan swap). The next grid step would give a die of 2,872.8 um (8.25e6 um2), over the goal, so growth beyond that must be met within the 2,116.8 um core, up to the 52% limit (about 64,600 um2 of predicted growth). The final check holds the layout to at most 52% with spares counted.
 
-The derivative has a band table of its own (derivative/l4_settings.tcl), which the floorplan check reads when it judges the derivative (review findings D16 and D19). The trial placement left the release's north band of 240 um empty, since ring_link's 13,000 um2 of cells went to the middle band, while the south band's 444,000 um2 of synthesized link cells filled about 70% of its 302 um. The macro stack therefore moves north until the north band keeps 122 um for the three ring pads' nets, and the south band takes the 117 um that this frees. Each channel keeps the 30.24 um that it gained for its fit lane, since both were under 20% full in the trial. With the release's gaps of 40 um between the reference macros and 120 um between the histogram macros, the vertical wires between the lanes and the middle band, and the hits on their way north, overflowed the gaps at global routing by 1,972 tracks on 1,218 gcell edges. The gaps therefore widen to 100 and 200 um, which the rows' width allows (floorplan run record).
+The derivative has a band table of its own (derivative/l4_settings.tcl), which the floorplan check reads when it judges the derivative (review findings D16 and D19). The trial placement left the release's north band of 240 um empty, since ring_link's 13,000 um2 of cells went to the middle band, while the south band's 444,000 um2 of synthesized link cells filled about 70% of its 302 um. The macro stack therefore moves north until the north band keeps 122 um for the three ring pads' nets, and the south band takes the 117 um that this frees. Each channel keeps the 30.24 um that it gained for its fit lane, since both were under 20% full in the trial. With the release's gaps of 40 um between the reference macros and 120 um between the histogram macros, the vertical wires between the lanes and the middle band, and the hits on their way north, overflowed the gaps at global routing by 1,972 tracks on 1,218 gcell edges. The gaps therefore widen to 100 and 200 um, which the rows' width allows (bands and macro gaps run record).
 
 ===================  ===========  ===============================================================
 Band                 Height (um)  Contents
