@@ -56,9 +56,9 @@ Run    Commit   Stage reached          WNS              TNS   Hold             O
                 mutants of the
                 derivative
 021    06f932d  derivative placement   -0.606 (flow,    -7.7  not timed        162 tracks  not run     1,017,690 um2, 49.6%
-                and global route, new  session), +0.368                    above the
-                bands and row gaps     at global route                     adjusted
-                                                                           capacity
+                and global route, new  placed), +0.368                         above the
+                bands and row gaps     (flow, global                           adjusted
+                                       route)                                  capacity
 022    8348ddb  derivative layout      +0.826 (sign-    0     +0.128 (sign-    0           0 router    1,062,014 um2, 50.5%
                 trials with reset      off, try e)            off, try e)
                 tree, spares, second
