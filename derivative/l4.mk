@@ -139,6 +139,12 @@ l4-layout-picture: flow/image.tcl derivative/shrink_image.py
 	$(KLAYOUT) -zz -r derivative/shrink_image.py -rd source=$(L4_FLOW)/final.png -rd width=480 \
 	  -rd output=doc/images/pgtrv_l4_layout.png
 
+# The documents' congestion map of the global route, reduced the same way.
+.PHONY: l4-congestion-picture
+l4-congestion-picture: derivative/shrink_image.py
+	$(KLAYOUT) -zz -r derivative/shrink_image.py -rd source=$(L4_FLOW)/congestion.png -rd width=480 \
+	  -rd output=doc/images/pgtrv_l4_congestion.png
+
 # CI
 # The release's flow checks and equivalence proof on the derivative's placed
 # database, and its early sign-off on the netlist written from it, as for the

@@ -46,7 +46,7 @@ macro read slack (ns)              +0.663      +0.848      +0.844      +0.846   
 router violations                                          0           0           0
 =================================  ==========  ==========  ==========  ==========  ==========
 
-The core tree has 1,577 buffers in up to 10 levels, 2.17 to 2.29 ns of latency and 123 ps of skew at the slow corner by the tree builder's own figures. Global routing left 194 tracks above the adjusted capacity on 171 gcell edges and none short of real tracks, and the detailed router ended with 0 violations and 0 antenna violations.
+The congestion map of try e's global route (doc/images/pgtrv_l4_congestion.png, ``make l4-congestion-picture``; the global route database is identical to run 023's) shows the remaining edges above the adjusted capacity as short stripes in the middle band beside histogram row N and a few in channel S. The core tree has 1,577 buffers in up to 10 levels, 2.17 to 2.29 ns of latency and 123 ps of skew at the slow corner by the tree builder's own figures. Global routing left 194 tracks above the adjusted capacity on 171 gcell edges and none short of real tracks, and the detailed router ended with 0 violations and 0 antenna violations.
 
 The reset tree stage took out 505 of repair's buffers and added 343 (the clk domain's reset: 305 out, 200 in, for 1,323 pins at depth 5), and the latest reset arrival fell from 5.35 ns to 1.98 ns at the slow corner with ideal clocks. Its worst recovery slack was +2.93 ns (shift, slow) and its worst removal slack +0.34 ns (func, fast). The spare stage added 76 groups, 608 cells and 5,378 um2, with 23, 18, 18, 13 and 4 groups from the south band to the north band, and moved other cells by 11 um at most.
 
