@@ -384,10 +384,23 @@ check-tm2: tests/checks/tm2_spacing.py $(TM2_GDS)
 	$(PYTHON_EXE) tests/checks/tm2_spacing.py --gds $(TM2_GDS) --top pgtrv_chip \
 	  --report $(CHECKS_DIR)/tm2_spacing.rpt 2>&1 | tee $(CHECKS_DIR)/tm2_spacing.log
 
-check-macro-slack: tests/checks/macro_slack.tcl $(SLACK_DB) $(SLACK_SPEF)
+# The macro paths with the flow's nominal parasitics, then with the same
+# scaled as the kit's maximum wire rules stand to its nominal ones (mean
+# ratios over their tables: resistance 1.21, coupling 1.10, ground 1.15),
+# as pessimistic as the sign-off's slow corner. The kit's maximum rules are
+# not read themselves, since their capacitance tables are not in the form of
+# the flow's. Both runs must pass, and the last line gives the worse one.
+SLACK_MAX_SCALE := 1.21 1.10 1.15
+
+check-macro-slack: tests/checks/macro_slack.tcl tests/checks/spef_scale.py $(SLACK_DB) $(SLACK_SPEF)
 	mkdir -p $(CHECKS_DIR)
 	FROM_DB=$(SLACK_DB) SPEF=$(SLACK_SPEF) REPORT=$(CHECKS_DIR)/macro_slack.rpt \
 	  $(PNR_RUN) tests/checks/macro_slack.tcl 2>&1 | tee $(CHECKS_DIR)/macro_slack.log
+	python3 tests/checks/spef_scale.py $(SLACK_SPEF) $(CHECKS_DIR)/macro_slack_max.spef $(SLACK_MAX_SCALE)
+	FROM_DB=$(SLACK_DB) SPEF=$(CHECKS_DIR)/macro_slack_max.spef REPORT=$(CHECKS_DIR)/macro_slack_max.rpt \
+	  $(PNR_RUN) tests/checks/macro_slack.tcl 2>&1 | tee $(CHECKS_DIR)/macro_slack_max.log
+	grep -h "^PASS macro slack" $(CHECKS_DIR)/macro_slack.log $(CHECKS_DIR)/macro_slack_max.log \
+	  | sort -t' ' -k5 -g | head -1 | sed 's/^PASS macro slack: worst/macro slack, worse of both:/'
 
 # The hand-off views against the final DEF, then a damaged copy of them:
 # one LEF pin renamed and one bond pad moved by 1 um must both be found.
@@ -464,12 +477,17 @@ define signoff_run
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff-1.1 signoff-1.0
+.PHONY: signoff-2.0 signoff-1.1 signoff-1.0
 
 # Release 2.0, the four-lane derivative, with the checks of its own
-# (derivative/l4.mk).
+# (derivative/l4.mk). The clock-gated part has no layout past placement yet.
 signoff:
 	$(call signoff_run,l4-layout,signoff/pgtrv_chip_l4.toml,$(L4_VARS) $(L4_FINAL_VARS),$(SIGNOFF_CHECKS) $(L4_CHECKS))
+
+# Release 2.0 as it was signed off: its layout, checked against the recorded
+# final DEF, then its sign-off.
+signoff-2.0:
+	$(call signoff_run,l4-layout check-release-2.0-def,signoff/pgtrv_chip_l4.toml,$(L4_VARS) $(L4_FINAL_VARS),$(SIGNOFF_CHECKS) $(L4_CHECKS))
 
 # Release 1.1: the release 1.0 database, checked against its recorded DEF,
 # then ECO 1 on it, and the sign-off of the ECO's layout.
@@ -529,3 +547,4 @@ endef
 
 include eco/eco1.mk
 include derivative/l4.mk
+include derivative/l4_lp.mk

@@ -255,3 +255,11 @@ l4-own-checks:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# RELEASE 2.0
+# A rebuilt derivative layout must be the one that was signed off, run 023's
+# final DEF.
+.PHONY: check-release-2.0-def
+check-release-2.0-def: $(L4_RTL_DONE)
+	$(L4_MAKE) final
+	sha256sum -c derivative/release_2_0_def.sha256

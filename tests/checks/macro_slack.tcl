@@ -89,8 +89,10 @@ if {[info exists ::env(REPORT)]} {
 }
 
 if {$failures > 0} {
-  puts [format "FAIL macro slack: worst %.3f ns, limit %.1f ns, %d failures" $worst_slack $minimum_slack $failures]
+  puts [format "FAIL macro slack: worst %.3f ns, limit %.1f ns, %d failures, parasitics %s" $worst_slack $minimum_slack \
+    $failures [file tail $::env(SPEF)]]
   exit 1
 }
-puts [format "PASS macro slack: worst %.3f ns, limit %.1f ns" $worst_slack $minimum_slack]
+puts [format "PASS macro slack: worst %.3f ns, limit %.1f ns, parasitics %s" $worst_slack $minimum_slack \
+  [file tail $::env(SPEF)]]
 exit 0

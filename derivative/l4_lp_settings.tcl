@@ -1,0 +1,1 @@
+source derivative/l4_settings.tcl
