@@ -65,3 +65,59 @@ l4-lp-bench-seeds: $(L4LP_DIR)/bench_seeds/obj/bench
 	  grep -q "^FIGURE fit_lanes $(L4_LANES)$$" $(L4LP_DIR)/bench_seeds/test_workload_seed$$seed.log \
 	    || { echo "seed $$seed: the workload run does not report $(L4_LANES) fit lanes"; exit 1; }; \
 	done
+
+# CI
+# The derivative's placement checks, equivalence proof and early sign-off,
+# on the gated part in place of release 2.0, whose bench stays in CI.
+L4LP_CI_DIR := $(L4LP_DIR)/ci
+L4LP_PLACED_DEF := $(L4LP_FLOW)/4_place_detail.def
+
+.PHONY: l4-lp-lanes l4-lp-check-flow l4-lp-check-floorplan l4-lp-equiv l4-lp-signoff-early
+
+l4-lp-lanes: derivative/lane_positions.py l4-lp-ci-place
+	python3 derivative/lane_positions.py --def $(L4LP_PLACED_DEF) $(foreach lef,$(filter-out %_tech.lef,$(LAYOUT_LEFS)),--lef $(lef)) \
+	  --expect 'g_lane[0].u_fit_lane=channel N' --expect 'g_lane[1].u_fit_lane=channel N' \
+	  --expect 'g_lane[2].u_fit_lane=channel S' --expect 'g_lane[3].u_fit_lane=channel S'
+
+l4-lp-check-floorplan: $(L4LP_RTL_DONE)
+	$(L4LP_MAKE) CHECK_LIMITS=signoff/pgtrv_chip_l4_lp.limits.toml check-floorplan
+
+l4-lp-check-flow: $(L4LP_RTL_DONE)
+	$(L4LP_MAKE) CI_DIR=$(L4LP_CI_DIR) check-flow
+
+l4-lp-equiv: $(L4LP_RTL_DONE)
+	$(L4LP_MAKE) EQUIV_DIR=$(L4LP_CI_DIR)/equiv equiv
+
+l4-lp-signoff-early: l4-lp-equiv
+	signoff run signoff/pgtrv_chip_l4_lp.toml -j $(THREADS) --early $(L4LP_FLOW)/4_place_detail.v --out $(CI_DIR)/early_l4_lp
+
+# TRIAL SYNTHESIS BY UNIT
+# Gates, gated flip-flops, hold paths gone and area freed in each unit,
+# against release 2.0's synthesis.
+.PHONY: l4-lp-gate-report
+
+l4-lp-gate-report: derivative/gate_report.py derivative/unit_area.py l4-synth l4-lp-synth
+	python3 derivative/gate_report.py --before $(L4_DIR)/synth/pgtrv_chip.v --after $(L4LP_DIR)/synth/pgtrv_chip.v \
+	  $(foreach lib,$(L4_LIBS),--lib $(lib)) | tee $(L4LP_DIR)/synth/reports/gates.txt
+
+# PLACED FIGURES
+.PHONY: l4-lp-timing l4-lp-congestion l4-lp-densities l4-lp-picture
+
+l4-lp-timing: derivative/placed_timing.tcl l4-lp-place
+	FROM_DB=$(L4LP_FLOW)/4_place_detail.odb FLOW_DIR=$(L4LP_FLOW) FLOW_SETTINGS=$(L4LP_SETTINGS) \
+	  $(PNR_RUN) -log $(L4LP_FLOW)/logs/4_place_scenes.log derivative/placed_timing.tcl > /dev/null
+	grep -E "^setup_(worst|tns)_(func|shift)_slow" $(L4LP_FLOW)/4_place_scenes.figures
+
+l4-lp-congestion: derivative/rudy.tcl l4-lp-place
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(L4LP_PLACED_DEF) RUDY_CSV=$(L4LP_FLOW)/reports/4_place_detail.rudy.csv \
+	  RUDY_FIGURES=$(L4LP_FLOW)/4_place_detail.rudy.figures \
+	  $(OPENROAD) -gui -exit -no_splash -threads $(THREADS) derivative/rudy.tcl > $(L4LP_FLOW)/logs/rudy.log 2>&1
+	cat $(L4LP_FLOW)/4_place_detail.rudy.figures
+
+l4-lp-densities: derivative/lane_positions.py l4-lp-place
+	python3 derivative/lane_positions.py --def $(L4LP_PLACED_DEF) $(foreach lef,$(filter-out %_tech.lef,$(LAYOUT_LEFS)),--lef $(lef)) \
+	  --densities | tee $(L4LP_FLOW)/reports/4_place_detail.densities.txt
+
+l4-lp-picture: derivative/shrink_image.py l4-lp-place
+	$(KLAYOUT) -zz -r derivative/shrink_image.py -rd source=$(L4LP_FLOW)/placed.png -rd width=480 \
+	  -rd output=doc/images/pgtrv_l4_lp_placed.png

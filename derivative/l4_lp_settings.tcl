@@ -1,1 +1,27 @@
 source derivative/l4_settings.tcl
+
+# FLOORPLAN
+# The gates take 93,000 um2 of hold paths out of the netlist, 85,000 of them
+# in the south band, whose cells filled 31% of its 420 um in the gated trial
+# placement. At release 1.0's 41% they need 330 um of rows at the width of a
+# 68-step core, and the north band takes what is left above the macro stack.
+set macro_rows {
+  {330.0 {u_ref_2 u_ref_3} up 100.0}
+  {260.24 {u_hist_0_b u_hist_1_b} down 200.0}
+  {230 {u_hist_0_a u_hist_1_a} up 200.0}
+  {260.24 {u_ref_0 u_ref_1} down 100.0}
+}
+
+# Layout adds cells for the gates beyond the measured growth: a hold delay
+# cell on each of the 544 frame word paths, whose D pins now hang straight
+# on the shift registers (release 2.0's 544 shift register paths of the same
+# kind took 34), and a tree buffer below each of the 188 gates.
+set added_cell_area [expr {544 * 14.5152 + 188 * 23.5872}]
+
+# PLACEMENT
+# Without the hold paths the leaf queue slots hang on the link only through
+# the write data, and in the gated trial placement the placer drew queues 4
+# to 7 (1,400 flip-flops) north of the middle band, 1,500 um from the link
+# that writes them. The link and its capture are held to the south band.
+# lappend unit_regions {south_link {} {u_ref_2 u_ref_3} {u_core/u_link_capture/ u_core/u_link_rx/ u_core/u_merge_tree/}}
+set place_gates_at_banks 1

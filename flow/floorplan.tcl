@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set final_cell_area [expr {($cell_area + $scan_growth) * (1.0 + $tree_repair_growth) * (1.0 + $area_margin)}]
+set final_cell_area [expr {($cell_area + $scan_growth) * (1.0 + $tree_repair_growth) * (1.0 + $area_margin) + $added_cell_area}]
 
 # CORE SIDE
 # The side is the largest that utilization, the macro stack and the pads ask for.
@@ -99,6 +99,7 @@ foreach {name value} [list \
     netlist_cell_area_um2 [format %.0f $cell_area] \
     flops $flops \
     scan_growth_um2 [format %.0f $scan_growth] \
+    added_cell_area_um2 [format %.0f $added_cell_area] \
     predicted_cell_area_um2 [format %.0f $final_cell_area] \
     macro_area_um2 [format %.0f $macro_area] \
     side_by_area_um [format %.1f $side_by_area] \

@@ -172,4 +172,38 @@ foreach macro [$block getInsts] {
 }
 puts "read registers moved to their macro pins: $moved"
 
+# CLOCK GATES
+# With place_gates_at_banks set, each clock gate is moved to the centre of
+# the flip-flops that it drives, so that the tree below it stays short and
+# the gate sits with its bank.
+if {$place_gates_at_banks} {
+  set gates 0
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne $clock_gate_master} {
+      continue
+    }
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    set sinks {}
+    if {$net ne "NULL"} {
+      set sinks [lsearch -all -inline -exact -not [$net getITerms] $output]
+    }
+    if {[llength $sinks] == 0} {
+      error "clock gate [$gate getName] drives nothing"
+    }
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+      set box [[$sink getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set master [$gate getMaster]
+    $gate setLocation [expr {round($x / [llength $sinks]) - [$master getWidth] / 2}] \
+      [expr {round($y / [llength $sinks]) - [$master getHeight] / 2}]
+    incr gates
+  }
+  puts "clock gates moved to their banks: $gates"
+}
+
 write_db $flow_dir/3_place_global.odb

@@ -38,6 +38,7 @@ set scan_flop_pattern {sg13g2_dfrbp*}
 set tree_repair_growth 0.08
 set area_margin 0.02
 set utilization_target 0.515
+set added_cell_area 0.0  ;# um2 that a level's layout adds beyond the growth
 
 # The core offset and side are multiples of 30.24 um (63 sites of 0.48,
 # 8 rows of 3.78, 72 tracks of 0.42), so rows and tracks start together at
@@ -109,6 +110,11 @@ set timing_driven 1
 # places without them.
 set unit_regions {}
 set region_edge_rows 4
+
+# A level with clock gates on its register banks can place each gate at the
+# centre of its bank.
+set clock_gate_master sg13g2_slgcp_1
+set place_gates_at_banks 0
 
 # RESET TREE
 # Repair sized four of the six bypass muxes down to sg13g2_mux2_1. They go
