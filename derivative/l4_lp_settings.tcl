@@ -19,9 +19,6 @@ set macro_rows {
 set added_cell_area [expr {544 * 14.5152 + 188 * 23.5872}]
 
 # PLACEMENT
-# Without the hold paths the leaf queue slots hang on the link only through
-# the write data, and in the gated trial placement the placer drew queues 4
-# to 7 (1,400 flip-flops) north of the middle band, 1,500 um from the link
-# that writes them. The link and its capture are held to the south band.
-# lappend unit_regions {south_link {} {u_ref_2 u_ref_3} {u_core/u_link_capture/ u_core/u_link_rx/ u_core/u_merge_tree/}}
+# Each gate goes to the centre of its bank once global placement has placed
+# the bank.
 set place_gates_at_banks 1
