@@ -9,6 +9,7 @@ THREADS ?= 8
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 SIM_RUN = $(SIM) sim
+SIM_VERILATE = $(SIM) verilate
 # A netlist with the kit's cell models, without their timing; the top follows.
 GATE_SIM_RUN = $(SIM) sim -nospecify --threads $(THREADS) --top
 EQUIV_RUN = $(EQUIV) --config
