@@ -302,7 +302,8 @@ CHECK_FLOW_DB ?= $(FLOW_DIR)/3_scan_stitch.odb
 FLOW_CASES := $(CI_DIR)/cases
 EARLY_INPUT ?= $(EQUIV_NETLIST)
 CI_STEPS := ci-signoff ci-place check-flow check-flow-cases check-floorplan equiv signoff-early \
-  ci-eco1-bench eco1-bench-seeds ci-l4-bench l4-bench-seeds l4-ci-place l4-lanes l4-check-flow l4-check-floorplan l4-equiv l4-signoff-early
+  ci-eco1-bench eco1-bench-seeds ci-l4-bench l4-bench-seeds ci-l4-lp-bench l4-lp-ci-place l4-lp-lanes l4-lp-check-flow \
+  l4-lp-check-floorplan l4-lp-equiv l4-lp-signoff-early l4-lp-proof l4-lp-proof-bad
 
 .PHONY: ci ci-signoff ci-place check-flow check-flow-cases signoff-early
 

@@ -121,3 +121,70 @@ l4-lp-densities: derivative/lane_positions.py l4-lp-place
 l4-lp-picture: derivative/shrink_image.py l4-lp-place
 	$(KLAYOUT) -zz -r derivative/shrink_image.py -rd source=$(L4LP_FLOW)/placed.png -rd width=480 \
 	  -rd output=doc/images/pgtrv_l4_lp_placed.png
+
+# PLACED POWER AND GATE ENABLES
+# Both placements are judged before layout, each in its own folder under
+# build/lp_place. Outside CI: the power run of the gated placement takes
+# about 12 minutes, and that of release 2.0 about 17.
+LP_PLACE_DIR := build/lp_place
+
+# The bench is built by the simulator's Verilator front end, because
+# Verilator 5.046 stops with an internal error (V3Localize) when it traces the
+# gated netlist. On release 2.0's netlist both give the same power to 0.1%.
+PLACED_POWER_BUILD ?= $(SIM_VERILATE)
+
+# Power on the workload at the typical corner, with ideal clocks and no tree,
+# from a simulation of the netlist written from the placed database: $(1) the
+# database, $(2) the design description, $(3) the copy with the bench, $(4)
+# the folder, $(5) the level's settings. The simulator traces the nets of the
+# chip, not its cell models, and the run must pass.
+define placed_power
+	mkdir -p $(4)/logs
+	FROM_DB=$(1) NETLIST=$(4)/placed.v $(PNR_RUN) -log $(4)/logs/netlist.log tests/checks/write_netlist.tcl > /dev/null
+	python3 derivative/placed_activity.py probe --output $(4)/probe.sv --config $(4)/untraced.vlt $(BENCH_MODELS)
+	sources=$$(python3 -c 'import json; d = json.load(open("$(2)")); print(" ".join(d["bench"]["files"]))'); \
+	$(PLACED_POWER_BUILD) $(BENCH_FLAGS) --trace-saif --trace-underscore --Mdir $(4)/obj --cc --main --exe --prefix Vbench \
+	  --top-module pgtrv_tb -o bench -I$(3)/tb -I$(3)/rtl $(4)/untraced.vlt $(4)/placed.v $(BENCH_MODELS) $$sources \
+	  $(4)/probe.sv > $(4)/logs/build.log 2>&1 || (tail -20 $(4)/logs/build.log; exit 1)
+	$(MAKE) -s -C $(4)/obj -f Vbench.mk -j $(THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(4)/logs/build.log 2>&1 \
+	  || (tail -20 $(4)/logs/build.log; exit 1)
+	$(4)/obj/bench +verilator+seed+1 +test=workload +period_ns=8.695 +saif=$(4)/workload.saif > $(4)/logs/workload.log 2>&1
+	grep -q "^BENCH PASS" $(4)/logs/workload.log && ! grep -q "CHECK FAILED" $(4)/logs/workload.log \
+	  || { grep -E "^BENCH|CHECK FAILED" $(4)/logs/workload.log | tail -5; exit 1; }
+	python3 derivative/placed_activity.py pins --saif $(4)/workload.saif --netlist $(4)/placed.v \
+	  --output $(4)/workload_pins.saif | tee $(4)/logs/pins.log
+	FROM_DB=$(1) FLOW_DIR=$(4) FLOW_SETTINGS=$(5) ACTIVITY=$(4)/workload_pins.saif \
+	  $(PNR_RUN) -log $(4)/logs/power.log derivative/placed_power.tcl > /dev/null
+	grep "^activity:" $(4)/logs/power.log
+	cat $(4)/reports/4_place_power.groups.rpt
+endef
+
+# Setup slack into every clock gate's enable at the slow corner in func,
+# shift and bist, with the gate's clock pin leading its flip-flops by
+# gate_clock_lead: $(1) the database, $(2) the level's settings, $(3) the
+# folder. The run fails unless the lead moved the gates' checks alone.
+define placed_gate_timing
+	mkdir -p $(3)/logs
+	FROM_DB=$(1) FLOW_DIR=$(3) FLOW_SETTINGS=$(2) BIST_SDC=constraints/pgtrv_chip.bist.sdc \
+	  $(PNR_RUN) -log $(3)/logs/4_place_gates.log derivative/placed_timing_gates.tcl > /dev/null
+	grep "^lead check" $(3)/logs/4_place_gates.log
+	head -24 $(3)/reports/4_place_gates.enables.rpt
+	grep -E "^(gate_enable|setup_worst)" $(3)/4_place_gates.figures
+endef
+
+.PHONY: l4-placed-power l4-lp-placed-power l4-gate-timing l4-lp-gate-timing
+
+l4-placed-power: derivative/placed_power.tcl derivative/placed_activity.py $(L4_FLOW)/4_place_detail.odb \
+  $(L4_DESIGN) $(BENCH_MODELS)
+	$(call placed_power,$(L4_FLOW)/4_place_detail.odb,$(L4_DESIGN),$(L4_SRC),$(LP_PLACE_DIR)/l4/power,$(L4_SETTINGS))
+
+l4-lp-placed-power: derivative/placed_power.tcl derivative/placed_activity.py l4-lp-place $(L4LP_DESIGN) \
+  $(BENCH_MODELS)
+	$(call placed_power,$(L4LP_FLOW)/4_place_detail.odb,$(L4LP_DESIGN),$(L4LP_SRC),$(LP_PLACE_DIR)/l4_lp/power,$(L4LP_SETTINGS))
+
+l4-gate-timing: derivative/placed_timing_gates.tcl $(L4_FLOW)/4_place_detail.odb
+	$(call placed_gate_timing,$(L4_FLOW)/4_place_detail.odb,$(L4_SETTINGS),$(LP_PLACE_DIR)/l4)
+
+l4-lp-gate-timing: derivative/placed_timing_gates.tcl l4-lp-place
+	$(call placed_gate_timing,$(L4LP_FLOW)/4_place_detail.odb,$(L4LP_SETTINGS),$(LP_PLACE_DIR)/l4_lp)
+include tools/gate_proof.mk

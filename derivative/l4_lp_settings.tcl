@@ -22,3 +22,9 @@ set added_cell_area [expr {544 * 14.5152 + 188 * 23.5872}]
 # Each gate goes to the centre of its bank once global placement has placed
 # the bank.
 set place_gates_at_banks 1
+
+# After the tree a gate's clock pin leads its flip-flops by about 0.5 ns at
+# the slow corner, the gate and one buffer below it. Placement times ideal
+# clocks, so the enables are judged with that lead as a latency on the
+# gates' clock pins.
+set gate_clock_lead 0.5
