@@ -1,9 +1,9 @@
 """Clock gates, gated flip-flops and freed area by unit, between two netlists.
 
-A flip-flop is gated when its clock pin hangs on a clock gate's output. Its
-hold path has gone when synthesis named it an enable flip-flop before and a
-plain one after. Cells and area per unit are shared out as unit_area.py
-shares them.
+A flip-flop is gated when its clock pin hangs on a clock gate's output.
+Synthesis names a flip-flop with a hold path an enable flip-flop, so the hold
+paths gone in a unit are its enable flip-flops before less those after.
+Cells and area per unit are shared out as unit_area.py shares them.
 """
 import argparse
 import collections
@@ -14,7 +14,6 @@ from unit_area import attribute, read_liberty, read_netlist
 
 GATE_CELL = "sg13g2_slgcp_1"
 ENABLED = re.compile(r"\$_[A-Z]*DFFE_")
-REGISTER = re.compile(r"^(.*?)(\$_[A-Z0-9_]+_)?$")
 
 
 def figures(path, cells):
@@ -25,7 +24,6 @@ def figures(path, cells):
     for name, (master, pins) in instances.items():
         if master == GATE_CELL:
             gated_clocks.update(pins.get("GCLK", []))
-    registers = {}
     for name, (master, pins) in instances.items():
         if master.startswith(("RM_", "sg13g2_IOPad")):
             continue
@@ -43,11 +41,11 @@ def figures(path, cells):
             gated = bool(clock) and clock[0] in gated_clocks
             if gated:
                 units[unit]["gated"] += 1
-            base = REGISTER.match(name).group(1)
-            registers[base] = (unit, gated, bool(ENABLED.search(name)))
-    if not registers:
+            if ENABLED.search(name):
+                units[unit]["enabled"] += 1
+    if not any(entry["flops"] for entry in units.values()):
         sys.exit(f"{path}: no flip-flops")
-    return units, registers
+    return units
 
 
 def main():
@@ -60,16 +58,13 @@ def main():
     cells = read_liberty(args.lib)
     if GATE_CELL not in cells:
         sys.exit(f"no {GATE_CELL} in the libraries")
-    before, before_registers = figures(args.before, cells)
-    after, after_registers = figures(args.after, cells)
-
-    missing = sorted(set(before_registers) - set(after_registers))
-    if missing:
-        sys.exit(f"{len(missing)} registers of {args.before} are not in {args.after}, first {missing[0]}")
+    before = figures(args.before, cells)
+    after = figures(args.after, cells)
+    if sum(entry["flops"] for entry in before.values()) != sum(entry["flops"] for entry in after.values()):
+        sys.exit(f"{args.before} and {args.after} hold different numbers of flip-flops")
     freed = collections.Counter()
-    for base, (unit, gated, enabled) in after_registers.items():
-        if gated and not enabled and before_registers.get(base, (None, False, False))[2]:
-            freed[unit] += 1
+    for unit in set(before) | set(after):
+        freed[unit] = before[unit]["enabled"] - after[unit]["enabled"]
 
     header = (f"{'unit':<26} {'flops':>6} {'gates':>6} {'gated':>6} {'holds gone':>10} "
               f"{'cells before':>12} {'cells after':>11} {'area before':>11} {'area after':>10} {'freed um2':>9}")

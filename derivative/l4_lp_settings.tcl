@@ -23,6 +23,13 @@ set added_cell_area [expr {544 * 14.5152 + 188 * 23.5872}]
 # the bank.
 set place_gates_at_banks 1
 
+# hist_bank's read-modify-write pipeline of each half reads macros in both
+# histogram rows, so its registers spread over about 900 um. On the gated
+# netlist the placer left those paths behind weak cells on 0.1 pF wires, 7 ns
+# short, which the stage's design repair does not size, so the stage repairs
+# setup as well.
+set place_repair_timing 1
+
 # After the tree a gate's clock pin leads its flip-flops by about 0.5 ns at
 # the slow corner, the gate and one buffer below it. Placement times ideal
 # clocks, so the enables are judged with that lead as a latency on the

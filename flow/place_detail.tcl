@@ -18,6 +18,14 @@ repair_design
 detailed_placement
 improve_placement
 optimize_mirroring
+
+# A level can repair setup here too, on the functional constraints and the
+# legalized cells, where placement leaves long wires behind unsized cells.
+if {$place_repair_timing} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+  detailed_placement
+}
 check_placement -verbose
 
 # REPORTS

@@ -115,6 +115,7 @@ set region_edge_rows 4
 # centre of its bank.
 set clock_gate_master sg13g2_slgcp_1
 set place_gates_at_banks 0
+set place_repair_timing 0
 
 # RESET TREE
 # Repair sized four of the six bypass muxes down to sg13g2_mux2_1. They go
