@@ -413,3 +413,78 @@ The specification, bench, trial synthesis, outline and trial placement of the de
      - minor
      - The cause is the stage's wire estimates, made on the global placement and not made again after repair and legalization. The stage's timing reports and figures now come from a session of their own on the written database.
      - run 021: -0.374 against -0.628 ns before, both -0.628 ns after, with byte-identical databases
+
+Seventh review: release 2.0 and the plan for clock gating
+---------------------------------------------------------
+
+Release 2.0 (run 023, repeated from a clean checkout) and the plan for release 2.1, clock gating of the four-lane derivative, were then read by a reviewer who had no part in them. D21 to D24 came from release 2.0 and G1 to G8 from the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D21
+     - The macro slack check timed the slow corner on the flow's nominal SPEF, where the sign-off's slow corner uses maximum RC. It reported +0.846 ns where the sign-off's worst functional path, u_hist_0_a's B read into b_rdata[24], read +0.826 ns.
+     - minor
+     - The check also times the same SPEF with resistance, coupling and ground capacitance scaled as the kit's maximum extraction rules stand to its nominal ones (1.21, 1.10, 1.15), and both must pass. The README quotes the worse figure.
+     - run 026: +0.846 ns nominal and +0.819 ns scaled on release 2.0's final database, the same path in both
+   * - D22
+     - Release 2.0's final DEF had no recorded checksum, so a rebuild could not be shown to be the signed-off layout.
+     - minor
+     - derivative/release_2_0_def.sha256, ``make check-release-2.0-def``, and ``make signoff-2.0`` for release 2.0 as signed off.
+     - run 026: a clean rebuild of 3dd5123 matched the checksum, and a changed copy failed it
+   * - D23
+     - The router's noise estimate flags 7 reset tree nets, and sign-off has no noise check.
+     - minor
+     - To be judged in the gated part's layout, where the reset trees are built again.
+     - not yet covered: the gated part's layout
+   * - D24
+     - The clock tree stage still reports from its own session, as the placement stage did before D20.
+     - minor
+     - To be moved to a session of its own on the written database, as for placement.
+     - not yet covered: the gated part's layout
+   * - G1
+     - A gate whose enable is not the register's full load condition changes the function where the bench cannot see it: ring_regs' drop counters load only below 65,535 and hist_bank's totals only below their saturation value, ref_word and hist_word also step on reads, ack_data loads on every executed request, and fit_result's second word only when the divider's sum is positive. The bench has no saturation run.
+     - serious
+     - Each enable is release 2.0's load condition, saturation compares and auto-increments included (plan, section Release 2.1). The equivalence run of the gated copy against release 2.0's copy, with the gates taken as enables, proves that every register takes release 2.0's next value.
+     - run 027: the proof passes on the gated copy and fails on a copy whose drop counter gate lacks its saturation term, at that word alone; the bench at three seeds
+   * - G2
+     - sg13g2_slgcp_1 reaches 150 ps at 34.6 fF at the typical corner, so eight clock pins and a 100 um cluster's wire take it to 162 to 177 ps, and the ECO stage's clock slew repair lists only nets driven by tree buffers.
+     - serious
+     - Each gate drives tree buffers, or at most 4 flip-flops within about 10 fF of wire, and is placed at the centre of its bank. The ECO's slew repair is to cover nets that a gate drives.
+     - run 028: gates at the centre of their banks (median farthest sink 189 um); the clock pin slew at the typical corner is judged in the gated part's layout
+   * - G3
+     - Without the reset term, a gated register whose clear is already asserted at a random start gets no clock edge, so a simulation from a random start keeps random totals and result words.
+     - serious
+     - Every gate of a bank with an asynchronous reset opens while that reset is asserted. Banks with no reset have no reset term (plan, section Release 2.1).
+     - run 027: gate-level simulation from three random starts and all ones on the synthesized and placed netlists. The proof holds the resets released, so it does not cover the reset terms
+   * - G4
+     - The derivative's bands and macro rows add up to 2,112.2 um, more than a 69-step core, so the floorplan script keeps 70 steps whatever the gates save.
+     - serious
+     - The band table is derived again from the gated trial placement, and the prediction counts the gates and the cells that layout adds for them. The outline is the larger of the area's side and the stack's.
+     - run 028: the south band from 419.5 to 330 um, the stack 2,022.7 um, the area's side 2,051.0 um; a 68-step core at 51.2% predicted, 52.8% one step less
+   * - G5
+     - The locked limits hold no power goal, so the gated part could sign off at release 2.0's 69.9 mW.
+     - serious
+     - The level's own configuration carries a goal on power_mw of at most 55.
+     - signoff/pgtrv_chip_l4_lp.toml; the goals check of the gated part's sign-off
+   * - G6
+     - Placement times ideal clocks, but after the tree a gate's clock pin leads its flip-flops by about 0.5 ns at the slow corner, so gated enables judged at placement look 0.5 ns better than they are.
+     - minor
+     - At placement the lead is set as a latency of -0.5 ns on every gate's clock pin, and 0 on its output. The merge node registers are gated because their enables keep margin with it.
+     - run 028: worst enable with the lead, per gate; the routed timing of the enables in the gated part's layout
+   * - G7
+     - Without the hold path, each frame word's D pin hangs straight on a shift register output, and hold repair will add buffers on those 544 paths.
+     - minor
+     - A hold cell on each path and a tree buffer below each gate are counted in the floorplan's prediction.
+     - run 028: 12,331 um2 added to the prediction; the cells that layout adds are counted in the gated part's layout
+   * - G8
+     - The plan said that the frame words load while the frame toggle is quiet, where link_rx loads them on the same lnk_clk edge that flips the toggle.
+     - minor
+     - Fixed in the plan. clk reads them after the synchronized toggle while they are held for the next frame.
+     - the crossings check of the gated part's sign-off

@@ -412,3 +412,119 @@ Scan and BIST
 ~~~~~~~~~~~~~
 
 Four chains within 5% over the derivative's 9,371 flip-flops, in on the same link pads and out on res_d[3:0]. BIST is as in release 1.1, since the four lanes change no macro path.
+
+Release 2.1: clock gating of the four-lane derivative
+-----------------------------------------------------
+
+Release 2.0 draws 69.9 mW on the workload at the typical corner (its sign-off run). The flip-flops take about 32 mW of it and the clock tree 13.2 mW, and 7,030 of its 9,371 flip-flops take a clock edge in every cycle while a hold path in front of D (an AOI22 and an inverter, or an A21O and a NOR2B) keeps their value. The leaf queue slots alone, 3,264 flip-flops written about once in a few hundred cycles, take 12.3 mW. Release 2.1, level ``pgtrv_chip_l4_lp``, is release 2.0 with clock gates on the register banks that hold in most cycles, for power, and without the hold paths that the gates replace, for area. Its function is release 2.0's cycle for cycle at the pins, its ID is unchanged (version 0x02, lane byte 4), and the locked bench runs on it unchanged.
+
+=================  ==============================================================
+Item               Clock-gated part
+=================  ==============================================================
+level              ``pgtrv_chip_l4_lp``, top module ``pgtrv_chip``, the limits of
+                   ``pgtrv_chip_l4``
+RTL                release 2.0's copy and derivative/l4_lp_gates.patch, applied by
+                   make under build/l4_lp/src (``make l4-lp-src``)
+gates              204 added to release 2.0's two, on 5,716 flip-flops
+power              at most 55 mW on the workload at the typical corner, a goal in
+                   the level's own configuration
+cells              37,322 standard cells from synthesis against release 2.0's
+                   49,988
+die                2,782.08 um square, core 2,056.32 um (7.74 mm2), chosen by the
+                   floorplan script's prediction
+=================  ==============================================================
+
+Banks and enables
+~~~~~~~~~~~~~~~~~
+
+A bank is the set of flip-flops loaded by one enable term. Each bank of 8 or more flip-flops whose enable is false in most cycles gets a gate through the ``clock_gate`` wrapper in the RTL, as the fit lane and BIST gates have, with ``scan_en`` on the gate's test pin. Its register is then written from its new-value logic on every edge of the gated clock, and its hold path goes. Synthesis infers no gate, so that every enable stands in the source. An enable is exactly the register's load condition in release 2.0: the OR of every condition under which release 2.0's always block assigns the register, with saturation compares, auto-increments and the divider's conditional steps (review finding G1). Where an enable is shared by several words, each word gets a gate of its own on the same enable, so that each gate sits with its word.
+
+====================  =====  ======  ====================================================  =====
+Bank                  Gates  Flops   Load condition                                        Reset
+====================  =====  ======  ====================================================  =====
+leaf queue slots      102    3,264   push to the slot's queue with the write pointer at    no
+(link_capture)                       the slot
+lane_word,            2      54      reading; the RF lane word in the lane pipeline        no
+marker_time
+frame words           17     544     frame complete                                        no
+(link_rx, lnk_clk)
+total[d]              8      192     swap, or a hit of detector d below 24'hFFFFFF         yes
+spot_total[d]         8      192     swap                                                  yes
+clear_count           1      8       clear running                                         yes
+offset[d],            16     288     register write to that detector's word                yes
+e_lo/e_hi[d]
+chan_en, min_count,   3      46      register write                                        yes
+ILK_CFG fields
+drop_count[c] and     12     192     drop pulse below 16'hFFFF                             yes
+three drop counters
+hit, glitch and       3      64      the event (these counters wrap)                       yes
+spot counters
+ack_data              1      32      every executed request that replies at once, the      yes
+                                     reference read's take cycle, the histogram
+                                     acknowledge
+ref_word,             2      22      window address write, REF_DATA write or reference     yes
+hist_word                            take; HIST_ADDR write or good histogram read
+fit_result words      12     196     first, second (also each positive divider step),      no
+                                     divisor, minimum and detector, work words of each
+                                     detector in its write step
+result_word,          1      80      result load                                           yes
+result_flags
+merge node words      16     542     entry 0: popped with both entries full, or a push     no
+(word_0/chan_0,                      into a free or popped entry; entry 1: a push behind
+word_1/chan_1)                       a kept entry 0
+====================  =====  ======  ====================================================  =====
+
+Not gated: link_rx's shift registers, loaded in every cycle; the macro read registers, which hang on their macro's clock buffer for the macro read budget, so a gate in their path would skew them against the macro's clock pin; the synchronizers, reset synchronizers, the clock divider and the result beat registers; flags, which take their set and clear terms in every cycle; the read-modify-write pipeline of hist_bank, loaded in every cycle; and banks under 8 flip-flops. The merge node registers take their enables from the merge handshake, which was the four-lane placement's critical path. They are gated because their enables keep 1.16 ns or more at placement with the gates' clock lead modelled (section Timing of the enables).
+
+A bank whose registers have an asynchronous reset also opens its gate while its own reset is asserted (``|| !rst_n``), as the fit lane gate does, so that a simulation that starts from a random state with the reset already low still clears it on a clock edge (review finding G3). A bank with no reset has no reset term: it has no value to take in reset, and a load during reset would change it where release 2.0 holds, which the equivalence run below would refuse.
+
+Equivalence against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench has no run that saturates a counter or a total, so it cannot show an enable that misses a saturation compare. For every gated register, wherever its gate is off, release 2.0's next value must equal its present value. This is proved by an equivalence run of the gated copy against release 2.0's copy, register by register, with each gate taken as an enable (``make l4-lp-proof``). Both copies are first synthesized alike for the proof, with every register kept under its source name, and each netlist is proved against its own RTL. The two netlists are then compared with scan_en held at 0, test_mode at 1 and rst_n at 1. The checker compares a register's data input also while its clear is asserted, and a bank whose gate opens in reset takes new data there, which the clear overrides. With test_mode at 1 every reset follows rst_n through its bypass and stays released, and every clock comes from clk through its test mux, while the enables are the same logic as in functional mode. The reset terms are therefore covered by gate-level simulation from random starts, not by the proof. An undecided run fails. ``make l4-lp-proof-bad`` runs the proof on a copy whose gate of drop counter word 3 lacks its saturation term, and passes only if the proof finds that word, and no other register, not equivalent.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The kit's clock gate has one drive strength, about half a buf_2's, and reaches 150 ps at about 35 fF at the typical corner, so each gate drives tree buffers, or at most 4 flip-flops within about 10 fF of wire (review finding G2). The placement moves each gate to the centre of the flip-flops that it drives, once global placement has placed them, so that the tree below it stays short. The tree builder balances the latency at each gate's output against the ungated sinks of the same clock, the ECO stage's clock slew repair covers nets that a gate drives, and the clock pin slew limit holds below the gates too. The frame word gates sit on ``lnk_clk``'s tree.
+
+Timing of the enables
+~~~~~~~~~~~~~~~~~~~~~
+
+Every enable is checked for setup at the slow corner and hold at the fast corner in func and bist. In shift the gates pass the clock through scan_en, and the reset term puts rst_n on the enable pins, within the 8.695 ns bound that already times the fit gate. Placement times ideal clocks, but after the tree a gate's clock pin leads its flip-flops by about 0.5 ns at the slow corner (the gate and one buffer below it). The gated enables are therefore judged at placement with a latency of -0.5 ns on every gate's clock pin and 0 on its output (``gate_clock_lead``, ``make l4-lp-gate-timing``), and the script fails unless the lead moved the gates' own checks alone. link_rx loads the frame words on the same lnk_clk edge that flips the frame toggle, and clk reads them after the synchronized toggle while they are held for the next frame, so gating their clock with the frame-complete enable keeps the crossing's scheme (review finding G8).
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+Taking out the hold paths frees 101,046 um2 of the 828,069 um2 that release 2.0's synthesis gives, the 204 gates' own area included (gate report of the trial synthesis). The cells that layout adds for the gates come on top of the measured 8% growth and the 2% margin: a hold delay cell on each of the 544 frame word paths, whose D pins now hang straight on the shift registers (release 2.0's 544 shift register paths of the same kind took 34), and a tree buffer below each gate, 12,331 um2 in all (review finding G7). The floorplan script then predicts:
+
+- standard cells of the netlist 727,259 um2 as the floorplan script measures them, with 9,371 flip-flops and 135,995 um2 of scan swap;
+- predicted final cell area (727,259 + 135,995) x 1.08 x 1.02 + 12,331 = 963,291 um2;
+- with the macros' 1,203,010 um2 the side by area is 2,051.0 um, which the grid rounds up to 2,056.32 um (68 steps), for a predicted utilization of 51.2%;
+- one step less, 2,026.08 um, would give 52.8%;
+- the die adds 362.88 um on each side, 2,782.08 um (7,739,969 um2, under the goal of 8.09e6 um2).
+
+The macro stack sets a floor of its own (review finding G4). With release 2.0's band table the bands and macro rows add up to 2,112.2 um, more than even a 69-step core. The gated trial placement at release 2.0's outline put 273,847 um2 of cells in the south band's 875,394 um2 of rows (31%), 85,000 um2 less than release 2.0, so the south band is cut to the height that holds them at release 1.0's 41% at the width of a 68-step core, 330 um. The stack then comes to 2,022.7 um, under the area's side, so the area decides the outline. The north band takes what is left above the macro stack, 148.9 um. The other bands stay as in release 2.0.
+
+===================  ===========  ===============================================================
+Band                 Height (um)  Contents
+===================  ===========  ===============================================================
+south band           332.64       link, capture, merge tree, RF tracker, phase stage
+reference row S      191          u_ref_2, u_ref_3, pins up, 100 um apart
+channel S            262.26       fit lanes 2 and 3, read registers, read-modify-write for
+                                  detectors 4-7, BIST comparators
+histogram row S      220          u_hist_0_b, u_hist_1_b, pins down, 200 um apart
+middle band          230.05       as release 1.0
+histogram row N      220          u_hist_0_a, u_hist_1_a, pins up, 200 um apart
+channel N            260.29       fit lanes 0 and 1, read registers, read-modify-write for
+                                  detectors 0-3, BIST comparators
+reference row N      191          u_ref_0, u_ref_1, pins down, 100 um apart
+north band           148.86       ring pads' nets
+===================  ===========  ===============================================================
+
+The prediction leaves about 11,000 um2 of growth before it crosses 51.5% at 68 steps, and 0.8% of the core to the final limit of 52% with spares counted. A 69-step core would give 49.8%, under the 50% that the outline rule aims at. The outline joins the level's limits at the release's RTL freeze.
+
+Power
+~~~~~
+
+Gating the slots, frame words, totals, configuration, counters and merge words removes most of their clock-pin power, since their enables are true in well under 5% of cycles, apart from lane_word, the merge tree's root and detector nodes, and the hit counter (31 to 37%). The leaf buffers below the gates stop with them. The figure that counts comes from the sign-off's power check on the bench's workload run, as for release 2.0, and the level's configuration holds it to 55 mW with a goal (review finding G5). Before layout the gain is estimated on the placed databases with the workload's activity from a simulation of the placed netlist, at the typical corner with ideal clocks and no tree (``make l4-lp-placed-power``, ``make l4-placed-power``). The estimate charges flip-flop clock pins about half of what the sign-off's power check charges, and has no clock tree, so only the two placements' difference is meaningful: 47.8 mW for release 2.0's placement against 32.9 mW for the gated one (gated trial placement run record).
