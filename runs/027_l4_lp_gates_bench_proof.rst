@@ -58,6 +58,6 @@ The lines and branches left are the recording of a BIST failure in mbist, which 
 Gate-level simulation
 ---------------------
 
-``signoff run signoff/pgtrv_chip_l4_lp.toml --only gatesim`` with the placed DEF given as the final layout (``-D flow=`` a folder that holds a copy of it) runs every bench run on the synthesized netlist and on the netlist that it writes from the placed DEF, from seeds 1, 2 and 3 and from all ones. On the first gated copy (188 gates, slots as an unpacked array, before the merge gates) all 44 runs passed on both netlists (22 of 22 items, 31 min at eight threads). The placed netlist has no clock tree, hold cells or spares, so the check must run again on the routed netlist. The run on the final copy had not finished when this record was written.
+``signoff run signoff/pgtrv_chip_l4_lp.toml --only gatesim`` with the placed DEF given as the final layout (``-D flow=`` a folder that holds a copy of it) runs every bench run on the synthesized netlist and on the netlist that it writes from the placed DEF, from seeds 1, 2 and 3 and from all ones. On the final copy all 44 runs pass on both netlists: ``PASS gatesim 22 of 22 items passed, 3829 s`` at four threads. The first gated copy (188 gates, slots as an unpacked array, before the merge gates) had passed the same way in 31 min at eight threads. The placed netlist has no clock tree, hold cells or spares, so the check must run again on the routed netlist.
 
 Not run here: the four-state reset simulation and gate-level simulation on a routed netlist, which need the layout.
