@@ -108,11 +108,12 @@ figure = "result_deadline_slack_cycles"
 value = "65536 / bench_fit_lanes + 600 - bench_max_result_cycles"
 min = 0
 
-# Outline of the clock-gated four-lane part: at most the four-lane
-# derivative's die (core 2,116.8 um, die 2,842.56 um, 8,080,147 um2). The
-# floorplan script chooses the outline from the gated copy's synthesis by the
-# same rule, and the outline that it gives joins these limits at the release's
-# RTL freeze.
+# Outline at the clock-gated part's RTL freeze: its trial placement predicts
+# 963,291 um2 of final cells, gates and their hold cells counted, which with
+# 1,203,010 um2 of macros gives a core of 2,056.32 um (68 steps of the 30.24 um
+# grid) at 51.2% predicted utilization, and 52.8% one step less. The band table
+# derived from that placement needs 2,022.7 um. The die is 2,782.08 um with
+# 362.88 um of pad ring on each side (7,739,969 um2), the ceiling below.
 [[goal]]
 figure = "die_area_um2"
-max = 8.09e6
+max = 7.74e6
