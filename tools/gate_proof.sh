@@ -165,6 +165,21 @@ done
 # clock comes through its test mux from clk. The enables are the same logic
 # in both modes. The reset terms are left to gate-level simulation from
 # random starts.
+#
+# With GATE_PROOF_RESET_TERMS=1 the job covers the reset terms as well:
+# rst_n is free, the registers are free and compared from the first frame
+# (mode strict), and clears act at the clock edge as synchronous resets, so
+# that a bank whose gate opens in reset must be cleared on the same edges as
+# release 2.0's. The checker allows that only with free registers.
+if [ "${GATE_PROOF_RESET_TERMS:-0}" = 1 ]; then
+  claim="registers: free
+mode: strict
+clears: at_edge"
+  constants="$(IFS=,; echo "${held[*]}"), test_mode: 1"
+else
+  claim="registers: paired"
+  constants="$(IFS=,; echo "${held[*]}"), test_mode: 1, rst_n: 1"
+fi
 cat > "$work/gates/job.yaml" <<EOF
 input_paths:
   - ['in/golden.v']
@@ -172,10 +187,10 @@ input_paths:
 verilog_design1_top: '$EQUIV_TOP'
 verilog_design2_top: '$EQUIV_TOP'
 liberty_files: [$liberty]
-registers: paired
+$claim
 clock_gates: as_enables
 clock: [$(IFS=,; echo "${clocks[*]}")]
-constants: {$(IFS=,; echo "${held[*]}"), test_mode: 1, rst_n: 1}
+constants: {$constants}
 control_rule: off
 hints: ['in/stages']
 threads: $THREADS
