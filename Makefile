@@ -60,8 +60,15 @@ $(FLOW_DIR)/3_place_global.odb: flow/place_global.tcl $(FLOW_COMMON) $(FLOW_DIR)
 	$(PNR_RUN) -log $(FLOW_DIR)/logs/3_place_global.log flow/place_global.tcl
 
 # The placed timing is read in a session of its own, on the written database.
-$(FLOW_DIR)/4_place_detail.odb: flow/place_detail.tcl flow/place_timing.tcl $(FLOW_COMMON) $(DETAIL_FROM)
+# A level that repairs setup at placement sets PLACE_REPAIR_SESSION, and the
+# repair then runs in a session of its own on the legalized database.
+PLACE_REPAIR_SESSION ?=
+export PLACE_REPAIR_SESSION
+$(FLOW_DIR)/4_place_detail.odb: flow/place_detail.tcl flow/place_repair.tcl flow/place_figures.tcl flow/place_timing.tcl \
+  $(FLOW_COMMON) $(DETAIL_FROM)
 	FROM_DB=$(DETAIL_FROM) $(PNR_RUN) -log $(FLOW_DIR)/logs/4_place_detail.log flow/place_detail.tcl
+	$(if $(PLACE_REPAIR_SESSION),FROM_DB=$(FLOW_DIR)/4_0_legal.odb $(PNR_RUN) -log $(FLOW_DIR)/logs/4_0_place_repair.log \
+	  flow/place_repair.tcl)
 	FROM_DB=$@ $(PNR_RUN) -log $(FLOW_DIR)/logs/4_place_timing.log flow/place_timing.tcl
 
 # The router's database is not readable by OpenROAD, so the picture is drawn from DEF.
@@ -92,8 +99,15 @@ cts: $(FLOW_DIR)/5_cts.odb
 # A derivative may put stages of its own between placement and the clock tree.
 CTS_FROM ?= $(FLOW_DIR)/4_place_detail.odb
 
-$(FLOW_DIR)/5_cts.odb: flow/cts.tcl $(STAGE_COMMON) $(CTS_FROM)
+# A level that repairs after the tree in a session of its own sets
+# CTS_REPAIR_SESSION; the stage's reports then come from a third session.
+CTS_REPAIR_SESSION ?=
+export CTS_REPAIR_SESSION
+$(FLOW_DIR)/5_cts.odb: flow/cts.tcl flow/cts_gates.tcl flow/cts_repair.tcl flow/stage_report.tcl $(STAGE_COMMON) $(CTS_FROM)
 	FROM_DB=$(CTS_FROM) $(PNR_RUN) -log $(FLOW_DIR)/logs/5_cts.log flow/cts.tcl
+	$(if $(CTS_REPAIR_SESSION),FROM_DB=$(FLOW_DIR)/5_0_tree.odb $(PNR_RUN) -log $(FLOW_DIR)/logs/5_0_cts_repair.log \
+	  flow/cts_repair.tcl)
+	$(if $(CTS_REPAIR_SESSION),FROM_DB=$@ STAGE=5_cts $(PNR_RUN) -log $(FLOW_DIR)/logs/5_cts_report.log flow/stage_report.tcl)
 
 route_global: $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/congestion.png
 

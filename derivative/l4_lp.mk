@@ -30,7 +30,8 @@ L4LP_FLOW := $(L4LP_DIR)/flow
 L4LP_CORE_RTL := $$(ls $(L4LP_SRC)/rtl/*_pkg.sv) $$(ls $(L4LP_SRC)/rtl/*.sv | grep -v -e '_pkg.sv$$' -e '/pgtrv_chip.sv$$')
 L4LP_VARS = FIT_LANES=$(L4_LANES) SYNTH_DIR=$(L4LP_DIR)/synth FLOW_DIR=$(L4LP_FLOW) \
   SCAN_DIR=$(L4LP_DIR)/scan CHIP_RTL=$(L4LP_SRC)/rtl/pgtrv_chip.sv CORE_RTL="$$(echo $(L4LP_CORE_RTL))" \
-  FLOW_SETTINGS=$(L4LP_SETTINGS) CTS_FROM=$(L4LP_FLOW)/4_2_spares.odb FINAL_FROM=$(L4LP_FLOW)/8_1_eco.odb
+  FLOW_SETTINGS=$(L4LP_SETTINGS) CTS_FROM=$(L4LP_FLOW)/4_2_spares.odb FINAL_FROM=$(L4LP_FLOW)/8_1_eco.odb \
+  PLACE_REPAIR_SESSION=1 CTS_REPAIR_SESSION=1
 L4LP_MAKE = $(MAKE) --no-print-directory $(L4LP_VARS)
 
 # The gated part's settings read the derivative's first.
@@ -188,3 +189,123 @@ l4-gate-timing: derivative/placed_timing_gates.tcl $(L4_FLOW)/4_place_detail.odb
 l4-lp-gate-timing: derivative/placed_timing_gates.tcl l4-lp-place
 	$(call placed_gate_timing,$(L4LP_FLOW)/4_place_detail.odb,$(L4LP_SETTINGS),$(LP_PLACE_DIR)/l4_lp)
 include tools/gate_proof.mk
+
+# LAYOUT
+# Release 2.0's stages from the reset tree on, on the gated part's placement.
+.PHONY: l4-lp-cts l4-lp-route-global l4-lp-route l4-lp-final l4-lp-layout
+
+l4-lp-cts: $(L4LP_RTL_DONE)
+	$(L4LP_MAKE) cts
+
+l4-lp-route-global: $(L4LP_RTL_DONE)
+	$(L4LP_MAKE) route_global
+
+l4-lp-route: $(L4LP_RTL_DONE)
+	$(L4LP_MAKE) route
+
+l4-lp-final: $(L4LP_RTL_DONE)
+	$(L4LP_MAKE) final
+
+l4-lp-layout: $(L4LP_RTL_DONE) $(L4LP_DESIGN)
+	$(L4LP_MAKE) layout
+
+# CLOCK GATES IN THE TREE
+# derivative/gate_tree.tcl at the slow and typical corners, on the clock
+# tree stage's database with placement estimates, and on the final ECO's
+# routed database with its SPEF.
+L4LP_GATE_DIR := $(L4LP_DIR)/gate_tree
+GATE_TREE_RUN = FLOW_SETTINGS=$(L4LP_SETTINGS) $(PNR_RUN)
+
+.PHONY: l4-lp-gate-tree l4-lp-gate-tree-routed
+
+l4-lp-gate-tree: derivative/gate_tree.tcl l4-lp-cts
+	mkdir -p $(L4LP_GATE_DIR)
+	for corner in slow typ; do \
+	  FROM_DB=$(L4LP_FLOW)/5_cts.odb GATE_CORNER=$$corner GATE_REPORT=$(L4LP_GATE_DIR)/cts_$$corner.rpt \
+	    GATE_FIGURES=$(L4LP_GATE_DIR)/cts_$$corner.figures \
+	    $(GATE_TREE_RUN) -log $(L4LP_GATE_DIR)/cts_$$corner.log derivative/gate_tree.tcl > /dev/null || exit 1; \
+	done
+	paste $(L4LP_GATE_DIR)/cts_slow.figures $(L4LP_GATE_DIR)/cts_typ.figures
+
+l4-lp-gate-tree-routed: derivative/gate_tree.tcl l4-lp-final
+	mkdir -p $(L4LP_GATE_DIR)
+	for corner in slow typ; do \
+	  FROM_DB=$(L4LP_FLOW)/8_1_eco.odb GATE_SPEF=$(L4LP_FLOW)/8_1_eco.spef GATE_CORNER=$$corner \
+	    GATE_REPORT=$(L4LP_GATE_DIR)/routed_$$corner.rpt GATE_FIGURES=$(L4LP_GATE_DIR)/routed_$$corner.figures \
+	    $(GATE_TREE_RUN) -log $(L4LP_GATE_DIR)/routed_$$corner.log derivative/gate_tree.tcl > /dev/null || exit 1; \
+	done
+	paste $(L4LP_GATE_DIR)/routed_slow.figures $(L4LP_GATE_DIR)/routed_typ.figures
+
+# WORKLOAD ON THE ROUTED NETLIST
+# The workload's activity on the netlist of the final ECO's database, as for
+# the placed power estimate, for the gate list and the queue buses. Its own
+# power figure rests on placement estimates; the sign-off's power check
+# gives the release's figure.
+L4LP_FINAL_POWER_DIR := $(L4LP_DIR)/power_final
+L4LP_FINAL_SAIF := $(L4LP_FINAL_POWER_DIR)/workload_pins.saif
+
+.PHONY: l4-lp-final-power l4-lp-queue-bus l4-lp-gate-list check-gate-list-cases
+
+$(L4LP_FINAL_SAIF): derivative/placed_power.tcl derivative/placed_activity.py $(L4LP_FLOW)/8_1_eco.odb $(L4LP_DESIGN) \
+  $(BENCH_MODELS)
+	$(call placed_power,$(L4LP_FLOW)/8_1_eco.odb,$(L4LP_DESIGN),$(L4LP_SRC),$(L4LP_FINAL_POWER_DIR),$(L4LP_SETTINGS))
+
+l4-lp-final-power: $(L4LP_FINAL_SAIF)
+
+# D25: each leaf queue's write bus on the routed layout.
+l4-lp-queue-bus: derivative/queue_bus.tcl $(L4LP_FINAL_SAIF)
+	FROM_DB=$(L4LP_FLOW)/8_1_eco.odb SPEF=$(L4LP_FLOW)/8_1_eco.spef ACTIVITY=$(L4LP_FINAL_SAIF) \
+	  QUEUE_REPORT=$(L4LP_FINAL_POWER_DIR)/queue_bus.rpt FLOW_SETTINGS=$(L4LP_SETTINGS) \
+	  $(PNR_RUN) -log $(L4LP_FINAL_POWER_DIR)/logs/queue_bus.log derivative/queue_bus.tcl > /dev/null
+	cat $(L4LP_FINAL_POWER_DIR)/queue_bus.rpt
+
+# The gate list of the hand-off views: every gate of the final netlist with
+# its bank, enable, flip-flops and share of the workload's clock edges.
+L4LP_GATES := 206
+L4LP_GATE_LIST := $(L4LP_FLOW)/views/gates.csv
+
+l4-lp-gate-list: derivative/gate_list.py $(L4LP_FINAL_SAIF)
+	mkdir -p $(L4LP_FLOW)/views
+	python3 derivative/gate_list.py --netlist $(L4LP_FLOW)/pgtrv_chip.final.v --rtl $(L4LP_SRC)/rtl \
+	  --saif $(L4LP_FINAL_SAIF) --expect $(L4LP_GATES) --output $(L4LP_GATE_LIST)
+
+# A copy of the workload's SAIF without one gate's GCLK line must be refused.
+check-gate-list-cases: derivative/gate_list.py $(L4LP_FINAL_SAIF)
+	rm -rf $(L4LP_DIR)/checks/bad_gates && mkdir -p $(L4LP_DIR)/checks/bad_gates
+	awk '/INSTANCE/ && /u_fit_result/ && /u_second_gate/ {cell = 1} cell && /GCLK/ {cell = 0; next} {print}' $(L4LP_FINAL_SAIF) \
+	  > $(L4LP_DIR)/checks/bad_gates/workload_pins.saif
+	! python3 derivative/gate_list.py --netlist $(L4LP_FLOW)/pgtrv_chip.final.v --rtl $(L4LP_SRC)/rtl \
+	  --saif $(L4LP_DIR)/checks/bad_gates/workload_pins.saif --expect $(L4LP_GATES) \
+	  --output $(L4LP_DIR)/checks/bad_gates/gates.csv > $(L4LP_DIR)/checks/bad_gates/gate_list.log 2>&1
+	grep "u_fit_result/u_second_gate/u_cell: no GCLK and CLK toggles in the SAIF" $(L4LP_DIR)/checks/bad_gates/gate_list.log
+
+# SIGN-OFF
+# The own checks read the gated part's final layout, its chains and its scan
+# description, and write under build/l4_lp/checks. Its views add the spare
+# list and the gate list.
+L4LP_CHECKS_DIR := $(L4LP_DIR)/checks
+L4LP_FINAL_VARS := FINAL_DIR=$(L4LP_FLOW) FINAL_SPEF=$(L4LP_FLOW)/8_1_eco.spef FINAL_CHAINS=$(L4LP_FLOW)/scan_chains.txt \
+  SCAN_DOC=doc/scan_l4_lp.rst CHECK_LIMITS=signoff/pgtrv_chip_l4_lp.limits.toml CHECKS_DIR=$(L4LP_CHECKS_DIR) \
+  SPARE_LIST=1
+L4LP_CHECKS := check-floorplan-release-table check-spare-list-cases l4-lp-gate-list check-gate-list-cases
+
+.PHONY: l4-lp-views l4-lp-scan-doc l4-lp-own-checks
+
+l4-lp-views: $(L4LP_RTL_DONE)
+	$(L4LP_MAKE) views $(L4LP_FINAL_VARS)
+	$(MAKE) --no-print-directory l4-lp-gate-list
+
+l4-lp-scan-doc: $(L4LP_RTL_DONE)
+	$(L4LP_MAKE) scan-doc $(L4LP_FINAL_VARS)
+
+# The own checks alone on the final layout, each run even after a failure.
+l4-lp-own-checks:
+	@failed=0; \
+	for step in $(SIGNOFF_CHECKS) $(L4LP_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step $(L4LP_VARS) $(L4LP_FINAL_VARS); then \
+	    echo "own check $$step: passed"; \
+	  else \
+	    echo "own check $$step: FAILED"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0

@@ -35,3 +35,35 @@ set place_repair_timing 1
 # clocks, so the enables are judged with that lead as a latency on the
 # gates' clock pins.
 set gate_clock_lead 0.5
+
+# CLOCK TREE
+# The gates are checked and their slow clock pins buffered after the tree,
+# the repair runs in a session of its own, and the ECO mends slow clock pins
+# at and below the gates.
+set cts_gate_checks 1
+set cts_repair_session 1
+set eco_gate_slew 1
+
+# PLACEMENT DENSITY AT THE CROSSROADS
+# The middle band is the part's densest band (about 50% of its area, 55 to
+# 85% in 50 um bins in the trial layout), and its stretch between the two
+# histogram row gaps is where routes from channel N and channel S come out of
+# the gaps and turn along the band. There the trial global route left 1,808
+# tracks above the adjusted capacity on 868 gcell edges, 16 of them short of
+# real tracks, with 100 to 160 repair buffers in each 100 um of the band.
+# The placer is held to 45% over the gaps' width and 100 um on each side.
+set place_density_boxes {{1190.88 1368.89 1590.88 1598.94 45}}
+
+# READ REGISTERS
+# Timing-driven placement left 18 read registers behind buffers, up to 250 um
+# from their macro pins, and after routing the worst histogram read had
+# +0.44 ns through two repair buffers (trial layout). Those buffers are taken
+# out so that every read register goes to its pin.
+set place_unbuffer_reads 1
+
+# ECO AT MACRO PINS
+# In the trial layout a hold delay cell that repair placed across a
+# reference macro from its pin drove A_DIN[6] over 200 um of wire, at
+# 0.79 ns against the macro's 0.595 ns, and repair did not mend it; the ECO
+# puts a buffer at such a pin.
+set eco_macro_pin_buffer 1

@@ -136,18 +136,39 @@ dict for {mode sdc} $timing_modes {
 }
 
 estimate_parasitics -placement
-report_clock_latency > $reports/5_cts.latency_before_repair.rpt
 
-# REPAIR
-repair_scenes -placement
+# CLOCK GATES
+# A level with clock gates on its register banks checks what each gate
+# drives and buffers the clock pins of gates that hang on slow tree nets.
+if {$cts_gate_checks} {
+  source flow/cts_gates.tcl
+}
 
-# LEGALIZE
-detailed_placement
-check_placement -verbose
+# A level can repair in a session of its own (flow/cts_repair.tcl), on the
+# tree's database written here, since this session's wire estimates still
+# hold what the router chose on the placement before the tree.
+set repair_session [expr {[info exists ::env(CTS_REPAIR_SESSION)] && $::env(CTS_REPAIR_SESSION) ne ""}]
+if {$cts_repair_session != $repair_session} {
+  error "cts_repair_session and CTS_REPAIR_SESSION must be set together"
+}
+if {$cts_repair_session} {
+  detailed_placement
+  check_placement -verbose
+  write_db $flow_dir/5_0_tree.odb
+} else {
+  report_clock_latency > $reports/5_cts.latency_before_repair.rpt
 
-# REPORTS
-estimate_parasitics -placement
-stage_reports 5_cts
+  # REPAIR
+  repair_scenes -placement
 
-write_db $flow_dir/5_cts.odb
-write_def $flow_dir/5_cts.def
+  # LEGALIZE
+  detailed_placement
+  check_placement -verbose
+
+  # REPORTS
+  estimate_parasitics -placement
+  stage_reports 5_cts
+
+  write_db $flow_dir/5_cts.odb
+  write_def $flow_dir/5_cts.def
+}

@@ -9,6 +9,7 @@ source flow/figures.tcl
 source flow/repair.tcl
 
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # A second round on the first one's database writes under its own stage name.
 set stage 8_eco
@@ -43,6 +44,37 @@ proc open_items {when} {
   }
   foreach driver [slow_clock_drivers] {
     lappend items "clock slew $driver"
+  }
+  if {$::eco_gate_slew} {
+    foreach item [slow_gate_pins] {
+      lappend items "gate slew $item"
+    }
+  }
+  return $items
+}
+
+# Clock gates have one size, so a gate whose sinks pass eco_clock_slew gets
+# a buffer below it ("output"), and one whose own clock pin passes it gets a
+# buffer in front ("clock").
+proc slow_gate_pins {} {
+  global block eco_clock_slew clock_gate_master
+  set items {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master} {
+      continue
+    }
+    set name [$inst getName]
+    if {[get_property [get_pins $name/CLK] slew_max] > $eco_clock_slew} {
+      lappend items "clock $name"
+    }
+    set net [get_nets -of_objects [get_pins $name/GCLK]]
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $eco_clock_slew} {
+      lappend items "output $name"
+    }
   }
   return $items
 }
@@ -108,6 +140,58 @@ if {[llength $items] == 0} {
       set driver [$block findInst [lindex $item 2]]
       set size [lsearch $cts_buffers [[$driver getMaster] getName]]
       replace_cell [$driver getName] [lindex $cts_buffers [expr {$size + 1}]]
+    }
+  }
+  set gate_buffers 0
+  foreach item $items {
+    if {![string match "gate slew *" $item]} {
+      continue
+    }
+    lassign $item - - kind name
+    set box [[$block findInst $name] getBBox]
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    if {$kind eq "clock"} {
+      set loads [get_pins $name/CLK]
+    } else {
+      set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] -filter "direction == input"]
+    }
+    set buffer [insert_buffer -buffer_cell $cts_gate_clock_buffer -load_pins $loads -location $location \
+      -buffer_name ${stage}_gate_$gate_buffers -net_name ${stage}_gate_$gate_buffers]
+    set_dont_touch $buffer
+    puts "eco: $kind of $name buffered"
+    incr gate_buffers
+  }
+
+  # A macro input over its slew limit is driven from afar, as by a hold delay
+  # cell that repair placed across the macro from the pin. A level can have
+  # a buffer put at the pin, outside the keep-out, to drive the pin's own
+  # short wire.
+  set pin_buffers 0
+  if {$eco_macro_pin_buffer} {
+    foreach item $items {
+      if {![string match "limit *" $item]} {
+        continue
+      }
+      set pin [get_pins -quiet [lindex $item 1]]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+      }
+      set pin_box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+      set outline [$inst getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+      if {[$pin_box yMin] - [$outline yMin] < [$outline yMax] - [$pin_box yMax]} {
+        set y [expr {double([$outline yMin]) / $dbu - $macro_halo_y - 4.0}]
+      } else {
+        set y [expr {double([$outline yMax]) / $dbu + $macro_halo_y}]
+      }
+      insert_buffer -buffer_cell $eco_macro_pin_buffer_cell -load_pins $pin -location [list $x $y] \
+        -buffer_name ${stage}_pin_$pin_buffers -net_name ${stage}_pin_$pin_buffers
+      puts "eco: [get_full_name $pin] buffered at its pin"
+      incr pin_buffers
     }
   }
 

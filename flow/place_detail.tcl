@@ -21,44 +21,22 @@ optimize_mirroring
 
 # A level can repair setup here too, on the functional constraints and the
 # legalized cells, where placement leaves long wires behind unsized cells.
-if {$place_repair_timing} {
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
-  detailed_placement
+# The repair runs in a session of its own (flow/place_repair.tcl) on the
+# legalized database written here. After legalization this session's wire
+# estimates still hold values that the router chose on the global placement:
+# on the gated part it read setup 0.60 ns better than a fresh session on the
+# same cells before the repair and 0.53 ns better after it, so the repair
+# stopped early. Reading the extraction rules again drops those values but
+# left 0.12 ns; a fresh session leaves none.
+set repair_session [expr {[info exists ::env(PLACE_REPAIR_SESSION)] && $::env(PLACE_REPAIR_SESSION) ne ""}]
+if {$place_repair_timing != $repair_session} {
+  error "place_repair_timing and PLACE_REPAIR_SESSION must be set together"
 }
+set stage [expr {$place_repair_timing ? "4_0_legal" : "4_place_detail"}]
 check_placement -verbose
 
 # REPORTS
 # Timing and limits are reported by flow/place_timing.tcl from the written
-# database. This session estimated the wires on the global placement, and
-# estimate_parasitics keeps those estimates through the repair and the moves
-# that follow.
-report_design_area > $reports/4_place_detail.area.rpt
-
-# FIGURES
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[string match CORE* [$master getType]]} {
-    incr cells
-    set cell_area [expr {$cell_area + $area}]
-  } elseif {[$master getType] eq "BLOCK"} {
-    set macro_area [expr {$macro_area + $area}]
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-
-set figures [open $flow_dir/4_place_detail.figures w]
-puts $figures "core_cells $cells"
-puts $figures "cell_area_um2 [format %.0f $cell_area]"
-puts $figures "utilization [format %.3f [expr {($cell_area + $macro_area) / $core_area}]]"
-close $figures
-
-write_db $flow_dir/4_place_detail.odb
-write_def $flow_dir/4_place_detail.def
+# database, for the reason above.
+source flow/place_figures.tcl
+placement_figures $stage

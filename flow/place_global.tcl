@@ -129,16 +129,90 @@ foreach entry $unit_regions {
 }
 
 # GLOBAL PLACEMENT
+# Boxes where a level holds the placer to a lower density, in um with the
+# density in percent, such as the mouths of the gaps between macros where
+# routes from the gaps turn into a band. They hold for global placement
+# alone and are taken out after it.
+set density_blockages {}
+foreach box $place_density_boxes {
+  lassign $box x0 y0 x1 y1 density
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setMaxDensity $density
+  lappend density_blockages $blockage
+  puts [format "density box %.2f %.2f %.2f %.2f um: at most %.0f%%" $x0 $y0 $x1 $y1 $density]
+}
+
+set place_options {}
+if {$place_routability} {
+  lappend place_options -routability_driven
+}
 if {$timing_driven} {
-  global_placement -timing_driven -density $place_density
+  global_placement -timing_driven -density $place_density {*}$place_options
 } else {
-  global_placement -density $place_density
+  global_placement -density $place_density {*}$place_options
+}
+foreach blockage $density_blockages {
+  odb::dbBlockage_destroy $blockage
 }
 
 # READ REGISTERS
 # A macro's read takes 6.3 to 6.7 ns of the cycle, so the register behind
 # each output pin is moved to the pin, just outside the keep-out. Detailed
 # placement legalizes the rows of registers that this makes.
+#
+# Timing-driven placement may have put buffers between a pin and its one
+# register, and a register behind a buffer is not moved. A level can have
+# such buffers taken out first: on the gated part 18 read registers stayed
+# up to 250 um from their pins behind them, and repair later added buffers
+# that took a histogram read to +0.44 ns after routing.
+if {$place_unbuffer_reads} {
+  set read_buffers {}
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach pin [$macro getITerms] {
+      set net [$pin getNet]
+      if {[$pin getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+      }
+      set chain {}
+      while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        if {[llength $loads] != 1} {
+          set chain {}
+          break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {[[$inst getMaster] isSequential]} {
+          break
+        }
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isFixed]} {
+          set chain {}
+          break
+        }
+        lappend chain [$inst getName]
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL"} {
+          set chain {}
+          break
+        }
+      }
+      lappend read_buffers {*}$chain
+    }
+  }
+  if {[llength $read_buffers] > 0} {
+    remove_buffers {*}$read_buffers
+  }
+  puts "buffers taken out between macro pins and their read registers: [llength $read_buffers]"
+}
+
 set moved 0
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getType] ne "BLOCK"} {

@@ -103,6 +103,14 @@ set macro_strap_offset 6.0
 # off once scan was stitched, so it stays a switch.
 set place_density 0.60
 set timing_driven 1
+# A level can have the placer swell cells where its routes crowd.
+set place_routability 0
+# Boxes {x0 y0 x1 y1 percent} in um where a level holds the placer to a
+# lower density.
+set place_density_boxes {}
+# A level can take the buffers out between a macro's output pins and their
+# read registers before the registers are moved to the pins.
+set place_unbuffer_reads 0
 
 # Regions that hold a unit to the band between two macro rows: name, the row
 # below, the row above and the prefixes of the unit's register names. A region
@@ -163,6 +171,16 @@ set cts_max_slew 0.2
 set cts_max_skew 0.15
 set cts_cluster_diameter {}
 set macro_node_buffer sg13g2_buf_8
+# A level with clock gates on its register banks checks them after the tree
+# (flow/cts_gates.tcl): a gate drives tree buffers, or at most
+# cts_gate_max_flops flip-flops within cts_gate_max_wire_ff fF of wire, and a
+# gate's clock pin over eco_clock_slew gets a cts_gate_clock_buffer in front.
+set cts_gate_checks 0
+set cts_gate_max_flops 4
+set cts_gate_max_wire_ff 10.0
+set cts_gate_clock_buffer sg13g2_buf_8
+# A level can repair after the tree in a session of its own.
+set cts_repair_session 0
 set read_register_hops 3
 
 # TIMING REPAIR
@@ -185,6 +203,14 @@ set antenna_margin 20
 # A slow-corner clock pin slew of 0.185 ns is about 142 ps at the typical
 # corner, under sign-off's 150 ps.
 set eco_clock_slew 0.185
+# A level with clock gates can have the ECO mend slow clock pins below and
+# at its gates too, which have one size: a buffer goes below a gate whose
+# sinks pass the aim, and in front of a gate whose clock pin does.
+set eco_gate_slew 0
+# A level can have the ECO put a buffer at a macro input pin over its slew
+# limit.
+set eco_macro_pin_buffer 0
+set eco_macro_pin_buffer_cell sg13g2_buf_4
 
 # DETAILED ROUTE
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -135,6 +135,47 @@ foreach region [$block getRegions] {
   }
 }
 
+# Boxes of the cells that the legalizer leaves where they stand.
+set firm_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [string match CORE* [[$inst getMaster] getType]]} {
+    set box [$inst getBBox]
+    lappend firm_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc firm_overlap {start row_y row_top} {
+  global firm_boxes group_width
+  foreach box $firm_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y0 < $row_top && $y1 > $row_y && $x0 < $start + $group_width && $x1 > $start} {
+      return $box
+    }
+  }
+  return {}
+}
+
+proc clear_of_firm {start row_y row_top row_x0 last pitch} {
+  global group_width
+  set box [firm_overlap $start $row_y $row_top]
+  if {$box eq {}} {
+    return $start
+  }
+  lassign $box x0 y0 x1 y1
+  set right [expr {$row_x0 + (($x1 - $row_x0 + $pitch - 1) / $pitch) * $pitch}]
+  set left [expr {$row_x0 + (($x0 - $group_width - $row_x0) / $pitch) * $pitch}]
+  set candidates [list $right $left]
+  if {$start - $left < $right - $start} {
+    set candidates [list $left $right]
+  }
+  foreach candidate $candidates {
+    if {$candidate >= $row_x0 && $candidate <= $last && [firm_overlap $candidate $row_y $row_top] eq {}} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
 # A group takes the row nearest to its grid point that holds it. A group
 # inside a placement region joins the region's group, since the legalizer
 # moves cells of no region out of the region, and one across a region's edge
@@ -169,6 +210,13 @@ proc group_site {x y bottom top} {
       }
     }
     if {$start < $row_x0 || $start > $last} {
+      continue
+    }
+    # The legalizer moves no FIRM cell, so a group that would cover one of
+    # the reset tree's buffers, or another group, moves clear of it along
+    # the row, to whichever side is nearer.
+    set start [clear_of_firm $start $row_y $row_top $row_x0 $last $pitch]
+    if {$start eq ""} {
       continue
     }
     return [list $start $row_y $orient $group]
@@ -236,6 +284,7 @@ foreach band $bands {
         incr x_at [$master getWidth]
         lappend spares $inst
       }
+      lappend firm_boxes [list $start $row_y $x_at [expr {$row_y + [[lindex $group_cells 0 2] getHeight]}]]
       set where [expr {$region_group eq "NULL" ? "" : " in region [$region_group getName]"}]
       puts $report [format "  %s at %.2f %.2f um, %s%s, grid point %.2f %.2f um" $prefix [expr {double($start) / $dbu}] \
         [expr {double($row_y) / $dbu}] $orient $where [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
