@@ -48,10 +48,12 @@ l4-lp-proof-reset: tools/gate_proof.sh tools/equiv.sh $(L4_RTL_DONE) $(L4LP_RTL_
 	$(GATE_PROOF_ENV) EQUIV_BUDGET_S=$(GATE_PROOF_RESET_BUDGET_S) GATE_PROOF_RESET_TERMS=1 bash tools/gate_proof.sh \
 	  $(GATE_PROOF_RESET_DIR) $(L4_SRC)/rtl $(L4LP_SRC)/rtl 2>&1 | tee $(GATE_PROOF_RESET_DIR)/proof.log
 
-# Its bad case drops the reset term from the clear count's gate, and the
-# proof must find that count alone.
+# Its bad case drops the reset term from the clear count's gate. With free
+# registers the checker names a difference where it shows outside the
+# registers, so the proof must fail at the histogram macros' address pins
+# alone, which the count drives during a clear.
 GATE_RESET_CASE_PATCH := derivative/cases/drop_reset_term.patch
-GATE_RESET_CASE_POINTS := u_core/u_hist_bank/clear_count\[[0-7]\]
+GATE_RESET_CASE_POINTS := u_core/u_hist_[01]_[ab]/u_mem\.[AB]_ADDR\[[0-8]\]
 GATE_PROOF_RESET_BAD_DIR := $(L4LP_DIR)/proof_reset_bad
 
 .PHONY: l4-lp-proof-reset-bad
@@ -68,7 +70,7 @@ l4-lp-proof-reset-bad: tools/gate_proof.sh tools/equiv.sh $(GATE_RESET_CASE_PATC
 	if [ $$status -ne 1 ]; then \
 	  echo "bad case: the proof ended with exit $$status, not as not equivalent"; exit 1; \
 	elif [ ! -s $$differences ] || grep -q -v -x -E '$(GATE_RESET_CASE_POINTS)' $$differences; then \
-	  echo "bad case: the differing points are not those of the clear count"; cat $$differences; exit 1; \
+	  echo "bad case: the differing points are not the histogram address pins"; cat $$differences; exit 1; \
 	else \
-	  echo "bad case: not equivalent at $$(sort -u $$differences | wc -l) bits of u_core/u_hist_bank/clear_count"; \
+	  echo "bad case: not equivalent at $$(sort -u $$differences | tr '\n' ' ')"; \
 	fi
