@@ -494,10 +494,11 @@ endef
 
 .PHONY: signoff-2.0 signoff-1.1 signoff-1.0
 
-# Release 2.0, the four-lane derivative, with the checks of its own
-# (derivative/l4.mk). The clock-gated part has no layout past placement yet.
+# Release 2.1, the clock-gated four-lane part, with the checks of its own
+# (derivative/l4_lp.mk): the release checks, the release band table against
+# its layout, the spare list and the gate list with their damaged copies.
 signoff:
-	$(call signoff_run,l4-layout,signoff/pgtrv_chip_l4.toml,$(L4_VARS) $(L4_FINAL_VARS),$(SIGNOFF_CHECKS) $(L4_CHECKS))
+	$(call signoff_run,l4-lp-layout,signoff/pgtrv_chip_l4_lp.toml,$(L4LP_VARS) $(L4LP_FINAL_VARS),$(SIGNOFF_CHECKS) $(L4LP_CHECKS))
 
 # Release 2.0 as it was signed off: its layout, checked against the recorded
 # final DEF, then its sign-off.

@@ -67,3 +67,31 @@ set place_unbuffer_reads 1
 # 0.79 ns against the macro's 0.595 ns, and repair did not mend it; the ECO
 # puts a buffer at such a pin.
 set eco_macro_pin_buffer 1
+
+# CLOCK LEAVES
+# In the trial layout 99 of 1,807 clock leaves stood over 80 um from their
+# sinks, the worst 250 to 400 um away across a reference macro, where the
+# legalizer had put them; their sinks reached 229 ps at the typical corner
+# (sign-off), against 150. The tree builds with a slow-corner slew aim of
+# 0.17 ns, and leaves over 50 um from their sinks move to them.
+set cts_max_slew 0.17
+set cts_leaf_max_distance 50
+
+# The stages' design repair keeps 10% of the slew and 15% of the
+# capacitance limits in hand: the sign-off's slow corner scales the
+# extraction up by 1.12, and with 5% in hand two nets still reached 303 and
+# 308 fF there against 300 in a trial layout.
+set repair_design_options {-slew_margin 10 -cap_margin 15}
+
+# RESET TREE SPACING
+# The router's noise estimate flagged 6 reset tree nets in release 2.0's ECO
+# and 11 in the gated part's trial layout (RSZ-9971). The reset tree's nets
+# route at twice the layers' spacing.
+set reset_ndr_spacing *2
+
+# ECO LEGALIZATION
+# A clock leaf that the ECO sized up in a full row of channel S was moved
+# 630 um, into the south band across a reference macro from its sinks, and
+# its sinks passed the ECO's slew aim. Cells within 15 um of a new or
+# resized cell stay free, so that the legalizer makes room beside it.
+set eco_unlock_window 15

@@ -128,6 +128,59 @@ if {[info exists ::env(PNR_CTS_HOOK)] && $::env(PNR_CTS_HOOK) ne ""} {
 }
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size {*}$cts_options
 
+# LEAVES TO THEIR SINKS
+# A leaf buffer that the tree builder put over a macro is legalized to the
+# nearest free row, which can lie across the macro from its sinks. A level
+# can move each leaf that stands further than cts_leaf_max_distance from
+# the centre of its sinks to that centre.
+if {$cts_leaf_max_distance > 0} {
+  set leaves_moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    set sinks 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match clkbuf_* [$load getName]]} {
+        set leaf 0
+        break
+      }
+      set box [$load getBBox]
+      if {[[$load getMaster] getType] eq "BLOCK"} {
+        set box [$iterm getBBox]
+      }
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr sinks
+    }
+    if {!$leaf || $sinks == 0} {
+      continue
+    }
+    set x [expr {$x / $sinks}]
+    set y [expr {$y / $sinks}]
+    set box [$inst getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $dbu}]
+    if {$distance > $cts_leaf_max_distance} {
+      $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2.0)}] \
+        [expr {round($y - [[$inst getMaster] getHeight] / 2.0)}]
+      incr leaves_moved
+    }
+  }
+  detailed_placement
+  puts "clock leaves moved to their sinks: $leaves_moved"
+}
+
 # Port budgets follow the tree, so the constraints are read again with
 # propagated clocks.
 set ::clock_tree_built 1

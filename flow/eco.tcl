@@ -195,16 +195,69 @@ if {[llength $items] == 0} {
     }
   }
 
+  # A level can leave the cells within eco_unlock_window um of a new or
+  # resized cell free, so that the legalizer makes room beside it rather
+  # than carrying it far off: a clock leaf sized up in a full row was moved
+  # 630 um, across a macro from its sinks.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  set window [expr {round($eco_unlock_window * $dbu)}]
+  set free_boxes {}
+  if {$window > 0} {
+    foreach inst $changed {
+      set box [$inst getBBox]
+      lappend free_boxes [list [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+        [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+    }
+  }
   set locked {}
+  set freed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
+      set near 0
+      if {[llength $free_boxes] > 0} {
+        lassign [$inst getLocation] x y
+        foreach box $free_boxes {
+          lassign $box x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set near 1
+            break
+          }
+        }
+      }
+      if {$near} {
+        incr freed
+        continue
+      }
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
+  set start_places [dict create]
+  foreach inst $changed {
+    dict set start_places [$inst getName] [$inst getLocation]
+  }
   detailed_placement
+  set farthest 0.0
+  set farthest_name ""
+  dict for {name place} $start_places {
+    lassign $place x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    set move [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+    if {$move > $farthest} {
+      set farthest $move
+      set farthest_name $name
+    }
+  }
+  puts [format "eco: %d new or resized cells, %d cells beside them left free, farthest move %.1f um (%s)" \
+    [llength $changed] $freed $farthest $farthest_name]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -1,8 +1,8 @@
 # Setup and hold repair over every scene. Pins are kept and no logic is
 # rebuilt, so the netlist stays close to synthesis for the equivalence check.
 proc repair_scenes {parasitics} {
-  global setup_margin hold_margin
-  repair_design
+  global setup_margin hold_margin repair_design_options
+  repair_design {*}$repair_design_options
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning
   mend_hold_ends $parasitics

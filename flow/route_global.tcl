@@ -13,6 +13,21 @@ dict for {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# RESET TREE SPACING
+# A level can give the reset tree's nets a non-default rule of wider
+# spacing, against the noise that the router's estimate finds on them.
+if {$reset_ndr_spacing ne ""} {
+  create_ndr -name reset_spacing -spacing $reset_ndr_spacing
+  set reset_nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match reset_net_* [$net getName]]} {
+      assign_ndr -ndr reset_spacing -net [$net getName]
+      incr reset_nets
+    }
+  }
+  puts "reset tree nets with spacing $reset_ndr_spacing: $reset_nets"
+}
+
 # GLOBAL ROUTE
 # Without -allow_congestion the route stops where a gcell edge is short of
 # real tracks, so detailed routing never starts on overflow. The report lists

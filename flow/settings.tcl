@@ -179,6 +179,9 @@ set cts_gate_checks 0
 set cts_gate_max_flops 4
 set cts_gate_max_wire_ff 10.0
 set cts_gate_clock_buffer sg13g2_buf_8
+# A level can move clock leaves that stand further than this from their
+# sinks, in um, to the sinks (0: none).
+set cts_leaf_max_distance 0
 # A level can repair after the tree in a session of its own.
 set cts_repair_session 0
 set read_register_hops 3
@@ -186,6 +189,9 @@ set read_register_hops 3
 # TIMING REPAIR
 set setup_margin 0.1
 set hold_margin 0.08
+# Options of the stages' design repair, such as margins on the slew and
+# capacitance limits.
+set repair_design_options {}
 set hold_delay_cell sg13g2_dlygate4sd1_1
 set hold_setup_room 2.0
 
@@ -196,6 +202,9 @@ set hold_setup_room 2.0
 # reduced capacity. With 0.15 on every layer about ten gcell edges at the gap
 # corners stay one or two tracks above it, and none is short of real tracks.
 set grt_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+# A level can give the reset tree's nets a wider spacing (create_ndr's
+# -spacing, such as *2).
+set reset_ndr_spacing {}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 20
 
@@ -209,6 +218,9 @@ set eco_clock_slew 0.185
 set eco_gate_slew 0
 # A level can have the ECO put a buffer at a macro input pin over its slew
 # limit.
+# A level can leave cells near new and resized cells free in the ECO's
+# legalization, in um (0: all others locked).
+set eco_unlock_window 0
 set eco_macro_pin_buffer 0
 set eco_macro_pin_buffer_cell sg13g2_buf_4
 
