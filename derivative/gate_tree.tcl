@@ -220,8 +220,14 @@ foreach clock [all_clocks] {
       continue
     }
     set arrival [rise_arrival $pin]
-    set low [expr {min($low, $arrival)}]
-    set high [expr {max($high, $arrival)}]
+    if {$arrival < $low} {
+      set low $arrival
+      set low_pin [get_full_name $pin]
+    }
+    if {$arrival > $high} {
+      set high $arrival
+      set high_pin [get_full_name $pin]
+    }
     incr count
   }
   if {$count == 0} {
@@ -232,6 +238,8 @@ foreach clock [all_clocks] {
   puts $figures [format "insertion_min_%s_ns %.3f" $clock_name $low]
   puts $figures [format "insertion_max_%s_ns %.3f" $clock_name $high]
   puts $figures [format "skew_%s_ps %.1f" $clock_name [expr {($high - $low) * 1e3}]]
+  puts $figures "earliest_${clock_name}_pin $low_pin"
+  puts $figures "latest_${clock_name}_pin $high_pin"
 }
 foreach pin [get_pins -quiet -hierarchical */CLK] {
   if {![get_property $pin is_clock]} {

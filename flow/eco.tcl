@@ -156,12 +156,14 @@ if {[llength $items] == 0} {
       set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/GCLK]] -filter "direction == input"]
     }
     set buffer [insert_buffer -buffer_cell $cts_gate_clock_buffer -load_pins $loads -location $location \
-      -buffer_name ${stage}_gate_$gate_buffers -net_name ${stage}_gate_$gate_buffers]
+      -buffer_name eco_gate_${stage}_$gate_buffers -net_name eco_gate_${stage}_$gate_buffers]
     set_dont_touch $buffer
     puts "eco: $kind of $name buffered"
     incr gate_buffers
   }
 
+  # Names start with a letter: the netlist writer does not escape a name
+  # that starts with the stage's digit, and Verilog readers refuse it.
   # A macro input over its slew limit is driven from afar, as by a hold delay
   # cell that repair placed across the macro from the pin. A level can have
   # a buffer put at the pin, outside the keep-out, to drive the pin's own
@@ -189,7 +191,7 @@ if {[llength $items] == 0} {
         set y [expr {double([$outline yMax]) / $dbu + $macro_halo_y}]
       }
       insert_buffer -buffer_cell $eco_macro_pin_buffer_cell -load_pins $pin -location [list $x $y] \
-        -buffer_name ${stage}_pin_$pin_buffers -net_name ${stage}_pin_$pin_buffers
+        -buffer_name eco_pin_${stage}_$pin_buffers -net_name eco_pin_${stage}_$pin_buffers
       puts "eco: [get_full_name $pin] buffered at its pin"
       incr pin_buffers
     }
