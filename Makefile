@@ -492,13 +492,18 @@ define signoff_run
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff-2.0 signoff-1.1 signoff-1.0
+.PHONY: signoff-2.1 signoff-2.0 signoff-1.1 signoff-1.0
 
 # Release 2.1, the clock-gated four-lane part, with the checks of its own
 # (derivative/l4_lp.mk): the release checks, the release band table against
 # its layout, the spare list and the gate list with their damaged copies.
 signoff:
 	$(call signoff_run,l4-lp-layout,signoff/pgtrv_chip_l4_lp.toml,$(L4LP_VARS) $(L4LP_FINAL_VARS),$(SIGNOFF_CHECKS) $(L4LP_CHECKS))
+
+# Release 2.1 as it was signed off: its layout, checked against the recorded
+# final DEF, then its sign-off.
+signoff-2.1:
+	$(call signoff_run,l4-lp-layout check-release-2.1-def,signoff/pgtrv_chip_l4_lp.toml,$(L4LP_VARS) $(L4LP_FINAL_VARS),$(SIGNOFF_CHECKS) $(L4LP_CHECKS))
 
 # Release 2.0 as it was signed off: its layout, checked against the recorded
 # final DEF, then its sign-off.

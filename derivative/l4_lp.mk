@@ -309,3 +309,34 @@ l4-lp-own-checks:
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# PICTURES
+# The documents' pictures of the final layout and of the global route's
+# congestion, drawn and reduced as release 2.0's are.
+.PHONY: l4-lp-layout-picture l4-lp-congestion-picture
+
+l4-lp-layout-picture: flow/image.tcl derivative/shrink_image.py
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(L4LP_FLOW)/pgtrv_chip.def IMAGE=$(L4LP_FLOW)/final.png \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/image.tcl > $(L4LP_FLOW)/logs/final_image.log 2>&1
+	$(KLAYOUT) -zz -r derivative/shrink_image.py -rd source=$(L4LP_FLOW)/final.png -rd width=480 \
+	  -rd output=doc/images/pgtrv_l4_lp_layout.png
+
+l4-lp-congestion-picture: derivative/shrink_image.py
+	$(KLAYOUT) -zz -r derivative/shrink_image.py -rd source=$(L4LP_FLOW)/congestion.png -rd width=480 \
+	  -rd output=doc/images/pgtrv_l4_lp_congestion.png
+
+# G7: hold repair by unit on the final layout, and the hold cells on the
+# frame word paths.
+.PHONY: l4-lp-hold-cells
+
+l4-lp-hold-cells: derivative/hold_cells.py
+	python3 derivative/hold_cells.py --def $(L4LP_FLOW)/pgtrv_chip.def | tee $(L4LP_FLOW)/reports/hold_cells.txt
+
+# RELEASE 2.1
+# A rebuilt gated layout must be the one that was signed off, run 032's
+# final DEF.
+.PHONY: check-release-2.1-def
+
+check-release-2.1-def: $(L4LP_RTL_DONE)
+	$(L4LP_MAKE) final
+	sha256sum -c derivative/release_2_1_def.sha256

@@ -66,7 +66,8 @@ proc driver_of {net} {
 # QUEUES
 set queues [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_core/u_link_capture/g_queue\[(\d+)\]\.slot\[\d+\]} [$inst getName] - queue]} {
+  # The database keeps the names' escapes.
+  if {[regexp {^u_core/u_link_capture/g_queue\[(\d+)\]\.slot\[\d+\]} [string map {\\ {}} [$inst getName]] - queue]} {
     dict lappend queues $queue $inst
   }
 }
