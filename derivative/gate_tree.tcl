@@ -197,6 +197,9 @@ foreach inst [$block getInsts] {
   }
 }
 set below [dict size $below_gates]
+if {$tree_buffers == 0} {
+  error "no clock tree in $::env(FROM_DB)"
+}
 
 # CLOCKS
 # Insertion delay and skew over each clock's flip-flop clock pins, from the
