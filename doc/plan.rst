@@ -528,3 +528,35 @@ Power
 ~~~~~
 
 Gating the slots, frame words, totals, configuration, counters and merge words removes most of their clock-pin power, since their enables are true in well under 5% of cycles, apart from lane_word, the merge tree's root and detector nodes, and the hit counter (31 to 37%). The leaf buffers below the gates stop with them. The figure that counts comes from the sign-off's power check on the bench's workload run, as for release 2.0, and the level's configuration holds it to 55 mW with a goal (review finding G5). Before layout the gain is estimated on the placed databases with the workload's activity from a simulation of the placed netlist, at the typical corner with ideal clocks and no tree (``make l4-lp-placed-power``, ``make l4-placed-power``). The estimate charges flip-flop clock pins about half of what the sign-off's power check charges, and has no clock tree, so only the two placements' difference is meaningful: 47.8 mW for release 2.0's placement against 32.9 mW for the gated one (gated trial placement run record).
+
+Layout of the gated part
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gated part keeps release 2.0's stages, the outline, the 50 pads in bond order and the band table above. Its spares are release 2.0's groups, 56 of them (448 cells, 1.0% of the core cells), listed in the hand-off view spares.csv. Its reset trees are built by release 2.0's reset tree stage, and scan is four chains of 2,343, 2,343, 2,343 and 2,342 flip-flops (doc/scan_l4_lp.rst). The level's settings (derivative/l4_lp_settings.tcl) add these to release 2.0's flow, each off for the releases:
+
+================================  ==============================================================================
+Setting                           Cause (layout trials run record)
+================================  ==============================================================================
+repairs in sessions of their own  the placement stage's session kept wire values that the router chose on the
+(PLACE_REPAIR_SESSION,            global placement and read setup 0.60 ns better than a fresh session on the same
+CTS_REPAIR_SESSION)               cells; the setup repair at placement and the tree's repair each start from a
+                                  written database, and the stages report from a fresh session (D24, D26)
+place_density_boxes               the middle band's stretch between the histogram row gaps, where routes from
+                                  the channels turn along the band, is held to 45% at global placement; global
+                                  route had 1,808 tracks over the adjusted capacity there, 16 edges short of
+                                  real tracks
+place_unbuffer_reads              read registers behind timing-driven buffers are unbuffered and moved to their
+                                  macro pins, 512 of 512
+cts_gate_checks                   a gate drives tree buffers or at most 4 flip-flops within 10 fF (G2); a gate
+                                  clock pin over the ECO's slew aim gets a buffer in front
+cts_max_slew 0.17,                the tree builds for 0.17 ns at the slow corner, and clock leaves that the
+cts_leaf_max_distance 50          legalizer put across a macro from their sinks (up to 400 um) move to them
+repair_design_options             the stages' design repair keeps 10% of slew and 15% of capacitance limits in
+                                  hand, since the sign-off's slow corner scales the extraction by 1.12
+reset_ndr_spacing ``*2``          the reset tree's 352 nets route at twice the spacing (D23)
+eco_gate_slew,                    the ECO's clock slew repair covers gate outputs and gate clock pins; a macro
+eco_macro_pin_buffer,             input over its slew limit gets a buffer at its pin; cells within 15 um of a new
+eco_unlock_window 15              or resized cell stay free in the ECO's legalization
+================================  ==============================================================================
+
+Clock tree through the gates. The tree builder takes each gate as a pass-through: the gate's clock pin joins the tree above it, and the bank's flip-flops get a sub-tree below the gate, balanced with the ungated sinks, so every one of a bank's tree buffers sits below its gate. ``make l4-lp-gate-tree`` and ``make l4-lp-gate-tree-routed`` (derivative/gate_tree.tcl) report, gate by gate, what it drives, its flip-flops and buffers below, its clock lead over its flip-flops and its enable's slack, and for each clock its insertion delay and skew over all its flip-flops, gated ones included. On the final layout (flow's own extraction, slow corner) 1,784 of the 2,363 tree buffers sit below a gate, every gate drives only tree buffers (at most 8.1 fF of wire), and the gates lead their flip-flops by 0.35 to 1.34 ns, median 0.59 ns, against the 0.5 ns that placement modelled; the longest leads are the fit lane gate's (1,361 flip-flops over both channels) and the merge root's. The worst gate enable keeps +0.73 ns at the slow corner after routing (+0.62 ns after the tree), a merge node's word gate.
