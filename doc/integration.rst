@@ -288,3 +288,31 @@ The requirements' spot rate of about 148 us is the four-lane figure. A spot of 1
 The derivative's die is 60.48 um larger on each side than release 1.1's, so the package cavity must take 2,842.56 um square, and the bond wires are computed from the derivative's own pad list (``make l4-views``, build/l4/flow/views/padlist.csv and bondpads.csv). The pads keep the bond order and their edges, with the pitch of each edge grown with the side. The pad cells stand 140 um in from the die edge, as on release 1.1.
 
 The derivative carries 76 groups of spare gates for metal-only ECOs, listed in the hand-off view spares.csv with their cells, bands and places (plan, section Spare cells). It has no spare flip-flops.
+
+Clock-gated four-lane part (release 2.1)
+----------------------------------------
+
+Release 2.1 (``pgtrv_chip_l4_lp``) is release 2.0, the four-lane derivative, with 204 more clock gates on the register banks that hold in most cycles (plan, section Release 2.1: clock gating of the four-lane derivative). Its function is release 2.0's cycle for cycle at the pins, its registers, ports, clocks, modes and budgets are release 2.0's, and the figures of section Four-lane derivative hold for it but for those below. The figures come from its sign-off run (run 032) unless another run is named.
+
+Power. The sign-off's power check runs the bench's workload on the routed netlist at the typical corner; it leaves glitches out, so the figures are estimates.
+
+==================================  =====================  =====================
+Group (sign-off power report)       Release 2.0 (mW)       Release 2.1 (mW)
+==================================  =====================  =====================
+clock tree                          13.21                  7.25
+sequential                          34.41                  15.66
+combinational                       2.14                   1.91
+macro                               12.76                  12.76
+pad                                 7.35                   7.36
+total                               69.87                  44.94
+==================================  =====================  =====================
+
+Release 2.0's split is that of the release run on run 023's layout (run 025), whose total is run 023's. The gates cut the clock tree's power by 45% and the flip-flops' by 55%, and leave the macros and pads as they were. The workload ran 2.09 ms of simulated time, 93.7 uJ on release 2.1.
+
+The gates pass 5.6% of their flip-flops' clock edges on the workload, weighted by flip-flops, by the last column of the hand-off view gates.csv, which comes from the project's own simulation of the workload on the routed netlist (``make l4-lp-final-power``), so that the part's 9,371 flip-flops take 27.2% of the clock edges that release 2.0's take. The link's frame word gates count against lnk_clk.
+
+The die. Release 2.1's die is 2,782.08 um square (7,739,969 um2), the same as the two-lane releases 1.0 and 1.1, and its 50 pad cells stand at the same places, with the same cells and orientations, as release 1.1's (compared instance by instance on both final DEFs), so the bond pads, their pitch (101 um on the south edge, 185 um on the east, 222 um on the north and west) and release 1.x's package cavity and bond wires apply. Release 2.0's die is 60.48 um larger on each side, with its own pitch (section Four-lane derivative).
+
+Telling 2.1 from 2.0. Both read version 0x02 in ID[15:8] and 4 in ID[7:0], and nothing at the pins or in the register map tells them apart, since the function is the same. They differ in die size (2,782.08 against 2,842.56 um), so in the package's cavity and bond wires, and in supply current on the same workload (section Power above). The package marking must therefore carry the release; a board that must know it in software can read it from a board-level identifier, as the chip gives none.
+
+Hand-off views. ``make l4-lp-views`` builds the gated part's views in build/l4_lp/flow/views from its final layout, as release 2.0's, with spares.csv (56 groups, 448 cells) and gates.csv: each of the 206 gates with its bank, its module, its enable as the RTL writes it, the flip-flops behind it and its share of the workload's clock edges. ``make l4-lp-own-checks`` holds them to the final DEF and the pads note, and shows that damaged copies of the views, the spare list and the gate list's activity fail.
