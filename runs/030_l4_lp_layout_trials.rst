@@ -6,7 +6,7 @@ The clock-gated part was laid out from its frozen RTL (derivative/l4_lp_gates.pa
 The stages' timing (D26, D24)
 -----------------------------
 
-Part 1's placement stage read +0.986 ns in its own session where a fresh session on its written database read +0.330 ns (run 028). The two sessions' worst path was compared cell by cell (``report_checks -fields {slew cap input_pins fanout}`` in both): the same cells, the same pins at the same places, the same layer resistance and capacitance in the database, the same clocks (ideal) and case analysis, but lower wire capacitance in the stage's session on every net of the path (0.0565 against 0.0705 pF on its third net). Over the whole design 24,283 nets differed, both ways, by up to 0.07 pF, with identical placements (a dump of every instance's place and orientation from both sessions compared equal). Re-estimating in the stage's session changed nothing.
+The trial placement's stage read +0.986 ns in its own session where a fresh session on its written database read +0.330 ns (run 028). The two sessions' worst path was compared cell by cell (``report_checks -fields {slew cap input_pins fanout}`` in both): the same cells, the same pins at the same places, the same layer resistance and capacitance in the database, the same clocks (ideal) and case analysis, but lower wire capacitance in the stage's session on every net of the path (0.0565 against 0.0705 pF on its third net). Over the whole design 24,283 nets differed, both ways, by up to 0.07 pF, with identical placements (a dump of every instance's place and orientation from both sessions compared equal). Re-estimating in the stage's session changed nothing.
 
 Writing the database after each step of the stage and reading it in a fresh session showed where the views part: equal after the first estimate on the global placement (-5.279 ns in both), then 0.15 ns apart after design repair and 0.60 ns apart after legalization (-6.869 against -7.467 ns). The router's estimates keep values that it chose on the placement of the first estimate; reading the extraction rules again drops them (the router says so, LPN-0063) and cut the gap to 0.12 ns. A repair that starts in a fresh session on the legalized database stays within 0.09 ns of a fresh session on its result.
 
@@ -15,7 +15,7 @@ The flow now does so for the gated part: the placement stage writes the legalize
 =====================================  ============  ============  =========
 Stage, func setup at slow (ns)         stage's own   fresh         apart
 =====================================  ============  ============  =========
-placement, part 1 (run 028)            +0.986        +0.330        0.656
+placement, trial (run 028)             +0.986        +0.330        0.656
 placement, final settings              +0.811        +0.796        0.015
 clock tree, final settings             +0.230        +0.214        0.016
 =====================================  ============  ============  =========
@@ -23,12 +23,12 @@ clock tree, final settings             +0.230        +0.214        0.016
 Trials
 ------
 
-Trial a is part 1's flow on its placement; each later trial keeps what the ones before it kept.
+Trial a is the trial placement's flow; each later trial keeps what the ones before it kept.
 
 ====  =====================================================  ==================================================================
 Try   What changed                                           What it gave
 ====  =====================================================  ==================================================================
-a     part 1's placement, release 2.0's later stages         tree +0.149 ns; global route -1.196 ns after repair (-1.892
+a     run 028's placement, release 2.0's later stages        tree +0.149 ns; global route -1.196 ns after repair (-1.892
                                                              before), 1,145 tracks over the adjusted capacity on 592 edges
 b     setup repair at placement in its own session; tree     placement +0.314 ns (own session +0.463); tree +0.586 (+0.527);
       repair in its own session                              global route -0.157 ns, 1,808 tracks on 868 edges, 16 of them
