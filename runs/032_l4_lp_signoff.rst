@@ -114,4 +114,4 @@ Notes
 
 The sign-off's notes on this run are those of release 2.0 (run 023), with the gated part's counts: the RTL comparison rests for 422 of 30,505 compare points (the fit lanes' product registers) on random runs of 20,000 cycles; equivalence and the RTL comparison hold scan_en at 0; antenna rules are not checked on the 16 mA output pads' inputs; the max and min RC corners are the nominal extraction scaled by 1.12 and 0.88; crossings are checked for structure only; power leaves glitches out; the IR drop leaves the pads' own current out and does not analyse IOVDD and IOVSS; DRC and LVS take the SRAM macros and the kit's pad and filler cells as black boxes.
 
-Not run here: ``signoff run --release``, started on the same build after this run, the protocol models (``make model``), and releases 1.0, 1.1 and 2.0, whose layouts run 033 rebuilt to their checksums.
+Not run here: ``signoff run --release``, which run 034 ran on the same build after this run, the protocol models (``make model``), and releases 1.0, 1.1 and 2.0, whose layouts run 033 rebuilt to their checksums.
