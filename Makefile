@@ -315,13 +315,14 @@ CI_DIR := build/ci
 CHECK_FLOW_DB ?= $(FLOW_DIR)/3_scan_stitch.odb
 FLOW_CASES := $(CI_DIR)/cases
 EARLY_INPUT ?= $(EQUIV_NETLIST)
-CI_STEPS := ci-signoff ci-place check-flow check-flow-cases check-floorplan equiv signoff-early \
-  ci-eco1-bench eco1-bench-seeds ci-l4-bench l4-bench-seeds ci-l4-lp-bench l4-lp-ci-place l4-lp-lanes l4-lp-check-flow \
+CI_STEPS := ci-signoff l2-ci-place l2-check-flow l2-check-flow-cases l2-check-floorplan l2-equiv l2-signoff-early \
+  l2-bench-seeds ci-l4-bench l4-bench-seeds ci-l4-lp-bench l4-lp-ci-place l4-lp-lanes l4-lp-check-flow \
   l4-lp-check-floorplan l4-lp-equiv l4-lp-signoff-early l4-lp-proof l4-lp-proof-bad
 
 .PHONY: ci ci-signoff ci-place check-flow check-flow-cases signoff-early
 
 ci-signoff:
+	$(MAKE) --no-print-directory l2-src
 	signoff run signoff/pgtrv_chip.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/signoff
 
 ci-place: $(FLOW_DIR)/4_place_detail.odb $(SCAN_CHAINS)
@@ -492,32 +493,22 @@ define signoff_run
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff-2.1 signoff-2.0 signoff-1.1 signoff-1.0
+.PHONY: signoff-1.2 signoff-2.2
 
-# Release 2.1, the clock-gated four-lane part, with the checks of its own
+# Both parts, one after the other: this rebuilds every result.
+signoff:
+	$(MAKE) --no-print-directory signoff-1.2
+	$(MAKE) --no-print-directory signoff-2.2
+
+# Release 1.2, the two-lane part (repair/two_lane.mk).
+signoff-1.2:
+	$(call signoff_run,l2-layout,signoff/pgtrv_chip.toml,$(L2_VARS) $(L2_FINAL_VARS),$(SIGNOFF_CHECKS))
+
+# Release 2.2, the clock-gated four-lane part, with the checks of its own
 # (derivative/l4_lp.mk): the release checks, the release band table against
 # its layout, the spare list and the gate list with their damaged copies.
-signoff:
+signoff-2.2:
 	$(call signoff_run,l4-lp-layout,signoff/pgtrv_chip_l4_lp.toml,$(L4LP_VARS) $(L4LP_FINAL_VARS),$(SIGNOFF_CHECKS) $(L4LP_CHECKS))
-
-# Release 2.1 as it was signed off: its layout, checked against the recorded
-# final DEF, then its sign-off.
-signoff-2.1:
-	$(call signoff_run,l4-lp-layout check-release-2.1-def,signoff/pgtrv_chip_l4_lp.toml,$(L4LP_VARS) $(L4LP_FINAL_VARS),$(SIGNOFF_CHECKS) $(L4LP_CHECKS))
-
-# Release 2.0 as it was signed off: its layout, checked against the recorded
-# final DEF, then its sign-off.
-signoff-2.0:
-	$(call signoff_run,l4-layout check-release-2.0-def,signoff/pgtrv_chip_l4.toml,$(L4_VARS) $(L4_FINAL_VARS),$(SIGNOFF_CHECKS) $(L4_CHECKS))
-
-# Release 1.1: the release 1.0 database, checked against its recorded DEF,
-# then ECO 1 on it, and the sign-off of the ECO's layout.
-signoff-1.1:
-	$(call signoff_run,final check-release-def eco1,signoff/pgtrv_chip_eco1.toml,$(ECO1_FINAL_VARS),$(SIGNOFF_CHECKS))
-
-# Release 1.0 as it was signed off, with its scan description.
-signoff-1.0:
-	$(call signoff_run,layout,signoff/pgtrv_chip.toml,SCAN_DOC=runs/011_scan.rst,$(SIGNOFF_CHECKS))
 
 # PROTOCOL MODELS
 # Run outside CI: the model checker is a Debian package (rumur).
@@ -566,6 +557,6 @@ define bench_seeds_run
 	test $$failed -eq 0
 endef
 
-include eco/eco1.mk
+include repair/two_lane.mk
 include derivative/l4.mk
 include derivative/l4_lp.mk

@@ -1,9 +1,8 @@
 # FOUR-LANE DERIVATIVE (pgtrv_chip_l4)
-# The derivative is release 1.1 at four fit lanes. rtl/ and the release 1.1
-# patches stay as released: make copies the release 1.0 RTL, applies the
-# ECO 1 patch and sets the lane count to 4 in the copy, so that the sign-off
-# bench overrides no parameter. Every result of the derivative lies under
-# build/l4.
+# The derivative is the two-lane part at four fit lanes: make copies its RTL
+# as the two-lane copy is made (repair/two_lane.mk) and sets the lane count
+# to 4 in the copy, so that the sign-off bench overrides no parameter. Every
+# result of the derivative lies under build/l4.
 
 L4_DIR := build/l4
 L4_SRC := $(L4_DIR)/src
@@ -17,10 +16,8 @@ l4-src: $(L4_DESIGN)
 
 # Every default of FIT_LANES in the copy is set, and the count of changed
 # lines must be the count of files that declare it.
-$(L4_RTL_DONE): $(wildcard rtl/*.sv) $(ECO1_RTL_PATCH)
-	rm -rf $(L4_SRC)/rtl && mkdir -p $(L4_SRC)
-	cp -r rtl $(L4_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(L4_SRC) < $(ECO1_RTL_PATCH)
+$(L4_RTL_DONE): $(wildcard rtl/*.sv) $(ECO1_RTL_PATCH) $(REPAIR_RTL_PATCH)
+	$(call release_rtl,$(L4_SRC))
 	declared=$$(grep -l -E 'parameter int +FIT_LANES = 2\b' $(L4_SRC)/rtl/*.sv | wc -l); \
 	sed -i -E 's/(parameter int +FIT_LANES = )2\b/\1$(L4_LANES)/' $(L4_SRC)/rtl/*.sv; \
 	set=$$(grep -l -E 'parameter int +FIT_LANES = $(L4_LANES)\b' $(L4_SRC)/rtl/*.sv | wc -l); \
@@ -28,11 +25,9 @@ $(L4_RTL_DONE): $(wildcard rtl/*.sv) $(ECO1_RTL_PATCH)
 	test $$declared -gt 0 && test $$set -eq $$declared
 	touch $@
 
-$(L4_DESIGN): design.json $(wildcard tb/*.sv tb/*.svh) $(ECO1_BENCH_PATCH) derivative/l4_design.py eco/eco1_design.py \
-  $(L4_RTL_DONE)
-	rm -rf $(L4_SRC)/tb $(L4_SRC)/design.json
-	cp -r tb design.json $(L4_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(L4_SRC) < $(ECO1_BENCH_PATCH)
+$(L4_DESIGN): design.json $(wildcard tb/*.sv tb/*.svh) $(ECO1_BENCH_PATCH) $(REPAIR_BENCH_PATCH) derivative/l4_design.py \
+  eco/eco1_design.py $(L4_RTL_DONE)
+	$(call release_bench,$(L4_SRC))
 	python3 derivative/l4_design.py $(L4_SRC)/design.json $(L4_SRC) > $@.part
 	mv $@.part $@
 
@@ -255,11 +250,3 @@ l4-own-checks:
 	  fi; \
 	done; \
 	test $$failed -eq 0
-
-# RELEASE 2.0
-# A rebuilt derivative layout must be the one that was signed off, run 023's
-# final DEF.
-.PHONY: check-release-2.0-def
-check-release-2.0-def: $(L4_RTL_DONE)
-	$(L4_MAKE) final
-	sha256sum -c derivative/release_2_0_def.sha256

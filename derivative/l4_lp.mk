@@ -1,7 +1,7 @@
 # CLOCK-GATED FOUR-LANE PART (pgtrv_chip_l4_lp)
-# Release 2.0's copy with one more patch that adds the clock gates. rtl/, the
-# release 1.1 patches and release 2.0's copy stay as they are, and every
-# result of the gated part lies under build/l4_lp.
+# The four-lane copy with one more patch that adds the clock gates. rtl/, the
+# release patches and the four-lane copy stay as they are, and every result
+# of the gated part lies under build/l4_lp.
 L4LP_DIR := build/l4_lp
 L4LP_SRC := $(L4LP_DIR)/src
 L4LP_PATCH := derivative/l4_lp_gates.patch
@@ -69,7 +69,8 @@ l4-lp-bench-seeds: $(L4LP_DIR)/bench_seeds/obj/bench
 
 # CI
 # The derivative's placement checks, equivalence proof and early sign-off,
-# on the gated part in place of release 2.0, whose bench stays in CI.
+# on the gated part in place of the ungated four-lane part, whose bench stays
+# in CI.
 L4LP_CI_DIR := $(L4LP_DIR)/ci
 L4LP_PLACED_DEF := $(L4LP_FLOW)/4_place_detail.def
 
@@ -94,7 +95,7 @@ l4-lp-signoff-early: l4-lp-equiv
 
 # TRIAL SYNTHESIS BY UNIT
 # Gates, gated flip-flops, hold paths gone and area freed in each unit,
-# against release 2.0's synthesis.
+# against the ungated four-lane synthesis.
 .PHONY: l4-lp-gate-report
 
 l4-lp-gate-report: derivative/gate_report.py derivative/unit_area.py l4-synth l4-lp-synth
@@ -191,7 +192,7 @@ l4-lp-gate-timing: derivative/placed_timing_gates.tcl l4-lp-place
 include tools/gate_proof.mk
 
 # LAYOUT
-# Release 2.0's stages from the reset tree on, on the gated part's placement.
+# The four-lane stages from the reset tree on, on the gated part's placement.
 .PHONY: l4-lp-cts l4-lp-route-global l4-lp-route l4-lp-final l4-lp-layout
 
 l4-lp-cts: $(L4LP_RTL_DONE)
@@ -331,12 +332,3 @@ l4-lp-congestion-picture: derivative/shrink_image.py
 
 l4-lp-hold-cells: derivative/hold_cells.py
 	python3 derivative/hold_cells.py --def $(L4LP_FLOW)/pgtrv_chip.def | tee $(L4LP_FLOW)/reports/hold_cells.txt
-
-# RELEASE 2.1
-# A rebuilt gated layout must be the one that was signed off, run 032's
-# final DEF.
-.PHONY: check-release-2.1-def
-
-check-release-2.1-def: $(L4LP_RTL_DONE)
-	$(L4LP_MAKE) final
-	sha256sum -c derivative/release_2_1_def.sha256

@@ -1,4 +1,6 @@
 # ECO 1 OF RELEASE 1.1
+# Outside the build: the Makefile includes this file only at the commits that
+# build release 1.1 (README, section Earlier releases).
 # The released RTL, bench and flow stay as they are, so that make rebuilds the
 # release 1.0 database. ECO 1 is a patch of the RTL and the bench, applied to
 # a copy under build/eco1, and a stage that brings the patched logic into the

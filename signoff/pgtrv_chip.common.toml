@@ -1,6 +1,6 @@
-# The parts of the sign-off configuration that release 1.0 (pgtrv_chip) and
-# ECO 1 of release 1.1 (pgtrv_chip_eco1) share: libraries, corners, modes,
-# clocks, ports, crossings and scan.
+# The parts of the sign-off configuration that the two-lane part (pgtrv_chip)
+# and the four-lane parts share: libraries, corners, modes, clocks, ports,
+# crossings and scan.
 
 # The layout is built on the PDK's own LEF files. The flow platform's copies
 # name the TopVia rules differently, lack the TopMetal2 spacing table and
