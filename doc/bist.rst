@@ -30,7 +30,7 @@ Protocol over the ring
 2. It writes BIST_CTRL with the key 0x5AC3 in bits [31:16] and bit 0 set. The start is refused (op 3) while the datapath is enabled, busy or in reset, or while BIST already runs.
 3. While BIST runs, the chip refuses datapath enables and every memory window access, ignores spot, holds res_frame low and asserts interlock. The start also clears REF_VALID and disarms the chip.
 4. The host polls BIST_RESULT until bit 8 (done) is set, then reads bits [7:0] (one fail bit per macro, in the order u_hist_0_a, u_hist_0_b, u_hist_1_a, u_hist_1_b, u_ref_0 to u_ref_3), BIST_FAIL[m] for the first failing address and port of a failed macro, and BIST_CYCLES.
-5. After BIST the references are zero and marked invalid. The host loads them, sets REF_VALID and arms the chip again.
+5. After BIST the references are zero and marked invalid, and both histogram buffers and the active buffer's spot totals are empty, so the next spot holds only the hits that come after BIST. The host loads the references, sets REF_VALID and arms the chip again.
 
 The register fields are in the interface note, section Register map.
 

@@ -67,11 +67,13 @@ Times are compared modulo 2^22: a is older than b when (a - b) mod 2^22 is 2^21 
 In-step window
 ~~~~~~~~~~~~~~
 
-Every detector word, markers included, is tested once, when its frame arrives, against the RF word of the same frame. A word more than 40,960 counts (640 ns) before or after it is out of step: it is dropped, counted in the channel's drop counter and flags OUT_OF_STEP. When both words of a channel's frame are dropped, a marker stamped 40,960 counts before the RF word is queued in their place, so that the channel keeps advancing and never holds the merger. A disabled channel (CHAN_EN bit 0) queues nothing and never holds the merger. RF words are never dropped by this test.
+Every detector word, markers included, is tested once, when its frame arrives, against the RF word of the same frame. A word more than 40,960 counts (640 ns) before or after it is out of step: it is dropped, counted in the channel's drop counter and flags OUT_OF_STEP. When both words of a channel's frame are dropped, a marker stamped 40,960 counts before the RF word is queued in their place, so that the channel keeps advancing and never holds the merger. A disabled channel (CHAN_EN bit 0) queues nothing and never holds the merger. Its words are neither tested nor counted in DROP, and the words that it had queued before it was disabled stay in its leaf queue, leave the merger in order and are histogrammed. RF words are never dropped by this test.
 
-When the links stop, their last words stay queued until every live channel delivers later ones. If the links resume after a pause of more than half the timestamp wrap (32.8 us), the new words look older in modular order than those left in the queues and are held behind them. The host must therefore apply a link reset while the links are silent, after they stop and before they resume.
+The lanes of a frame are tested one a cycle once the frame is complete, so its drops and overflows reach DROP, OUT_OF_STEP and LINK_OVF within 25 core cycles of the frame's last bit: detector 0's 7 to 9 cycles after it, and detector 7's about 15 cycles later.
 
-Leaf queues hold 12 words for each detector and 6 for RF. A word arriving at a full queue is dropped, counted and flags LINK_OVF. With every enabled channel within the window no queue overflows (plan, section Leaf queue depth).
+When the links stop, their last words stay queued until every live channel delivers later ones. If the links resume after a pause of more than half the timestamp wrap (32.8 us), the new words look older in modular order than those left in the queues and are held behind them. The host must therefore apply a link reset while the links are silent, after they stop and before they resume. lnk_clk may stop while the links are silent, and a link reset applied then ends on the second lnk_clk edge after the clock returns.
+
+Leaf queues hold 12 words for each detector and 6 for RF. A word arriving at a full queue is dropped, counted and flags LINK_OVF. No queue overflows as long as every word of every enabled channel lies within the window (plan, section Leaf queue depth). A channel out of step can make the other channels' queues overflow, since its substitute markers hold their words back.
 
 Merged stream
 ~~~~~~~~~~~~~
@@ -81,7 +83,7 @@ The merger issues at most one word per core cycle. Hits and RF crossings leave i
 Result port
 -----------
 
-res_clk runs continuously at half the core clock. One result word of 64 bits is sent per spot as 16 nibbles, bits [63:60] first, with res_frame high for exactly those 16 beats. Between results res_d and res_frame are low.
+res_clk runs continuously at half the core clock. One result word of 64 bits is sent per spot as 16 nibbles, bits [63:60] first, with res_frame high for exactly those 16 beats. Between results res_d and res_frame are low. A beat is launched on a rising edge of res_clk and leaves on the next one, where the receiver samples it. A result's interlock decision is applied on the edge at which its first beat leaves, so an ARM write executed before that edge is cleared by the trip.
 
 =========  =====================================================================
 Bits       Result word
@@ -92,7 +94,7 @@ Bits       Result word
 
 MIN_COUNT and ILK_CFG.TOL are read for each detector when its result byte is formed, which happens for two detectors every 8,192 cycles of the fit with two lanes and for four with four lanes, and NMIN when the first beat leaves. A write that changes them while a fit runs applies to the detectors formed after it, so the host changes MIN_COUNT, TOL and NMIN only while no fit runs. An ILK_CFG write that leaves TOL and NMIN as they are may come at any time, and its trip bits apply from the next strobe (section Spot trips). A detector is valid when its spot total is at least MIN_COUNT and its SAD minimum lies at a shift from 1 to 30. A positive shift means that the measured distribution lies later in phase than the reference. For a strobe that does not wait (Control and spot sequence), the result's last beat leaves within 65,536/FIT_LANES + 600 core cycles of the spot edge at the pin: 33,368 cycles (290.1 us) with the two lanes of the chip, 16,984 with four. For a strobe that waits, the same bound counts from its swap.
 
-A datapath reset or rst_n during a result frame ends it at once. res_frame and res_d fall, the rest of the word is not sent, and a word that was loaded but had not started is discarded, so a receiver must drop any frame of fewer than 16 beats.
+A datapath reset during a result frame ends it at the next beat: res_frame and res_d fall just after the first rising edge of res_clk that follows the core cycle in which the reset is applied. rst_n ends the frame at once and holds res_clk low. Either way the rest of the word is not sent, and a word that was loaded but had not started is discarded, so a receiver must drop any frame of fewer than 16 beats.
 
 Interlock
 ~~~~~~~~~
@@ -136,7 +138,7 @@ Bits       Field         Meaning
 [31:0]     data          write data, read data or echoed data
 =========  ============  ==========================================================
 
-The parity bit makes the number of ones in the 48 bits and the parity bit even. A frame whose parity is wrong, or whose stop bit is 1, is not executed and is not passed on: ring_out stays idle for that frame, and FLAGS.RING_FRAME_ERR is set. The receiver then ignores its input until it has seen 64 consecutive zeros, counted from the bit after the failed frame's stop bit. It also starts that way after rst_n. Once synchronized it takes a start bit right after a stop bit, so frames may follow each other without gaps.
+The parity bit makes the number of ones in the 48 bits and the parity bit even. A frame whose parity is wrong, or whose stop bit is 1, is not executed and is not passed on: ring_out stays idle for that frame, and FLAGS.RING_FRAME_ERR is set. The receiver then ignores its input until it has seen 64 consecutive zeros, counted from the bit after the failed frame's stop bit. It also starts that way after rst_n. Once synchronized it takes a start bit right after a stop bit, so frames may follow each other without gaps. ring_clk may stop while no frame is in flight in either direction and ring_in is low, and the next frame is answered normally.
 
 Forwarding
 ~~~~~~~~~~
@@ -215,7 +217,8 @@ Address  Name           Access  Reset        Fields
 0x019    GATE_DROP      RO      0            [15:0] hits outside the energy window
 0x01A    PHASE_DROP     RO      0            [15:0] hits without a valid RF phase
 0x01B    INIT_DROP_CNT  RO      0            [15:0] hits dropped during a reset clear
-0x01C    HIT_COUNT      RO      0            [31:0] histogram increments, wrapping
+0x01C    HIT_COUNT      RO      0            [31:0] hits histogrammed, one into a bin at
+                                             65,535 included, wrapping
 0x01D    GLITCH_CNT     RO      0            [15:0] RF crossing words rejected
 0x01E    SPOT_COUNT     RO      0            [15:0] swaps performed, wrapping
 0x020+d  OFFSET[d]      RW      0            [15:0] signed time offset of detector d,
@@ -307,6 +310,7 @@ strobe in the cycle of the SOFT_RESET write that    order free: its flag is set 
 starts a datapath reset                             follows, and the chip is disarmed either way
 BIST start with the datapath enabled or busy        refused
 datapath enable, window access during BIST          refused
+datapath reset during BIST                          performed; BIST runs on to its normal end
 hardware flag set and RW1C clear in one cycle       flag stays set
 counter read while it increments                    order free: the value before or after the increment
 ARM write and trip in one cycle                     disarmed

@@ -46,8 +46,10 @@ For each crossing word with time t and count c:
 1. The first crossing after a datapath reset only sets t_prev.
 2. Otherwise D = (t - t_prev) mod 2^22. When unlocked, the word is accepted if c = 64 and 16,384 <= D <= 65,535. When locked, it is accepted if c = 64 and abs(D - (F >> 4)) <= (F >> 4) >> 5, about 3%.
 3. An accepted word loads F = D << 4 when unlocked and sets the lock; when locked it updates F = F + (((D << 4) - F) >>> 3), with an arithmetic shift of the signed difference. It then makes the pending reciprocal active (if one is pending), sets t_rf = t, and starts the divider on the new F. The rejection count returns to zero.
-4. A rejected word increments GLITCH_CNT, sets FLAGS.RF_GLITCH and, when locked, the rejection count. The fourth consecutive rejection clears the lock, the pending and the active reciprocal.
+4. A rejected word increments GLITCH_CNT, sets FLAGS.RF_GLITCH and, when locked, the rejection count. The fourth consecutive rejection clears the lock and the pending reciprocal, and ends the use of the active one: STATUS.PHASE_VALID falls, and RF_RECIP keeps its last value until a new reciprocal is made active.
 5. t_prev = t in every case.
+
+The tracker is specified for 64 RF periods of 16,384 to 65,535 counts (62.5 to 250 MHz). Outside that range F wraps, and hits are binned with the clamped reciprocal until four rejections unlock the tracker.
 
 The divider computes R = min(floor(2^42 / F), 2^24 - 1) as pending. So each hit uses the reciprocal of F as it stood after the previous accepted crossing, and the phase is valid from the second accepted crossing after lock. The divider takes 44 cycles. If an accepted crossing arrives while it is still busy, the phase stage holds the merger until it is done, so the rule above holds in every case (this happens only when RF words leave the merger in a burst).
 
@@ -65,7 +67,7 @@ Since R = 2^42 / F and F = 1024 periods in counts, x / 2^24 = 256 delta / period
 Histograms
 ~~~~~~~~~~
 
-Each accepted hit increments count[d][bin] of the active buffer, saturating at 65,535, and the spot total T_d, saturating at 2^24 - 1.
+Each accepted hit increments count[d][bin] of the active buffer, saturating at 65,535, and the spot total T_d, saturating at 2^24 - 1. BIST leaves both buffers empty and empties the active buffer's totals as well.
 
 Fit
 ~~~
@@ -448,7 +450,8 @@ lane_word,            2      54      reading; the RF lane word in the lane pipel
 marker_time
 frame words           17     544     frame complete                                        no
 (link_rx, lnk_clk)
-total[d]              8      192     swap, or a hit of detector d below 24'hFFFFFF         yes
+total[d]              8      192     swap, BIST running, or a hit of detector d below      yes
+                                     24'hFFFFFF
 spot_total[d]         8      192     swap                                                  yes
 clear_count           1      8       clear running                                         yes
 offset[d],            16     288     register write to that detector's word                yes
