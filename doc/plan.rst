@@ -425,8 +425,8 @@ Item               Clock-gated part
 =================  ==============================================================
 level              ``pgtrv_chip_l4_lp``, top module ``pgtrv_chip``, the limits of
                    ``pgtrv_chip_l4``
-RTL                release 2.0's copy and derivative/l4_lp_gates.patch, applied by
-                   make under build/l4_lp/src (``make l4-lp-src``)
+RTL                the ungated four-lane copy and derivative/l4_lp_gates.patch,
+                   applied by make under build/l4_lp/src (``make l4-lp-src``)
 gates              204 added to release 2.0's two, on 5,716 flip-flops
 power              at most 55 mW on the workload at the typical corner, a goal in
                    the level's own configuration
@@ -481,10 +481,10 @@ Not gated: link_rx's shift registers, loaded in every cycle; the macro read regi
 
 A bank whose registers have an asynchronous reset also opens its gate while its own reset is asserted (``|| !rst_n``), as the fit lane gate does, so that a simulation that starts from a random state with the reset already low still clears it on a clock edge (review finding G3). A bank with no reset has no reset term: it has no value to take in reset, and a load during reset would change it where release 2.0 holds, which the equivalence run below would refuse.
 
-Equivalence against release 2.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Equivalence against the ungated copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench has no run that saturates a counter or a total, so it cannot show an enable that misses a saturation compare. For every gated register, wherever its gate is off, release 2.0's next value must equal its present value. This is proved by an equivalence run of the gated copy against release 2.0's copy, register by register, with each gate taken as an enable (``make l4-lp-proof``). Both copies are first synthesized alike for the proof, with every register kept under its source name, and each netlist is proved against its own RTL. The two netlists are then compared with scan_en held at 0, test_mode at 1 and rst_n at 1. The checker compares a register's data input also while its clear is asserted, and a bank whose gate opens in reset takes new data there, which the clear overrides. With test_mode at 1 every reset follows rst_n through its bypass and stays released, and every clock comes from clk through its test mux, while the enables are the same logic as in functional mode. The reset terms are therefore covered by gate-level simulation from random starts, not by the proof. An undecided run fails. ``make l4-lp-proof-bad`` runs the proof on a copy whose gate of drop counter word 3 lacks its saturation term, and passes only if the proof finds that word, and no other register, not equivalent.
+The bench has no run that saturates a counter or a total, so it cannot show an enable that misses a saturation compare. For every gated register, wherever its gate is off, the ungated copy's next value must equal its present value. This is proved by an equivalence run of the gated copy against the ungated four-lane copy, register by register, with each gate taken as an enable (``make l4-lp-proof``). Both copies are first synthesized alike for the proof, with every register kept under its source name, and each netlist is proved against its own RTL. The two netlists are then compared with scan_en held at 0, test_mode at 1 and rst_n at 1. The checker compares a register's data input also while its clear is asserted, and a bank whose gate opens in reset takes new data there, which the clear overrides. With test_mode at 1 every reset follows rst_n through its bypass and stays released, and every clock comes from clk through its test mux, while the enables are the same logic as in functional mode. The reset terms are therefore covered by gate-level simulation from random starts, not by the proof. An undecided run fails. ``make l4-lp-proof-bad`` runs the proof on a copy whose gate of drop counter word 3 lacks its saturation term, and passes only if the proof finds that word, and no other register, not equivalent.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -565,3 +565,13 @@ eco_unlock_window 15              or resized cell stay free in the ECO's legaliz
 Clock tree through the gates. The tree builder takes each gate as a pass-through: the gate's clock pin joins the tree above it, and the bank's flip-flops get a sub-tree below the gate, balanced with the ungated sinks, so every one of a bank's tree buffers sits below its gate. ``make l4-lp-gate-tree`` and ``make l4-lp-gate-tree-routed`` (derivative/gate_tree.tcl) report, gate by gate, what it drives, its flip-flops and buffers below, its clock lead over its flip-flops and its enable's slack, and for each clock its insertion delay and skew over all its flip-flops, gated ones included. On the final layout (flow's own extraction, slow corner) 1,784 of the 2,363 tree buffers sit below a gate, every gate drives only tree buffers (at most 8.1 fF of wire), and the gates lead their flip-flops by 0.35 to 1.34 ns, median 0.59 ns, against the 0.5 ns that placement modelled; the longest leads are the fit lane gate's (1,361 flip-flops over both channels) and the merge root's. The worst gate enable keeps +0.73 ns at the slow corner after routing (+0.62 ns after the tree), a merge node's word gate.
 
 Sign-off of the gated part. The whole sign-off of the final layout passed (run 032): setup +0.647 ns at the slow corner in func and bist and +3.204 ns in shift, hold +0.107 ns at worst, the clock pin slew 118.6 ps at the typical corner, utilization 51.7% with the spares, and 44.94 mW on the workload at the typical corner against release 2.0's 69.87 mW: the clock tree's 13.21 mW fell to 7.25 mW and the flip-flops' 34.41 mW to 15.66 mW, below the 48 to 53 mW that the plan expected, since the leaf buffers below the gates stop with them. The final DEF's checksum is recorded in derivative/release_2_1_def.sha256.
+
+Releases 1.2 and 2.2: repair of the spot totals and the result frame
+--------------------------------------------------------------------
+
+Releases 1.2 (two lanes, level ``pgtrv_chip``) and 2.2 (clock-gated, four lanes, level ``pgtrv_chip_l4_lp``) are releases 1.1 and 2.1 with two repairs in the RTL, which make applies to the copies: repair/rtl.patch after the ECO 1 patch, and in the gated copy the regenerated derivative/l4_lp_gates.patch. Nothing else changes in the function, the registers, the ID (version 0x02) or the pins.
+
+- BIST empties the active buffer's spot totals. hist_bank clears total[d] in every cycle while BIST runs, and in the gated copy the same term opens the total's gate, so the first spot after BIST holds only the hits after it, in its histograms and in its totals (section Histograms; memory BIST note, section Protocol over the ring).
+- The result port's beat registers take the chip reset alone, as its dividers do. The datapath reset clears only the beat schedule in the clk domain, so res_frame and res_d change only just after res_clk rises, and a datapath reset ends a frame at the next beat (interface note, section Result port). The reset then reaches the pins only through the beat registers, whose inputs are timed from clk and whose outputs the result port's output delay times.
+
+Both parts are laid out afresh from the repaired copies: release 1.2 with the release flow and its settings, as release 1.0 was, and release 2.2 with release 2.1's settings (section Layout of the gated part). Release 1.2 does not use ECO 1's metal change. The bench gains the first spot after BIST in its bist run, with SPOT_TOTAL[0] and SPOT_TOTAL[1] held to the frozen buffer's counts over HIST_DATA, and in its interlock run a datapath reset on every clk edge of a result frame, with a monitor in every run that fails any change of res_d or res_frame away from a rising edge of res_clk (repair/bench.patch, after the ECO 1 bench patch).
