@@ -500,15 +500,17 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.2
 	$(MAKE) --no-print-directory signoff-2.2
 
-# Release 1.2, the two-lane part (repair/two_lane.mk).
+# Release 1.2, the two-lane part (repair/two_lane.mk), with its final DEF
+# against the recorded checksum.
 signoff-1.2:
-	$(call signoff_run,l2-layout,signoff/pgtrv_chip.toml,$(L2_VARS) $(L2_FINAL_VARS),$(SIGNOFF_CHECKS))
+	$(call signoff_run,l2-layout check-release-1.2-def,signoff/pgtrv_chip.toml,$(L2_VARS) $(L2_FINAL_VARS),$(SIGNOFF_CHECKS))
 
 # Release 2.2, the clock-gated four-lane part, with the checks of its own
 # (derivative/l4_lp.mk): the release checks, the release band table against
-# its layout, the spare list and the gate list with their damaged copies.
+# its layout, the spare list and the gate list with their damaged copies, and
+# its final DEF against the recorded checksum.
 signoff-2.2:
-	$(call signoff_run,l4-lp-layout,signoff/pgtrv_chip_l4_lp.toml,$(L4LP_VARS) $(L4LP_FINAL_VARS),$(SIGNOFF_CHECKS) $(L4LP_CHECKS))
+	$(call signoff_run,l4-lp-layout check-release-2.2-def,signoff/pgtrv_chip_l4_lp.toml,$(L4LP_VARS) $(L4LP_FINAL_VARS),$(SIGNOFF_CHECKS) $(L4LP_CHECKS))
 
 # PROTOCOL MODELS
 # Run outside CI: the model checker is a Debian package (rumur).

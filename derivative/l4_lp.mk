@@ -332,3 +332,11 @@ l4-lp-congestion-picture: derivative/shrink_image.py
 
 l4-lp-hold-cells: derivative/hold_cells.py
 	python3 derivative/hold_cells.py --def $(L4LP_FLOW)/pgtrv_chip.def | tee $(L4LP_FLOW)/reports/hold_cells.txt
+
+# RELEASE 2.2
+# A rebuilt gated layout must be the one that was signed off.
+.PHONY: check-release-2.2-def
+
+check-release-2.2-def: $(L4LP_RTL_DONE)
+	$(L4LP_MAKE) final
+	sha256sum -c derivative/release_2_2_def.sha256

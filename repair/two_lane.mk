@@ -143,3 +143,11 @@ l2-own-checks:
 l2-layout-picture: flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DEF_IN=$(L2_FLOW)/pgtrv_chip.def IMAGE=doc/images/pgtrv_layout.png IMAGE_WIDTH=480 \
 	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/image.tcl > $(L2_FLOW)/logs/picture.log 2>&1
+
+# RELEASE 1.2
+# A rebuilt two-lane layout must be the one that was signed off.
+.PHONY: check-release-1.2-def
+
+check-release-1.2-def: $(L2_RTL_DONE)
+	$(L2_MAKE) final
+	sha256sum -c repair/release_1_2_def.sha256
