@@ -139,10 +139,13 @@ l2-own-checks:
 	done; \
 	test $$failed -eq 0
 
-# The documents' picture of the final layout, drawn small from the final DEF.
-l2-layout-picture: flow/image.tcl
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(L2_FLOW)/pgtrv_chip.def IMAGE=doc/images/pgtrv_layout.png IMAGE_WIDTH=480 \
-	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/image.tcl > $(L2_FLOW)/logs/picture.log 2>&1
+# The documents' picture of the final layout, drawn from the final DEF and
+# reduced, as the gated part's is.
+l2-layout-picture: flow/image.tcl derivative/shrink_image.py
+	QT_QPA_PLATFORM=offscreen DEF_IN=$(L2_FLOW)/pgtrv_chip.def IMAGE=$(L2_FLOW)/final.png \
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/image.tcl > $(L2_FLOW)/logs/final_image.log 2>&1
+	$(KLAYOUT) -zz -r derivative/shrink_image.py -rd source=$(L2_FLOW)/final.png -rd width=480 \
+	  -rd output=doc/images/pgtrv_layout.png
 
 # RELEASE 1.2
 # A rebuilt two-lane layout must be the one that was signed off.
