@@ -2,20 +2,20 @@ name,figure,value
 pgtrv_chip,bench_bist_cycles,14166
 pgtrv_chip,bench_fit_lanes,2
 pgtrv_chip,bench_result_cycles,32842
-pgtrv_chip,cell_area_um2,946607
+pgtrv_chip,cell_area_um2,949563
 pgtrv_chip,core_area_um2,4.22845e+06
 pgtrv_chip,die_area_um2,7.73997e+06
-pgtrv_chip,excepted_endpoints,7494
+pgtrv_chip,excepted_endpoints,7506
 pgtrv_chip,exceptions,26
-pgtrv_chip,hold_slack_ns,0.083198
+pgtrv_chip,hold_slack_ns,0.097174
 pgtrv_chip,max_delays_ns,18.695
 pgtrv_chip,period_ns,8.695
-pgtrv_chip,power_mw,69.1378
+pgtrv_chip,power_mw,70.863
 pgtrv_chip,result_deadline_slack_cycles,526
-pgtrv_chip,setup_slack_ns,1.01429
-pgtrv_chip,synth_cells,43849
-pgtrv_chip,timed_endpoints,54586
-pgtrv_chip,wire_length_um,3.93445e+06
+pgtrv_chip,setup_slack_ns,0.964729
+pgtrv_chip,synth_cells,43885
+pgtrv_chip,timed_endpoints,54602
+pgtrv_chip,wire_length_um,3.79918e+06
 pgtrv_chip_eco1,bench_bist_cycles,14166
 pgtrv_chip_eco1,bench_fit_lanes,2
 pgtrv_chip_eco1,bench_result_cycles,32842
