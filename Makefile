@@ -493,23 +493,17 @@ define signoff_run
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff-1.2 signoff-2.2 signoff-l4
+.PHONY: signoff-1.2 signoff-2.2
 
-# Every level, one after the other: this rebuilds every result.
+# Both parts, one after the other: this rebuilds every result.
 signoff:
 	$(MAKE) --no-print-directory signoff-1.2
 	$(MAKE) --no-print-directory signoff-2.2
-	$(MAKE) --no-print-directory signoff-l4
 
 # Release 1.2, the two-lane part (repair/two_lane.mk), with its final DEF
 # against the recorded checksum.
 signoff-1.2:
 	$(call signoff_run,l2-layout check-release-1.2-def,signoff/pgtrv_chip.toml,$(L2_VARS) $(L2_FINAL_VARS),$(SIGNOFF_CHECKS))
-
-# The ungated four-lane part (derivative/l4.mk), the gated part's reference,
-# with its own checks and its final DEF against the recorded checksum.
-signoff-l4:
-	$(call signoff_run,l4-layout check-l4-def,signoff/pgtrv_chip_l4.toml,$(L4_VARS) $(L4_FINAL_VARS),$(SIGNOFF_CHECKS) $(L4_CHECKS))
 
 # Release 2.2, the clock-gated four-lane part, with the checks of its own
 # (derivative/l4_lp.mk): the release checks, the release band table against

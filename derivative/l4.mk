@@ -250,11 +250,3 @@ l4-own-checks:
 	  fi; \
 	done; \
 	test $$failed -eq 0
-
-# THE UNGATED PART'S LAYOUT
-# A rebuilt ungated four-lane layout must be the one that was signed off.
-.PHONY: check-l4-def
-
-check-l4-def: $(L4_RTL_DONE)
-	$(L4_MAKE) final
-	sha256sum -c derivative/l4_def.sha256

@@ -1,6 +1,7 @@
 # The ungated four-lane part: the two-lane part's function at four fit lanes,
-# from a copy of the sources that make builds (derivative/l4.mk), laid out
-# afresh. Its copy is the reference of the gated part's proof.
+# from a copy of the sources that make builds (derivative/l4.mk). Its copy is
+# the reference of the gated part's proof and its bench runs in CI; its
+# layout is no longer a release.
 include = ["signoff/pgtrv_chip_l4.limits.toml", "signoff/pgtrv_chip.common.toml"]
 design = "build/l4/design.json"
 
