@@ -30,14 +30,23 @@ L4LP_FLOW := $(L4LP_DIR)/flow
 L4LP_CORE_RTL := $$(ls $(L4LP_SRC)/rtl/*_pkg.sv) $$(ls $(L4LP_SRC)/rtl/*.sv | grep -v -e '_pkg.sv$$' -e '/pgtrv_chip.sv$$')
 L4LP_VARS = FIT_LANES=$(L4_LANES) SYNTH_DIR=$(L4LP_DIR)/synth FLOW_DIR=$(L4LP_FLOW) \
   SCAN_DIR=$(L4LP_DIR)/scan CHIP_RTL=$(L4LP_SRC)/rtl/pgtrv_chip.sv CORE_RTL="$$(echo $(L4LP_CORE_RTL))" \
-  FLOW_SETTINGS=$(L4LP_SETTINGS) CTS_FROM=$(L4LP_FLOW)/4_2_spares.odb FINAL_FROM=$(L4LP_FLOW)/8_1_eco.odb \
+  FLOW_SETTINGS=$(L4LP_SETTINGS) CTS_FROM=$(L4LP_FLOW)/4_2_spares.odb FINAL_FROM=$(L4LP_FLOW)/8_2_eco.odb \
   PLACE_REPAIR_SESSION=1 CTS_REPAIR_SESSION=1
 L4LP_MAKE = $(MAKE) --no-print-directory $(L4LP_VARS)
 
 # The gated part's settings read the derivative's first.
 ifeq ($(FLOW_SETTINGS),$(L4LP_SETTINGS))
 $(foreach stage,1_floorplan 1_scan_swap 2_pdn 3_place_global 3_scan_stitch 4_place_detail 4_1_reset_tree 4_2_spares \
-  5_cts 6_grt 7_route 8_eco 8_1_eco,$(FLOW_DIR)/$(stage).odb): $(L4_SETTINGS)
+  5_cts 6_grt 7_route 8_eco 8_1_eco 8_2_eco,$(FLOW_DIR)/$(stage).odb): $(L4_SETTINGS)
+
+# THIRD ECO ROUND
+# The second round's hold repair can put a buffer far from a macro input and
+# leave the pin over its slew limit, which the round reports only after its
+# edits: on release 2.2 hold16671, a sg13g2_buf_1 230 um from u_hist_0_a's
+# B_DIN[28], gave 0.72 ns against 0.60 ns at the sign-off's slow corner. A
+# third round buffers such a pin.
+$(FLOW_DIR)/8_2_eco.odb: flow/eco.tcl $(STAGE_COMMON) $(FLOW_DIR)/8_1_eco.odb
+	FROM_DB=$(FLOW_DIR)/8_1_eco.odb ECO_STAGE=8_2_eco $(PNR_RUN) -log $(FLOW_DIR)/logs/8_2_eco.log flow/eco.tcl
 endif
 
 .PHONY: l4-lp-synth l4-lp-place l4-lp-ci-place
@@ -231,7 +240,7 @@ l4-lp-gate-tree: derivative/gate_tree.tcl l4-lp-cts
 l4-lp-gate-tree-routed: derivative/gate_tree.tcl l4-lp-final
 	mkdir -p $(L4LP_GATE_DIR)
 	for corner in slow typ; do \
-	  FROM_DB=$(L4LP_FLOW)/8_1_eco.odb GATE_SPEF=$(L4LP_FLOW)/8_1_eco.spef GATE_CORNER=$$corner \
+	  FROM_DB=$(L4LP_FLOW)/8_2_eco.odb GATE_SPEF=$(L4LP_FLOW)/8_2_eco.spef GATE_CORNER=$$corner \
 	    GATE_REPORT=$(L4LP_GATE_DIR)/routed_$$corner.rpt GATE_FIGURES=$(L4LP_GATE_DIR)/routed_$$corner.figures \
 	    $(GATE_TREE_RUN) -log $(L4LP_GATE_DIR)/routed_$$corner.log derivative/gate_tree.tcl > /dev/null || exit 1; \
 	done
@@ -247,15 +256,15 @@ L4LP_FINAL_SAIF := $(L4LP_FINAL_POWER_DIR)/workload_pins.saif
 
 .PHONY: l4-lp-final-power l4-lp-queue-bus l4-lp-gate-list check-gate-list-cases
 
-$(L4LP_FINAL_SAIF): derivative/placed_power.tcl derivative/placed_activity.py $(L4LP_FLOW)/8_1_eco.odb $(L4LP_DESIGN) \
+$(L4LP_FINAL_SAIF): derivative/placed_power.tcl derivative/placed_activity.py $(L4LP_FLOW)/8_2_eco.odb $(L4LP_DESIGN) \
   $(BENCH_MODELS)
-	$(call placed_power,$(L4LP_FLOW)/8_1_eco.odb,$(L4LP_DESIGN),$(L4LP_SRC),$(L4LP_FINAL_POWER_DIR),$(L4LP_SETTINGS))
+	$(call placed_power,$(L4LP_FLOW)/8_2_eco.odb,$(L4LP_DESIGN),$(L4LP_SRC),$(L4LP_FINAL_POWER_DIR),$(L4LP_SETTINGS))
 
 l4-lp-final-power: $(L4LP_FINAL_SAIF)
 
 # D25: each leaf queue's write bus on the routed layout.
 l4-lp-queue-bus: derivative/queue_bus.tcl $(L4LP_FINAL_SAIF)
-	FROM_DB=$(L4LP_FLOW)/8_1_eco.odb SPEF=$(L4LP_FLOW)/8_1_eco.spef ACTIVITY=$(L4LP_FINAL_SAIF) \
+	FROM_DB=$(L4LP_FLOW)/8_2_eco.odb SPEF=$(L4LP_FLOW)/8_2_eco.spef ACTIVITY=$(L4LP_FINAL_SAIF) \
 	  QUEUE_REPORT=$(L4LP_FINAL_POWER_DIR)/queue_bus.rpt FLOW_SETTINGS=$(L4LP_SETTINGS) \
 	  $(PNR_RUN) -log $(L4LP_FINAL_POWER_DIR)/logs/queue_bus.log derivative/queue_bus.tcl > /dev/null
 	cat $(L4LP_FINAL_POWER_DIR)/queue_bus.rpt
@@ -285,7 +294,7 @@ check-gate-list-cases: derivative/gate_list.py $(L4LP_FINAL_SAIF)
 # description, and write under build/l4_lp/checks. Its views add the spare
 # list and the gate list.
 L4LP_CHECKS_DIR := $(L4LP_DIR)/checks
-L4LP_FINAL_VARS := FINAL_DIR=$(L4LP_FLOW) FINAL_SPEF=$(L4LP_FLOW)/8_1_eco.spef FINAL_CHAINS=$(L4LP_FLOW)/scan_chains.txt \
+L4LP_FINAL_VARS := FINAL_DIR=$(L4LP_FLOW) FINAL_SPEF=$(L4LP_FLOW)/8_2_eco.spef FINAL_CHAINS=$(L4LP_FLOW)/scan_chains.txt \
   SCAN_DOC=doc/scan_l4_lp.rst CHECK_LIMITS=signoff/pgtrv_chip_l4_lp.limits.toml CHECKS_DIR=$(L4LP_CHECKS_DIR) \
   SPARE_LIST=1
 L4LP_CHECKS := check-floorplan-release-table check-spare-list-cases l4-lp-gate-list check-gate-list-cases
