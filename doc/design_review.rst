@@ -442,7 +442,7 @@ Release 2.0 (run 023, repeated from a clean checkout) and the plan for release 2
      - The router's noise estimate flags 7 reset tree nets, and sign-off has no noise check.
      - minor
      - The gated part's 352 reset tree nets route under a rule of twice the layers' spacing (``reset_ndr_spacing``).
-     - run 030: the estimate flags 13 nets on the final layout with the rule, 11 on a trial without it; spacing does not lower the count, and the item stays open (README)
+     - run 030: the estimate flags 13 nets on the final layout with the rule, 11 on a trial without it; spacing does not lower the count, and the item stays open (README); release 2.2's final layout (run 038): 15 nets
    * - D24
      - The clock tree stage still reports from its own session, as the placement stage did before D20.
      - minor
@@ -457,12 +457,12 @@ Release 2.0 (run 023, repeated from a clean checkout) and the plan for release 2
      - sg13g2_slgcp_1 reaches 150 ps at 34.6 fF at the typical corner, so eight clock pins and a 100 um cluster's wire take it to 162 to 177 ps, and the ECO stage's clock slew repair lists only nets driven by tree buffers.
      - serious
      - Each gate drives tree buffers, or at most 4 flip-flops within about 10 fF of wire, and is placed at the centre of its bank. The ECO's slew repair is to cover nets that a gate drives.
-     - run 028: gates at the centre of their banks (median farthest sink 189 um); run 030: every gate drives tree buffers alone, at most 8.1 fF of wire, the tree stage stops on a gate that drives more, and the ECO buffers gate outputs and gate clock pins over its aim; run 032: the clock pin slew at the typical corner, 118.6 ps against 150 ps
+     - run 028: gates at the centre of their banks (median farthest sink 189 um); run 030: every gate drives tree buffers alone, at most 8.1 fF of wire, the tree stage stops on a gate that drives more, and the ECO buffers gate outputs and gate clock pins over its aim; run 032: the clock pin slew at the typical corner, 118.6 ps against 150 ps; run 038 (release 2.2): 119.7 ps
    * - G3
      - Without the reset term, a gated register whose clear is already asserted at a random start gets no clock edge, so a simulation from a random start keeps random totals and result words.
      - serious
      - Every gate of a bank with an asynchronous reset opens while that reset is asserted. Banks with no reset have no reset term (plan, section Release 2.1).
-     - run 027: gate-level simulation from three random starts and all ones on the synthesized and placed netlists; run 031: the proof with rst_n free, free registers and clears at the clock edge is EQUIVALENT, and a copy whose clear count gate lacks its reset term fails it; run 032: gate-level simulation on the routed netlist, 22 of 22 from three random starts and all ones
+     - run 027: gate-level simulation from three random starts and all ones on the synthesized and placed netlists; run 031: the proof with rst_n free, free registers and clears at the clock edge is EQUIVALENT, and a copy whose clear count gate lacks its reset term fails it; run 032: gate-level simulation on the routed netlist, 22 of 22 from three random starts and all ones; run 035: the proof with the reset terms and its bad case again on the repaired copies
    * - G4
      - The derivative's bands and macro rows add up to 2,112.2 um, more than a 69-step core, so the floorplan script keeps 70 steps whatever the gates save.
      - serious
@@ -472,17 +472,17 @@ Release 2.0 (run 023, repeated from a clean checkout) and the plan for release 2
      - The locked limits hold no power goal, so the gated part could sign off at release 2.0's 69.9 mW.
      - serious
      - The level's own configuration carries a goal on power_mw of at most 55.
-     - signoff/pgtrv_chip_l4_lp.toml; run 032: the goals check passed at 44.94 mW against release 2.0's 69.87 mW
+     - signoff/pgtrv_chip_l4_lp.toml; run 032: the goals check passed at 44.94 mW against release 2.0's 69.87 mW; run 038 (release 2.2): 44.50 mW
    * - G6
      - Placement times ideal clocks, but after the tree a gate's clock pin leads its flip-flops by about 0.5 ns at the slow corner, so gated enables judged at placement look 0.5 ns better than they are.
      - minor
      - At placement the lead is set as a latency of -0.5 ns on every gate's clock pin, and 0 on its output. The merge node registers are gated because their enables keep margin with it.
-     - run 028: worst enable with the lead, per gate; run 030: measured leads 0.35 to 1.34 ns (median 0.59 ns), worst enable +0.616 ns after the tree and +0.731 ns after routing; run 032: the worst gate enable +0.727 ns at the slow corner, hold +0.412 ns at the fast corner, by the sign-off
+     - run 028: worst enable with the lead, per gate; run 030: measured leads 0.35 to 1.34 ns (median 0.59 ns), worst enable +0.616 ns after the tree and +0.731 ns after routing; run 032: the worst gate enable +0.727 ns at the slow corner, hold +0.412 ns at the fast corner, by the sign-off; release 2.2's final layout (run 038): leads 0.36 to 1.25 ns (median 0.56 ns), worst enable +0.679 ns by the flow's extraction
    * - G7
      - Without the hold path, each frame word's D pin hangs straight on a shift register output, and hold repair will add buffers on those 544 paths.
      - minor
      - A hold cell on each path and a tree buffer below each gate are counted in the floorplan's prediction.
-     - run 028: 12,331 um2 added to the prediction; run 030: 147 of the 544 frame word paths took hold cells, 187 in all, and hold repair by unit; utilization 51.7% with spares counted
+     - run 028: 12,331 um2 added to the prediction; run 030: 147 of the 544 frame word paths took hold cells, 187 in all, and hold repair by unit; utilization 51.7% with spares counted; release 2.2 (run 038): 112 paths, 118 cells, utilization 51.5%
    * - G8
      - The plan said that the frame words load while the frame toggle is quiet, where link_rx loads them on the same lnk_clk edge that flips the toggle.
      - minor
@@ -507,7 +507,7 @@ The gated part's proof, bench, trial synthesis and trial placement (runs 027 to 
      - The placer drew leaf queues 4 to 7, about 1,400 flip-flops, north of the middle band, about 1,500 um from the link capture that writes them. Each write then drives a bus of that length to every slot of the queue, for wire power and hold cells on a part whose aim is power.
      - minor
      - Measure each queue's write-bus length and switching power on the routed layout, and make one change with a stated cause only if they are material.
-     - run 030: queues 4 to 7 carry 324,000 of the 484,000 um of bus wire and 0.66 of the 1.10 mW; moving them would save about 0.3 mW, under 1%, and needs a band change that the frozen outline does not allow, so no change was made
+     - run 030: queues 4 to 7 carry 324,000 of the 484,000 um of bus wire and 0.66 of the 1.10 mW; moving them would save about 0.3 mW, under 1%, and needs a band change that the frozen outline does not allow, so no change was made; release 2.2's final layout (run 038): queues 0, 1, 4 and 5 carry 311,700 of 474,600 um and 0.68 of 1.12 mW
    * - D26
      - The placement stage's own session read +0.986 ns where a fresh session on its written database read +0.330 ns, so its setup repair acted on a view 0.66 ns too good and stopped early; the same may hold at the tree and route stages.
      - serious

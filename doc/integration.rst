@@ -3,16 +3,16 @@ pgtrv integration
 
 pgtrv is a flat IHP SG13G2 chip (pgtrv_chip) in a 50-pad ring. It takes time-stamped hits from eight scintillator digitizers and one RF lane over a 100 MHz forwarded link, histograms each detector's hits by RF phase during a beam spot, and fits the histograms against reference shapes at each spot strobe. It sends one 64-bit result per spot on a 4-bit port with a forwarded clock and drives a beam interlock. Configuration, reference loading, histogram reads and memory BIST go over a 10 MHz register ring that is daisy-chained through the chips on the range-monitor board. These notes are for the team that puts the chip into the previous part's 56-lead QFN and onto that board.
 
-The chip is built with two fit lanes (FIT_LANES = 2, the default), and ID bits [7:0] read the lane count. ID bits [15:8] read the version, 0x02 for release 1.1 (ECO 1) and 0x01 for release 1.0. The fit takes 32,768 core cycles, and a result is due within 65,536 / 2 + 600 = 33,368 core cycles of the spot strobe, 290.1 us at 8.695 ns. The layout and sign-off figures below come from the release run of the two-lane layout (run 011). Two lanes make the shortest spot that is sure of its own result 290.3 us, and the interlock decision comes about 285 us after the strobe (plan, section Fit schedule), so the beam's shortest spot must be confirmed against these figures.
+Release 1.2 is built with two fit lanes (FIT_LANES = 2, the default), and ID bits [7:0] read the lane count. ID bits [15:8] read the version, 0x02 from release 1.1 on and 0x01 for release 1.0. The fit takes 32,768 core cycles, and a result is due within 65,536 / 2 + 600 = 33,368 core cycles of the spot strobe, 290.1 us at 8.695 ns. The layout and sign-off figures below come from release 1.2's sign-off run (run 036). Two lanes make the shortest spot that is sure of its own result 290.3 us, and the interlock decision comes about 285 us after the strobe (plan, section Fit schedule), so the beam's shortest spot must be confirmed against these figures.
 
-The four-lane derivative of release 2.0 (pgtrv_chip_l4) is the same chip for beams with shorter spots, in the same package with the same bond order, pads, clocks and ports. Its own figures are in section Four-lane derivative below, and the other figures of these notes are release 1.1's.
+Release 2.2 (pgtrv_chip_l4_lp) is the same chip with four fit lanes, for beams with shorter spots, and clock gates for power, on the same die in the same package with the same bond order, pads, clocks and ports. Its own figures are in section Four-lane part below, and the other figures of these notes are release 1.2's.
 
 Package and bonding
 -------------------
 
 The pad list in bond order, with each pad's cell, is the pad table of the pads note (pgtrv pads). Pads are numbered counter-clockwise from the west end of the south edge: 1 to 21 on the south edge, 22 to 32 on the east, 33 to 41 on the north and 42 to 50 on the west. The south edge keeps the previous part's order, from west to east: lnk_d[0] to lnk_d[7], lnk_rf, IOVDD, lnk_clk, IOVSS, lnk_frame, lnk_d[8] to lnk_d[15]. The layout reads the same order from flow/pads.tcl, and the pad-order check compares the placed ring with the table.
 
-``make eco1-views`` writes the pad list in bond order to build/eco1/flow/views/padlist.csv for release 1.1 (``make views`` to build/flow/views/ for release 1.0), one row per pad with its number, edge, port or supply name, instance, cell and bond pad centre (x_um, y_um) in um, in die coordinates with the origin at the lower left corner of the die. ``make check-views`` holds its order to the pads note's table and its centres to bondpads.csv, the bond pad step's own list by instance. A signal pad's instance is u_pad\_ and its port, with an index after an underscore (u_pad_lnk_d_0 for lnk_d[0], u_pad_res_clk). The supply pad instances are, in bond order:
+``make l2-views`` writes the pad list in bond order to build/l2/flow/views/padlist.csv for release 1.2 (``make l4-lp-views`` to build/l4_lp/flow/views/ for release 2.2), one row per pad with its number, edge, port or supply name, instance, cell and bond pad centre (x_um, y_um) in um, in die coordinates with the origin at the lower left corner of the die. The own checks (``make l2-own-checks``, ``make l4-lp-own-checks``) hold its order to the pads note's table and its centres to bondpads.csv, the bond pad step's own list by instance. A signal pad's instance is u_pad\_ and its port, with an index after an underscore (u_pad_lnk_d_0 for lnk_d[0], u_pad_res_clk). The supply pad instances are, in bond order:
 
 =======  ==================  ===========================================================
 Net      Pads                Instances
@@ -25,15 +25,15 @@ IOVDD    10, 31, 39          u_pad_iovdd_s0, u_pad_iovdd_e0, u_pad_iovdd_n0
 IOVSS    12, 24, 35          u_pad_iovss_s0, u_pad_iovss_e0, u_pad_iovss_n0
 =======  ==================  ===========================================================
 
-Every bond pad is the kit's 70 um octagon, 7 um off the outer edge of its pad cell on the cell's centre line, so its centre lies 42 um outside the pad cell. Bond pads stand on the pad pitch of their edge, 101 um on the south edge, 185 um on the east and 222 um on the north and west (pads note, section Bond pads). ``make check-views`` fails when a centre in the file is not at that place against the final DEF.
+Every bond pad is the kit's 70 um octagon, 7 um off the outer edge of its pad cell on the cell's centre line, so its centre lies 42 um outside the pad cell. Bond pads stand on the pad pitch of their edge, 101 um on the south edge, 185 um on the east and 222 um on the north and west (pads note, section Bond pads). The views check fails when a centre in the file is not at that place against the final DEF.
 
 ===========================  ==============================================  =====================
 Layout figure                Value                                           Source
 ===========================  ==============================================  =====================
-die                          2,782.08 x 2,782.08 um (7.740 mm2)              runs 011 and 013
-pad cells                    140 um in from the die edge                     runs 011 and 013
-bond pad centres             98 um in from the die edge (140 - 42 um)        runs 011 and 013
-placed standard cells        53,169 (949,886 um2, 50.9% of the core)         run 013 (release 1.1)
+die                          2,782.08 x 2,782.08 um (7.740 mm2)              run 036
+pad cells                    140 um in from the die edge                     run 036
+bond pad centres             98 um in from the die edge (140 - 42 um)        run 036
+placed standard cells        52,715 (949,563 um2, 50.9% of the core)         run 036
 ===========================  ==============================================  =====================
 
 The repository holds no package drawing, so these must be confirmed against it:
@@ -56,7 +56,7 @@ IOVSS                            rails through every pad cell, so the west edge 
 
 The core pads feed a ring on TopMetal1 and TopMetal2 and straps across the core. Each supply pad's TopMetal2 pin strip at its outer edge is a pin of its net, and the drop analysis feeds the nets there.
 
-The static drop analysis covered VDD and VSS from those pins through the core ring, straps and rails, on the workload. It gave 0.38% (4.6 mV) on VDD and 0.29% (3.5 mV) on VSS (runs 011 and 013), against the 3% limit. It left out the pads themselves, with their own current, and everything outside them (bond wires, package and board). IOVDD and IOVSS feed no logic cell or macro and were not analysed, so their drop is that of the pad ring. The power check gave 69.1 mW on the workload at the typical corner, 13.1 mW of it in the macros (run 011). It comes from a zero-delay simulation that leaves glitch power out, so it is an estimate, and no run records an IOVDD current.
+The static drop analysis covered VDD and VSS from those pins through the core ring, straps and rails, on the workload. It gave 0.40% (4.8 mV) on VDD and 0.32% (3.9 mV) on VSS (run 036), against the 3% limit. It left out the pads themselves, with their own current, and everything outside them (bond wires, package and board). IOVDD and IOVSS feed no logic cell or macro and were not analysed, so their drop is that of the pad ring. The power check gave 70.9 mW on the workload at the typical corner, 13.1 mW of it in the macros (run 036). It comes from a zero-delay simulation that leaves glitch power out, so it is an estimate, and no run records an IOVDD current.
 
 Clocks and ports at the pins
 ----------------------------
@@ -71,9 +71,9 @@ ring_clk    38    100 ns (10 MHz)           3.0 ns              shared by every 
 res_clk     27    17.39 ns, output          0.522 ns            clk/2 from a divider in result_tx
 ==========  ====  ========================  ==================  ==========================================
 
-clk, lnk_clk and ring_clk are asynchronous to each other, and every crossing goes through a synchronizer. The only relation between them is that clk must run at least eight times faster than ring_clk, so that a ring request crosses into the core and back within the four ring cycles before its response is sent. spot and rst_n are asynchronous inputs and interlock an asynchronous output. spot is taken on its rising edge, two or three core cycles later, and must stay high and low for at least 30 ns each. With CTRL.HOLD clear, a strobe 33,368 core cycles (16,984 on the four-lane derivative) or more after the previous swap never waits (interface note, section Control and spot sequence).
+clk, lnk_clk and ring_clk are asynchronous to each other, and every crossing goes through a synchronizer. The only relation between them is that clk must run at least eight times faster than ring_clk, so that a ring request crosses into the core and back within the four ring cycles before its response is sent. spot and rst_n are asynchronous inputs and interlock an asynchronous output. spot is taken on its rising edge, two or three core cycles later, and must stay high and low for at least 30 ns each. With CTRL.HOLD clear, a strobe 33,368 core cycles (16,984 on the four-lane part) or more after the previous swap never waits (interface note, section Control and spot sequence).
 
-res_clk runs continuously and is low while rst_n is low. The clk edge that raises res_clk also toggles the divider whose output clocks the result registers, so res_d and res_frame change just after res_clk rises at the pins. The receiver samples them on the next rising edge of res_clk, one period (17.39 ns) later, and they must be valid 7.8 ns before it. res_frame is high for exactly the 16 beats of a result, and res_d and res_frame are low between results.
+res_clk runs continuously and is low while rst_n is low. The clk edge that raises res_clk also toggles the divider whose output clocks the result registers, so res_d and res_frame change just after res_clk rises at the pins. The receiver samples them on the next rising edge of res_clk, one period (17.39 ns) later, and they must be valid 7.8 ns before it. res_frame is high for exactly the 16 beats of a result, and res_d and res_frame are low between results. A datapath reset ends a frame on the next rising edge of res_clk, so the receiver sees only whole beats and drops a frame of fewer than 16.
 
 The budgets at the pins come from constraints/pgtrv_chip.sdc and the port limits in signoff/pgtrv_chip.limits.toml. In func and bist mode the constraints hold test_mode and scan_en at 0, and in shift mode test_mode at 1.
 
@@ -194,13 +194,13 @@ test_mode and scan_en must be held low in normal operation. For scan shift, test
 =====  =========  ========  ===========
 Chain  Scan in    Scan out  Flip-flops
 =====  =========  ========  ===========
-0      lnk_d[0]   res_d[0]  2185
+0      lnk_d[0]   res_d[0]  2186
 1      lnk_d[4]   res_d[1]  2184
 2      lnk_d[8]   res_d[2]  2185
-3      lnk_d[12]  res_d[3]  2184
+3      lnk_d[12]  res_d[3]  2185
 =====  =========  ========  ===========
 
-The chain lengths are those of the scan description (pgtrv scan chains, section Chains), generated from the layout of release 1.1 (run 013), whose chain 3 holds the two ECO registers. A chain of N flip-flops shows its last flip-flop at res_d first, and the longest chain takes 2185 clocks. Each scan output reaches its res_d pad through a mux that scan_en switches.
+The chain lengths are those of the scan description (pgtrv scan chains, section Chains), generated from the layout of release 1.2 (run 036). A chain of N flip-flops shows its last flip-flop at res_d first, and the longest chain takes 2186 clocks. Release 2.2's four chains hold 2,342 and 2,343 flip-flops (its scan description). Each scan output reaches its res_d pad through a mux that scan_en switches.
 
 Memory BIST runs over the ring, so a tester or the host needs nothing else (pgtrv memory BIST, section Protocol over the ring). In short:
 
@@ -209,7 +209,7 @@ Memory BIST runs over the ring, so a tester or the host needs nothing else (pgtr
 3. Poll BIST_RESULT until bit 8 (done) is set, then read its bits [7:0] (one fail bit per macro), BIST_FAIL[m] of any failed macro and BIST_CYCLES.
 4. Load the references again, set REF_VALID and arm the chip.
 
-While BIST runs, interlock is high, res_frame stays low and spot is ignored. The bench measured 14,166 core cycles from the first bit of the start frame to the end of the response that reads done, 10,242 of them the test itself, against the 25,000 allowed (runs 011 and 013).
+While BIST runs, interlock is high, res_frame stays low and spot is ignored. The bench measured 14,166 core cycles from the first bit of the start frame to the end of the response that reads done, 10,242 of them the test itself, against the 25,000 allowed (runs 036 and 037).
 
 Timing views
 ------------
@@ -233,7 +233,7 @@ bist   constraints/pgtrv_chip.bist.sdc     the functional constraints, timing th
 shift  constraints/pgtrv_chip.shift.sdc    test clocking, scan shift and capture at 40 ns, tester budgets
 =====  ==================================  ==============================================================
 
-``make eco1-views`` puts the hand-off views of release 1.1 in build/eco1/flow/views/, and ``make eco1-check-views`` holds them to the final DEF of ECO 1 and the pad list to the pads note. ``make views`` and ``make check-views`` do the same for release 1.0 in build/flow/views/.
+``make l2-views`` puts the hand-off views of release 1.2 in build/l2/flow/views/, and ``make l4-lp-views`` those of release 2.2 in build/l4_lp/flow/views/; the own checks hold them to the final DEF and the pad list to the pads note.
 
 ==========================================  ====================================================================
 View                                        Use
@@ -251,7 +251,7 @@ padlist.csv                                 pad number, edge, port, instance, ce
 bondpads.csv                                bond pad centres by instance
 ==========================================  ====================================================================
 
-The release 1.1 sign-off (run 013) gave a setup slack at the slow corner of +0.690 ns in func and bist and +1.963 ns in shift, and a hold slack at the fast corner of +0.135 ns in func and bist and +0.085 ns in shift (release 1.0, run 011: +1.014, +1.990, +0.125 and +0.083 ns). The result's last beat left 32,842 core cycles after the strobe, against 33,368.
+The release 1.2 sign-off (run 036) gave a setup slack at the slow corner of +0.965 ns in func and bist and +3.013 ns in shift, and a hold slack at the fast corner of +0.128 ns in func and bist and +0.097 ns in shift. The result's last beat left 32,842 core cycles after the strobe, against 33,368.
 
 These figures rest on estimates or simplified models:
 
@@ -261,58 +261,45 @@ These figures rest on estimates or simplified models:
 - the drop analysis leaves out the pads' own current and IOVDD and IOVSS;
 - the plan's latency table gives approximate steps, while the run figures are counted by the bench.
 
-Four-lane derivative
---------------------
+Four-lane part
+--------------
 
-The derivative reads the same version, 0x02, in ID[15:8] and 4 in ID[7:0], where release 1.1 reads 2, so host software tells the two parts apart by the lane byte and takes the figures of its lane count. Everything else at the pins, in the register map and in these notes holds for both parts, but for the figures below.
+Release 2.2 reads the same version, 0x02, in ID[15:8] and 4 in ID[7:0], where release 1.2 reads 2, so host software tells the two parts apart by the lane byte and takes the figures of its lane count. Its function is the two-lane part's at four fit lanes, and its clock gates change nothing at the pins (plan, sections Release 2.0 and Release 2.1). Everything else at the pins, in the register map and in these notes holds for both parts, but for the figures below, which come from release 2.2's sign-off run (run 038) unless another run is named.
 
 ==================================  ==========================================  ==========================================
-Figure                              Release 1.1 (two lanes)                     Derivative (four lanes)
+Figure                              Release 1.2 (two lanes)                     Release 2.2 (four lanes)
 ==================================  ==========================================  ==========================================
 ID[7:0]                             2                                           4
 fit                                 32,768 cycles                               16,384 cycles
 result due after the strobe         33,368 cycles (290.1 us)                    16,984 cycles (147.7 us)
-last beat after the strobe, bench   32,842 cycles                               16,482 cycles (run 020)
+last beat after the strobe, bench   32,842 cycles (run 036)                     16,482 cycles
 shortest spot sure of its result    33,388 cycles (290.3 us)                    17,004 cycles (147.8 us)
 waiting swaps, no hit in flight     33,092 cycles apart                         16,728 cycles apart (145.4 us)
-die                                 2,782.08 um square (7.740 mm2)              2,842.56 um square (8.080 mm2)
-bond pad pitch, south edge          101 um                                      103 um
-bond pad pitch, east edge           185 um                                      190 um
-bond pad pitch, north and west      222 um                                      228 um
-bond pad centres from the die edge  98 um                                       98.0 um (south, west), 98.6 um (north, east)
-power, workload, typical (est.)     69.2 mW (run 013)                           69.9 mW (run 023)
+die, pads and bond pads             2,782.08 um square (7.740 mm2)              the same, with every pad cell in the same
+                                                                                place
+spare gates                         none                                        448 cells in 56 groups (spares.csv)
+power, workload, typical (est.)     70.9 mW (run 036)                           44.50 mW
 ==================================  ==========================================  ==========================================
 
-The requirements' spot rate of about 148 us is the four-lane figure. A spot of 17,004 cycles (147.8 us at 8.695 ns) or more is sure of its own result on the derivative, and a strobe that comes earlier makes its swap wait until the clear of the previous result ends (interface note, section Control and spot sequence). With CTRL.HOLD clear and no hit in the pipeline, waiting swaps go ahead 16,728 cycles apart, so a beam whose spots are all a little short of 147.8 us falls behind by the difference at each spot. We recommend ILK_CFG.LATE_TRIP and MERGE_TRIP for such a beam, as on release 1.1 (section Spot trips).
+The requirements' spot rate of about 148 us is the four-lane figure. A spot of 17,004 cycles (147.8 us at 8.695 ns) or more is sure of its own result on release 2.2, and a strobe that comes earlier makes its swap wait until the clear of the previous result ends (interface note, section Control and spot sequence). With CTRL.HOLD clear and no hit in the pipeline, waiting swaps go ahead 16,728 cycles apart, so a beam whose spots are all a little short of 147.8 us falls behind by the difference at each spot. We recommend ILK_CFG.LATE_TRIP and MERGE_TRIP for such a beam (section Spot trips).
 
-The derivative's die is 60.48 um larger on each side than release 1.1's, so the package cavity must take 2,842.56 um square, and the bond wires are computed from the derivative's own pad list (``make l4-views``, build/l4/flow/views/padlist.csv and bondpads.csv). The pads keep the bond order and their edges, with the pitch of each edge grown with the side. The pad cells stand 140 um in from the die edge, as on release 1.1.
+The die. Both parts have the 2,782.08 um die, and the 50 pad cells of release 2.2 stand at the same places, with the same cells and orientations, as release 1.2's (compared instance by instance on both final DEFs), so the bond pads, their pitch and the package cavity and bond wires are shared. Release 2.2 carries 56 groups of spare gates for metal-only ECOs, listed in the hand-off view spares.csv with their cells, bands and places (plan, section Spare cells). It has no spare flip-flops.
 
-The derivative carries 76 groups of spare gates for metal-only ECOs, listed in the hand-off view spares.csv with their cells, bands and places (plan, section Spare cells). It has no spare flip-flops.
-
-Clock-gated four-lane part (release 2.1)
-----------------------------------------
-
-Release 2.1 (``pgtrv_chip_l4_lp``) is release 2.0, the four-lane derivative, with 204 more clock gates on the register banks that hold in most cycles (plan, section Release 2.1: clock gating of the four-lane derivative). Its function is release 2.0's cycle for cycle at the pins, its registers, ports, clocks, modes and budgets are release 2.0's, and the figures of section Four-lane derivative hold for it but for those below. The figures come from its sign-off run (run 032) unless another run is named.
-
-Power. The sign-off's power check runs the bench's workload on the routed netlist at the typical corner; it leaves glitches out, so the figures are estimates.
+Power. The sign-off's power check runs the bench's workload on the routed netlist at the typical corner; it leaves glitches out, so the figures are estimates. Against the ungated four-lane layout of release 2.0, the gates cut the clock tree's power by 47% and the flip-flops' by 54%, and leave the macros and pads as they were:
 
 ==================================  =====================  =====================
-Group (sign-off power report)       Release 2.0 (mW)       Release 2.1 (mW)
+Group (sign-off power report)       Release 2.0 (mW)       Release 2.2 (mW)
 ==================================  =====================  =====================
-clock tree                          13.21                  7.25
-sequential                          34.41                  15.66
-combinational                       2.14                   1.91
+clock tree                          13.21                  7.02
+sequential                          34.41                  15.67
+combinational                       2.14                   1.70
 macro                               12.76                  12.76
 pad                                 7.35                   7.36
-total                               69.87                  44.94
+total                               69.87                  44.50
 ==================================  =====================  =====================
 
-Release 2.0's split is that of the release run on run 023's layout (run 025), whose total is run 023's. The gates cut the clock tree's power by 45% and the flip-flops' by 55%, and leave the macros and pads as they were. The workload ran 2.09 ms of simulated time, 93.7 uJ on release 2.1.
+Release 2.0's split is that of its release run (run 025). The gates pass 5.7% of their flip-flops' clock edges on the workload, weighted by flip-flops, by the last column of the hand-off view gates.csv, which comes from the project's own simulation of the workload on the routed netlist (``make l4-lp-final-power``), so that the part's 9,371 flip-flops take 27.3% of the clock edges that they would take ungated. The link's frame word gates count against lnk_clk.
 
-The gates pass 5.6% of their flip-flops' clock edges on the workload, weighted by flip-flops, by the last column of the hand-off view gates.csv, which comes from the project's own simulation of the workload on the routed netlist (``make l4-lp-final-power``), so that the part's 9,371 flip-flops take 27.2% of the clock edges that release 2.0's take. The link's frame word gates count against lnk_clk.
+Telling the releases apart. Releases 1.2 and 2.2 read the same ID as releases 1.1 and 2.1, and differ from them at the pins only in the repaired behaviour: the first spot after BIST and a result frame ended by a datapath reset (plan, section Releases 1.2 and 2.2). Releases 2.1 and 2.2 also share the die and pads with the two-lane parts, while release 2.0's die is 2,842.56 um square. The package marking must therefore carry the release; a board that must know it in software can read it from a board-level identifier, as the chip gives none.
 
-The die. Release 2.1's die is 2,782.08 um square (7,739,969 um2), the same as the two-lane releases 1.0 and 1.1, and its 50 pad cells stand at the same places, with the same cells and orientations, as release 1.1's (compared instance by instance on both final DEFs), so the bond pads, their pitch (101 um on the south edge, 185 um on the east, 222 um on the north and west) and release 1.x's package cavity and bond wires apply. Release 2.0's die is 60.48 um larger on each side, with its own pitch (section Four-lane derivative).
-
-Telling 2.1 from 2.0. Both read version 0x02 in ID[15:8] and 4 in ID[7:0], and nothing at the pins or in the register map tells them apart, since the function is the same. They differ in die size (2,782.08 against 2,842.56 um), so in the package's cavity and bond wires, and in supply current on the same workload (section Power above). The package marking must therefore carry the release; a board that must know it in software can read it from a board-level identifier, as the chip gives none.
-
-Hand-off views. ``make l4-lp-views`` builds the gated part's views in build/l4_lp/flow/views from its final layout, as release 2.0's, with spares.csv (56 groups, 448 cells) and gates.csv: each of the 206 gates with its bank, its module, its enable as the RTL writes it, the flip-flops behind it and its share of the workload's clock edges. ``make l4-lp-own-checks`` holds them to the final DEF and the pads note, and shows that damaged copies of the views, the spare list and the gate list's activity fail.
+Hand-off views. ``make l4-lp-views`` builds release 2.2's views in build/l4_lp/flow/views from its final layout, with spares.csv and gates.csv: each of the 206 gates with its bank, its module, its enable as the RTL writes it, the flip-flops behind it and its share of the workload's clock edges. ``make l4-lp-own-checks`` holds them to the final DEF and the pads note, and shows that damaged copies of the views, the spare list and the gate list's activity fail.

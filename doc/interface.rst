@@ -94,7 +94,7 @@ Bits       Result word
 
 MIN_COUNT and ILK_CFG.TOL are read for each detector when its result byte is formed, which happens for two detectors every 8,192 cycles of the fit with two lanes and for four with four lanes, and NMIN when the first beat leaves. A write that changes them while a fit runs applies to the detectors formed after it, so the host changes MIN_COUNT, TOL and NMIN only while no fit runs. An ILK_CFG write that leaves TOL and NMIN as they are may come at any time, and its trip bits apply from the next strobe (section Spot trips). A detector is valid when its spot total is at least MIN_COUNT and its SAD minimum lies at a shift from 1 to 30. A positive shift means that the measured distribution lies later in phase than the reference. For a strobe that does not wait (Control and spot sequence), the result's last beat leaves within 65,536/FIT_LANES + 600 core cycles of the spot edge at the pin: 33,368 cycles (290.1 us) with the two lanes of the chip, 16,984 with four. For a strobe that waits, the same bound counts from its swap.
 
-A datapath reset during a result frame ends it at the next beat: res_frame and res_d fall just after the first rising edge of res_clk that follows the core cycle in which the reset is applied. rst_n ends the frame at once and holds res_clk low. Either way the rest of the word is not sent, and a word that was loaded but had not started is discarded, so a receiver must drop any frame of fewer than 16 beats.
+A datapath reset during a result frame ends it at the next beat: res_frame and res_d fall just after the first rising edge of res_clk after the clk edge on which the reset takes effect, so that a receiver takes only whole beats. rst_n ends the frame at once and holds res_clk low. Either way the rest of the word is not sent, and a word that was loaded but had not started is discarded, so a receiver must drop any frame of fewer than 16 beats.
 
 Interlock
 ~~~~~~~~~

@@ -562,9 +562,9 @@ eco_macro_pin_buffer,             input over its slew limit gets a buffer at its
 eco_unlock_window 15              or resized cell stay free in the ECO's legalization
 ================================  ==============================================================================
 
-Clock tree through the gates. The tree builder takes each gate as a pass-through: the gate's clock pin joins the tree above it, and the bank's flip-flops get a sub-tree below the gate, balanced with the ungated sinks, so every one of a bank's tree buffers sits below its gate. ``make l4-lp-gate-tree`` and ``make l4-lp-gate-tree-routed`` (derivative/gate_tree.tcl) report, gate by gate, what it drives, its flip-flops and buffers below, its clock lead over its flip-flops and its enable's slack, and for each clock its insertion delay and skew over all its flip-flops, gated ones included. On the final layout (flow's own extraction, slow corner) 1,784 of the 2,363 tree buffers sit below a gate, every gate drives only tree buffers (at most 8.1 fF of wire), and the gates lead their flip-flops by 0.35 to 1.34 ns, median 0.59 ns, against the 0.5 ns that placement modelled; the longest leads are the fit lane gate's (1,361 flip-flops over both channels) and the merge root's. The worst gate enable keeps +0.73 ns at the slow corner after routing (+0.62 ns after the tree), a merge node's word gate.
+Clock tree through the gates. The tree builder takes each gate as a pass-through: the gate's clock pin joins the tree above it, and the bank's flip-flops get a sub-tree below the gate, balanced with the ungated sinks, so every one of a bank's tree buffers sits below its gate. ``make l4-lp-gate-tree`` and ``make l4-lp-gate-tree-routed`` (derivative/gate_tree.tcl) report, gate by gate, what it drives, its flip-flops and buffers below, its clock lead over its flip-flops and its enable's slack, and for each clock its insertion delay and skew over all its flip-flops, gated ones included. On release 2.2's final layout (flow's own extraction, slow corner) 1,634 of the 2,247 tree buffers sit below a gate, every gate drives only tree buffers (at most 8.1 fF of wire), and the gates lead their flip-flops by 0.36 to 1.25 ns, median 0.56 ns, against the 0.5 ns that placement modelled; the longest lead is the fit lane gate's (1,361 flip-flops over both channels). The worst gate enable keeps +0.68 ns at the slow corner after routing, fit_result's second word gate, and the clk tree's skew over all its flip-flops is 278 ps.
 
-Sign-off of the gated part. The whole sign-off of the final layout passed (run 032): setup +0.647 ns at the slow corner in func and bist and +3.204 ns in shift, hold +0.107 ns at worst, the clock pin slew 118.6 ps at the typical corner, utilization 51.7% with the spares, and 44.94 mW on the workload at the typical corner against release 2.0's 69.87 mW: the clock tree's 13.21 mW fell to 7.25 mW and the flip-flops' 34.41 mW to 15.66 mW, below the 48 to 53 mW that the plan expected, since the leaf buffers below the gates stop with them. The final DEF's checksum is recorded in derivative/release_2_1_def.sha256.
+Sign-off of the gated part. Release 2.2's final layout adds a third round of the ECO stage (8_2_eco), since the second round's hold repair had left a buffer 230 um from a macro input, over its slew limit at the sign-off's slow corner (run 037). Its whole sign-off passed (run 038): setup +0.544 ns at the slow corner in func and bist and +1.611 ns in shift, hold +0.112 ns at worst, the clock pin slew 119.7 ps at the typical corner, utilization 51.5% with the spares, and 44.50 mW on the workload at the typical corner against release 2.0's 69.87 mW: the clock tree's 13.21 mW fell to 7.02 mW and the flip-flops' 34.41 mW to 15.67 mW, below the 48 to 53 mW that the plan expected, since the leaf buffers below the gates stop with them. The final DEF's checksum is recorded in derivative/release_2_2_def.sha256.
 
 Releases 1.2 and 2.2: repair of the spot totals and the result frame
 --------------------------------------------------------------------

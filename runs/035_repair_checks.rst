@@ -1,5 +1,5 @@
 Run 035: the repair's bench checks and the gate proofs
-=====================================================
+======================================================
 
 Two faults in the RTL of releases 1.0 to 2.1. hist_bank cleared each detector's spot total only at a swap or at rst_n, while BIST zeroes both buffers, so the first spot after BIST carried the totals of the hits that BIST had erased. result_tx cleared its beat registers with the datapath reset, so a SOFT_RESET on the clk edge where res_clk falls dropped res_frame and res_d 8.695 ns after res_clk rose, inside the receiver's setup window; no constraint timed that path, since the result port's output delay times paths launched by the beat clock. repair/rtl.patch clears the total while BIST runs and gives the beat registers the chip reset alone, and derivative/l4_lp_gates.patch takes the same term into the total's gate enable.
 

@@ -53,17 +53,17 @@ pgtrv_chip_l4,wire_length_um,5.10111e+06
 pgtrv_chip_l4_lp,bench_bist_cycles,14166
 pgtrv_chip_l4_lp,bench_fit_lanes,4
 pgtrv_chip_l4_lp,bench_result_cycles,16482
-pgtrv_chip_l4_lp,cell_area_um2,982490
+pgtrv_chip_l4_lp,cell_area_um2,973065
 pgtrv_chip_l4_lp,core_area_um2,4.22845e+06
 pgtrv_chip_l4_lp,die_area_um2,7.73997e+06
-pgtrv_chip_l4_lp,excepted_endpoints,7724
+pgtrv_chip_l4_lp,excepted_endpoints,7718
 pgtrv_chip_l4_lp,exceptions,26
-pgtrv_chip_l4_lp,hold_slack_ns,0.106735
+pgtrv_chip_l4_lp,hold_slack_ns,0.112359
 pgtrv_chip_l4_lp,max_delays_ns,18.695
 pgtrv_chip_l4_lp,period_ns,8.695
-pgtrv_chip_l4_lp,power_mw,44.9374
+pgtrv_chip_l4_lp,power_mw,44.503
 pgtrv_chip_l4_lp,result_deadline_slack_cycles,502
-pgtrv_chip_l4_lp,setup_slack_ns,0.647157
-pgtrv_chip_l4_lp,synth_cells,37356
-pgtrv_chip_l4_lp,timed_endpoints,58597
-pgtrv_chip_l4_lp,wire_length_um,4.86138e+06
+pgtrv_chip_l4_lp,setup_slack_ns,0.543753
+pgtrv_chip_l4_lp,synth_cells,37424
+pgtrv_chip_l4_lp,timed_endpoints,58594
+pgtrv_chip_l4_lp,wire_length_um,4.62837e+06
