@@ -67,4 +67,4 @@ Bond pads
 
 Every pad cell has one of the kit's 70 um octagonal bond pads outside its outer edge, on the cell's centre line. The pad stands 7 um off the cell and a strip as wide as the octagon's flat side joins them on Metal3 to TopMetal2. This keeps the kit's recommended 7 um metal exit from the pad opening and 11.2 um from the opening to the pad cell's guard ring, and it leaves 28.7 um from the opening to the seal ring, above the 25 um recommended for wire bonding. On the south edge the bond pads stand on the 101 um pad pitch, 31 um apart, and on the east, north and west edges on 185 um and 222 um (release sign-off layout, run 011). The four-lane derivative's larger die keeps the same ring in the same order, with its bond pads on 103 um on the south edge, 190 um on the east and 228 um on the north and west (run 023).
 
-``make views`` writes the bond pad centres in die coordinates (um, origin at the lower left corner of the die) as bondpads.csv, one row for each pad instance.
+``make l2-views`` and ``make l4-lp-views`` write the bond pad centres in die coordinates (um, origin at the lower left corner of the die) as bondpads.csv, one row for each pad instance.
