@@ -493,12 +493,13 @@ define signoff_run
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff-1.2 signoff-2.2
+.PHONY: signoff-1.2 signoff-2.2 signoff-l4
 
-# Both parts, one after the other: this rebuilds every result.
+# Every level, one after the other: this rebuilds every result.
 signoff:
 	$(MAKE) --no-print-directory signoff-1.2
 	$(MAKE) --no-print-directory signoff-2.2
+	$(MAKE) --no-print-directory signoff-l4
 
 # Release 1.2, the two-lane part (repair/two_lane.mk), with its final DEF
 # against the recorded checksum.
@@ -511,6 +512,13 @@ signoff-1.2:
 # its final DEF against the recorded checksum.
 signoff-2.2:
 	$(call signoff_run,l4-lp-layout check-release-2.2-def,signoff/pgtrv_chip_l4_lp.toml,$(L4LP_VARS) $(L4LP_FINAL_VARS),$(SIGNOFF_CHECKS) $(L4LP_CHECKS))
+
+# The ungated four-lane part (derivative/l4.mk), the gated part's reference
+# in its equivalence proof, with the release checks, the release band table
+# against its layout, the spare list with its damaged copy, and its final DEF
+# against the recorded checksum.
+signoff-l4:
+	$(call signoff_run,l4-layout check-l4-def,signoff/pgtrv_chip_l4.toml,$(L4_VARS) $(L4_FINAL_VARS),$(SIGNOFF_CHECKS) $(L4_CHECKS))
 
 # PROTOCOL MODELS
 # Run outside CI: the model checker is a Debian package (rumur).

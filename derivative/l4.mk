@@ -41,7 +41,7 @@ L4_FLOW := $(L4_DIR)/flow
 L4_CORE_RTL := $$(ls $(L4_SRC)/rtl/*_pkg.sv) $$(ls $(L4_SRC)/rtl/*.sv | grep -v -e '_pkg.sv$$' -e '/pgtrv_chip.sv$$')
 L4_VARS = FIT_LANES=$(L4_LANES) SYNTH_DIR=$(L4_DIR)/synth FLOW_DIR=$(L4_FLOW) \
   SCAN_DIR=$(L4_DIR)/scan CHIP_RTL=$(L4_SRC)/rtl/pgtrv_chip.sv CORE_RTL="$$(echo $(L4_CORE_RTL))" \
-  FLOW_SETTINGS=$(L4_SETTINGS) CTS_FROM=$(L4_FLOW)/4_2_spares.odb FINAL_FROM=$(L4_FLOW)/8_1_eco.odb
+  FLOW_SETTINGS=$(L4_SETTINGS) CTS_FROM=$(L4_FLOW)/4_2_spares.odb FINAL_FROM=$(L4_FLOW)/8_2_eco.odb
 L4_MAKE = $(MAKE) --no-print-directory $(L4_VARS)
 
 .PHONY: l4-synth l4-place l4-picture
@@ -93,6 +93,16 @@ $(FLOW_DIR)/4_2_spares.odb: flow/spares.tcl $(STAGE_COMMON) $(FLOW_DIR)/4_1_rese
 # sized one step up, so the derivative runs the ECO again on its database.
 $(FLOW_DIR)/8_1_eco.odb: flow/eco.tcl $(STAGE_COMMON) $(FLOW_DIR)/8_eco.odb
 	FROM_DB=$(FLOW_DIR)/8_eco.odb ECO_STAGE=8_1_eco $(PNR_RUN) -log $(FLOW_DIR)/logs/8_1_eco.log flow/eco.tcl
+
+# THIRD ECO ROUND
+# The second round's hold repair can leave a macro input over its slew limit
+# (u_hist_1_b's B_DIN[2] on this part), which the round reports only after
+# its edits. A third round buffers such a pin. The gated part has its own rule
+# for this round (derivative/l4_lp.mk).
+ifeq ($(FLOW_SETTINGS),$(L4_SETTINGS))
+$(FLOW_DIR)/8_2_eco.odb: flow/eco.tcl $(STAGE_COMMON) $(FLOW_DIR)/8_1_eco.odb $(FLOW_SETTINGS)
+	FROM_DB=$(FLOW_DIR)/8_1_eco.odb ECO_STAGE=8_2_eco $(PNR_RUN) -log $(FLOW_DIR)/logs/8_2_eco.log flow/eco.tcl
+endif
 
 # PLACED FIGURES
 # Timing of both modes at both corners, the RUDY estimate of wire demand,
@@ -206,7 +216,7 @@ l4-layout: $(L4_RTL_DONE) $(L4_DESIGN)
 # The own checks read the derivative's final layout, its chains and its
 # scan description, and write under build/l4/checks.
 L4_CHECKS_DIR := $(L4_DIR)/checks
-L4_FINAL_VARS := FINAL_DIR=$(L4_FLOW) FINAL_SPEF=$(L4_FLOW)/8_1_eco.spef FINAL_CHAINS=$(L4_FLOW)/scan_chains.txt \
+L4_FINAL_VARS := FINAL_DIR=$(L4_FLOW) FINAL_SPEF=$(L4_FLOW)/8_2_eco.spef FINAL_CHAINS=$(L4_FLOW)/scan_chains.txt \
   SCAN_DOC=doc/scan_l4.rst CHECK_LIMITS=signoff/pgtrv_chip_l4.limits.toml CHECKS_DIR=$(L4_CHECKS_DIR) \
   SPARE_LIST=1
 L4_CHECKS := check-floorplan-release-table check-spare-list-cases
@@ -237,6 +247,13 @@ check-spare-list-cases: flow/spare_list.py views
 	! python3 flow/spare_list.py --def $(CHECKS_DIR)/bad_spares/pgtrv_chip.def \
 	  --output $(CHECKS_DIR)/bad_spares/spares.csv > $(CHECKS_DIR)/bad_spares/spare_list.log 2>&1
 	cat $(CHECKS_DIR)/bad_spares/spare_list.log
+
+# A rebuilt layout of the ungated part must be the one that was signed off.
+.PHONY: check-l4-def
+
+check-l4-def: $(L4_RTL_DONE)
+	$(L4_MAKE) final
+	sha256sum -c derivative/l4_def.sha256
 
 # The own checks alone on the final layout, each run even after a failure.
 .PHONY: l4-own-checks
