@@ -477,8 +477,8 @@ define signoff_run
 	  start=$$(date +%s); \
 	  if [ $$step = signoff-run ]; then \
 	    mkdir -p $(CHECKS_DIR); \
-	    signoff run $(2) -j $(THREADS) --record 2>&1 | tee $(CHECKS_DIR)/signoff_run.log \
-	      && tail -1 $(CHECKS_DIR)/signoff_run.log | grep -q "^SIGNOFF PASS"; \
+	    signoff run $(2) -j $(THREADS) --record 2>&1 | tee $(CHECKS_DIR)/signoff_$(notdir $(basename $(2))).log \
+	      && tail -1 $(CHECKS_DIR)/signoff_$(notdir $(basename $(2))).log | grep -q "^SIGNOFF PASS"; \
 	  else \
 	    $(MAKE) --no-print-directory $$step $(3); \
 	  fi; \
@@ -495,11 +495,17 @@ endef
 
 .PHONY: signoff-1.2 signoff-2.2 signoff-l4
 
-# Every level, one after the other: this rebuilds every result.
+# Every level, one after the other, each even after a failure: this rebuilds
+# every result.
+SIGNOFF_LEVELS := signoff-l4 signoff-1.2 signoff-2.2
+
 signoff:
-	$(MAKE) --no-print-directory signoff-1.2
-	$(MAKE) --no-print-directory signoff-2.2
-	$(MAKE) --no-print-directory signoff-l4
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory $$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "make signoff: every level passed"
 
 # Release 1.2, the two-lane part (repair/two_lane.mk), with its final DEF
 # against the recorded checksum.
