@@ -36,20 +36,20 @@ pgtrv_chip_eco1,wire_length_um,4.01596e+06
 pgtrv_chip_l4,bench_bist_cycles,14166
 pgtrv_chip_l4,bench_fit_lanes,4
 pgtrv_chip_l4,bench_result_cycles,16482
-pgtrv_chip_l4,cell_area_um2,1.06201e+06
+pgtrv_chip_l4,cell_area_um2,1.05766e+06
 pgtrv_chip_l4,core_area_um2,4.48084e+06
 pgtrv_chip_l4,die_area_um2,8.08015e+06
-pgtrv_chip_l4,excepted_endpoints,7526
+pgtrv_chip_l4,excepted_endpoints,7520
 pgtrv_chip_l4,exceptions,26
-pgtrv_chip_l4,hold_slack_ns,0.128496
+pgtrv_chip_l4,hold_slack_ns,0.06549
 pgtrv_chip_l4,max_delays_ns,18.695
 pgtrv_chip_l4,period_ns,8.695
-pgtrv_chip_l4,power_mw,69.8674
+pgtrv_chip_l4,power_mw,69.877
 pgtrv_chip_l4,result_deadline_slack_cycles,502
-pgtrv_chip_l4,setup_slack_ns,0.826264
-pgtrv_chip_l4,synth_cells,50022
-pgtrv_chip_l4,timed_endpoints,57781
-pgtrv_chip_l4,wire_length_um,5.10111e+06
+pgtrv_chip_l4,setup_slack_ns,0.661246
+pgtrv_chip_l4,synth_cells,50167
+pgtrv_chip_l4,timed_endpoints,57778
+pgtrv_chip_l4,wire_length_um,4.89001e+06
 pgtrv_chip_l4_lp,bench_bist_cycles,14166
 pgtrv_chip_l4_lp,bench_fit_lanes,4
 pgtrv_chip_l4_lp,bench_result_cycles,16482
