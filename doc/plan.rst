@@ -575,3 +575,5 @@ Releases 1.2 (two lanes, level ``pgtrv_chip``) and 2.2 (clock-gated, four lanes,
 - The result port's beat registers take the chip reset alone, as its dividers do. The datapath reset clears only the beat schedule in the clk domain, so res_frame and res_d change only just after res_clk rises, and a datapath reset ends a frame at the next beat (interface note, section Result port). The reset then reaches the pins only through the beat registers, whose inputs are timed from clk and whose outputs the result port's output delay times.
 
 Both parts are laid out afresh from the repaired copies: release 1.2 with the release flow and its settings, as release 1.0 was, and release 2.2 with release 2.1's settings (section Layout of the gated part). Release 1.2 does not use ECO 1's metal change. The bench gains the first spot after BIST in its bist run, with SPOT_TOTAL[0] and SPOT_TOTAL[1] held to the frozen buffer's counts over HIST_DATA, and in its interlock run a datapath reset on every clk edge of a result frame, with a monitor in every run that fails any change of res_d or res_frame away from a rising edge of res_clk (repair/bench.patch, after the ECO 1 bench patch).
+
+The ungated four-lane part (level ``pgtrv_chip_l4``) carries both repairs too, since its copy is the two-lane copy at four lanes; it is the reference of the gated part's proofs (section Equivalence against the ungated copy). It is laid out afresh from its repaired copy with release 2.0's settings (section Release 2.0: the four-lane derivative), and its final layout adds the third ECO round as the gated part's does, since its second round left u_hist_1_b's B_DIN[2] at 0.71 ns of slew against 0.60 ns by the flow's check. Its whole sign-off passed (run 039): setup +0.661 ns, hold +0.065 ns at a histogram macro's write data input, utilization 50.5%, 69.88 mW on the workload (an estimate).
