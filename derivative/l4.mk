@@ -248,6 +248,24 @@ check-spare-list-cases: flow/spare_list.py views
 	  --output $(CHECKS_DIR)/bad_spares/spares.csv > $(CHECKS_DIR)/bad_spares/spare_list.log 2>&1
 	cat $(CHECKS_DIR)/bad_spares/spare_list.log
 
+# The worst hold end of the ungated part's sign-off, timed by the flow's
+# fast corner with the flow's own extraction and with the sign-off's fast
+# extraction, which the sign-off run leaves in its parasitics folder.
+.PHONY: l4-hold-trace
+L4_HOLD_PIN ?= u_core/u_hist_0_a/u_mem/B_DIN[27]
+L4_HOLD_DB ?= $(L4_FLOW)/pgtrv_chip.odb
+L4_HOLD_FLOW_SPEF ?= $(L4_FLOW)/8_2_eco.spef
+L4_HOLD_SIGNOFF_SPEF ?= build/signoff/pgtrv_chip_l4/parasitics/fast_1p32V_m40C.spef
+
+l4-hold-trace: derivative/hold_trace.tcl $(L4_HOLD_DB) $(L4_HOLD_FLOW_SPEF) $(L4_HOLD_SIGNOFF_SPEF)
+	mkdir -p $(L4_CHECKS_DIR)
+	for spef in $(L4_HOLD_FLOW_SPEF) $(L4_HOLD_SIGNOFF_SPEF); do \
+	  MACROS="$(MACROS)" FLOW_SETTINGS=$(L4_SETTINGS) FROM_DB=$(L4_HOLD_DB) SDC=$(SDC) SPEF=$$spef \
+	    HOLD_PIN='$(L4_HOLD_PIN)' $(PNR_RUN) derivative/hold_trace.tcl \
+	    > $(L4_CHECKS_DIR)/hold_trace_$$(basename $$spef .spef).rpt 2>&1 || exit 1; \
+	  grep "^hold slack at" $(L4_CHECKS_DIR)/hold_trace_$$(basename $$spef .spef).rpt || exit 1; \
+	done
+
 # A rebuilt layout of the ungated part must be the one that was signed off.
 .PHONY: check-l4-def
 
