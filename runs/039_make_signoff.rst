@@ -96,7 +96,7 @@ The worst ends of each kind, from the sign-off's slack check (slow corner for se
    shift hold      +0.065  u_core/u_hist_bank/write_data[27]/Q -> u_core/u_hist_0_a/u_mem/B_DIN[27]
    shift recovery  +4.114  rst_n -> u_core/u_ring_regs/phase_drop_count[11]/RESET_B
 
-The worst removal end is result_tx's res_frame, whose clear is now the chip reset's, as the repair makes it. The worst hold end is a histogram macro's write data input, at +0.065 ns; the flow's extraction read +0.091 ns there after the second and the third round alike. Why the repaired layout keeps less hold margin there than release 2.0 did (+0.132 ns) was not traced.
+The worst removal end is result_tx's res_frame, whose clear is now the chip reset's, as the repair makes it. The worst hold end is a histogram macro's write data input, at +0.065 ns; the flow's extraction read +0.091 ns there after the second and the third round alike. Why the sign-off reads it lower than the flow is traced in run 040.
 
 The own checks: the scan shift simulation passed 64 of 64 (chains of 2,343, 2,343, 2,343 and 2,342 flip-flops), the macro slack check read +0.706 ns nominal and +0.661 ns with wires scaled to the kit's maximum (limit 0.5 ns), TopMetal2 had no wide run closer than 5 um, the reset simulation kept the outputs known in all 517 cycles, the views passed and their damaged copies failed, the release band table failed the layout as it must, and the spare list refused a DEF with one spare taken out.
 
