@@ -120,6 +120,9 @@ Run    Commit   Stage reached          WNS              TNS   Hold             O
                 hold end, flow's and                          extraction),
                 sign-off's extraction                         +0.046 (sign-
                                                               off's fast one)
+041    74f4b15  release bars at every  as run 039       0     as run 039       0           0 (extra    as run 039
+                level (--release),                                                         rules not
+                SIGNOFF PASS at each                                                       run)
 =====  =======  =====================  ===============  ====  ===============  ==========  ==========  ======================
 
-Records: 001 first synthesis and placement, 002 route congestion in the histogram-row gaps, 003 clock tree for the macro read paths, 004 first whole sign-off run, 005 sign-off checks after the port and supply pin fixes, 006 fill to the kit's filler rules, 007 whole sign-off with bond pads, 008 DRC and LVS on the fixed fill and the bench checks on the new bench, 009 two-lane synthesis, 010 two-lane layout at the smaller outline with the clock slew ECO, 011 the release sign-off of release 1.0, 012 ECO 1 on the routed release 1.0 layout, 013 the release sign-off of release 1.1, 014 the bench check that catches mutant 28, 015 the release bars on release 1.1, 016 trial synthesis, outline and placement of the four-lane derivative, 017 the derivative's placement with lane regions, 018 release 1.0's sign-off in full after the configuration split, 019 the release layouts rebuilt to their checksums after the derivative's flow changes, 020 the bench at two and four lanes with the derivative's coverage and mutants, 021 the derivative's bands, macro gaps and placement timing, 022 the derivative's layout trials with its reset tree, spares and second ECO round, 023 the derivative's sign-off, 024 the release layouts rebuilt to their checksums after the derivative's flow changes, 025 the release bars on the derivative, 026 release 2.0's final DEF rebuilt to its recorded checksum and the macro paths timed at maximum wires, 027 the clock-gated copy with its bench, its proof against release 2.0, coverage, mutants and gate-level simulation, 028 the gated part's trial synthesis, outline and placement, 029 the release layouts rebuilt to their checksums after the gated part's flow changes, 030 the gated part's layout trials and final layout, 031 the gate proof with the reset terms, 032 the gated part's sign-off, 033 the release layouts rebuilt to their checksums after the gated part's layout changes, 034 the release bars on the gated part, 035 the repair's bench checks and the gate proofs, 036 the sign-off of release 1.2, 037 the first sign-off of release 2.2, failed on one macro input's slew, 038 the sign-off of release 2.2, 039 make signoff at every level with the ungated part's third ECO round, 040 the ungated part's worst hold end timed with the flow's and the sign-off's extraction.
+Records: 001 first synthesis and placement, 002 route congestion in the histogram-row gaps, 003 clock tree for the macro read paths, 004 first whole sign-off run, 005 sign-off checks after the port and supply pin fixes, 006 fill to the kit's filler rules, 007 whole sign-off with bond pads, 008 DRC and LVS on the fixed fill and the bench checks on the new bench, 009 two-lane synthesis, 010 two-lane layout at the smaller outline with the clock slew ECO, 011 the release sign-off of release 1.0, 012 ECO 1 on the routed release 1.0 layout, 013 the release sign-off of release 1.1, 014 the bench check that catches mutant 28, 015 the release bars on release 1.1, 016 trial synthesis, outline and placement of the four-lane derivative, 017 the derivative's placement with lane regions, 018 release 1.0's sign-off in full after the configuration split, 019 the release layouts rebuilt to their checksums after the derivative's flow changes, 020 the bench at two and four lanes with the derivative's coverage and mutants, 021 the derivative's bands, macro gaps and placement timing, 022 the derivative's layout trials with its reset tree, spares and second ECO round, 023 the derivative's sign-off, 024 the release layouts rebuilt to their checksums after the derivative's flow changes, 025 the release bars on the derivative, 026 release 2.0's final DEF rebuilt to its recorded checksum and the macro paths timed at maximum wires, 027 the clock-gated copy with its bench, its proof against release 2.0, coverage, mutants and gate-level simulation, 028 the gated part's trial synthesis, outline and placement, 029 the release layouts rebuilt to their checksums after the gated part's flow changes, 030 the gated part's layout trials and final layout, 031 the gate proof with the reset terms, 032 the gated part's sign-off, 033 the release layouts rebuilt to their checksums after the gated part's layout changes, 034 the release bars on the gated part, 035 the repair's bench checks and the gate proofs, 036 the sign-off of release 1.2, 037 the first sign-off of release 2.2, failed on one macro input's slew, 038 the sign-off of release 2.2, 039 make signoff at every level with the ungated part's third ECO round, 040 the ungated part's worst hold end timed with the flow's and the sign-off's extraction, 041 the release bars at every level.
